@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and again later, by
+reviewers who had no part in it. Each row gives the failing case that was shown, its severity, the
+fix or the reason for none, and the test or run that covers it. Bench runs are named by their
+plusargs (``+test=NAME``), and sign-off items by their check.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The 700-cycle re-decode budget was counted from the overlapping preamble's detection. A long reply A at 0 us with B's preamble at 20 us ends 95 us after B is detected, so no design could meet it.
+     - high
+     - The budget runs from the last sample of the overlapped reply written into the buffer to its corrected record entering the queue.
+     - ``workload`` and ``overlaps`` print ``FIGURE redecode_cycles`` from ``REDECODE_MAX``; goal ``bench_max_redecode_cycles`` at most 700.
+   * - DR-2
+     - Re-reading both replies of a pair at the later one's end outruns the 204.8 us buffer (A at 0, long B at 100 us: A's preamble is overwritten at 204.8 us).
+     - high
+     - Each reply of a pair is its own job at its own end and re-reads only its own span, with the other reply's amplitude and timing held in the channel's job registers.
+     - ``overlaps`` (second preamble at the earliest and latest positions in a long reply). No assertion yet checks that a job never reads an overwritten word; record correctness covers it.
+   * - DR-3
+     - One resolver serializes simultaneous garbles, so one overlap seen on four sectors finishes after 1,244 cycles.
+     - high
+     - One re-read front end per channel on its own banks, one shared back end.
+     - ``overlaps`` (one overlap on two adjacent sectors, and on all four within 6 us).
+   * - DR-4
+     - A reset synchronizer on the idle ``spi_sclk`` eats the first bits after reset, and ``spi_cs_n`` high could clear a completed word before ``clk`` takes it.
+     - high
+     - No synchronizer on ``spi_sclk``; ``spi_cs_n`` high resets only the bit counter; a holding register passes the word to ``clk`` by a toggle handshake.
+     - ``reset`` (a frame 4 ns after ``rst_n`` is released), ``spi`` (every write raises ``spi_cs_n`` at the last falling edge, frames cut short); recovery slack on ``spi_cs_n`` at sign-off.
+   * - DR-5
+     - A wrap of the sub-second count at exactly 40,000,000 advanced the seconds twice with a fast ADC clock, and a stopped ADC clock kept stale seconds.
+     - high
+     - The sub-second count runs past the nominal second, a PPS is missing only past a tolerance, and each flagged sample loads the core's seconds.
+     - ``clocks`` (ADC clocks fast and slow, ``PPS_PERIOD`` exact), ``timebase`` (ADC clock stopped and restarted, PPS missing and returning).
+   * - DR-6
+     - ``bist`` mode defined only ``clk``, and March C- overwrote buffers and queue under live pointers.
+     - high
+     - ``bist`` defines every clock as ``func`` does; the BIST holds the core and capture resets around its enable.
+     - ``bist`` (BIST in mid-traffic, then no stale record or false detection); sign-off timing in mode ``bist``.
+   * - DR-7
+     - A capture reset that cleared only the write pointer let the read side see a false Gray count and push stale words.
+     - high
+     - The capture reset clears both pointers and both synchronizers, the ``clk`` side through its own reset synchronizer, and the FIFO reads empty until both sides leave reset.
+     - ``capture`` (each channel's capture reset in mid-traffic, no stale word, no drop).
+   * - DR-8
+     - The upright south SRAMs' Metal4 supply bars run parallel to Metal5 straps, so no via lands.
+     - high
+     - Upright strips get a macro grid of vertical TopMetal1 straps that reach the bars by stacked vias.
+     - The flow's unconnected-supply check; sign-off ``macros`` and ``grid`` on the routed layout.
+   * - DR-9
+     - SRAM input hold binds at the slow corner (-0.77 ns with balanced clocks).
+     - high
+     - Each SRAM's clock is taken off the balanced tree ahead of the flops that drive it.
+     - Hold into every SRAM pin in the placed and routed reports; sign-off ``slack`` in every mode.
+   * - DR-10
+     - The west and south SRAM arms met at the southwest corner.
+     - medium
+     - A 220 um logic band at the corner; the record queue at y 1,050 to 1,600 um.
+     - The floorplan check script; the placement picture in ``runs/``.
+   * - DR-11
+     - ``spi_miso`` launched on the falling edge misses its 20 ns budget by about 4 ns.
+     - medium
+     - Launch on the rising edge and time over the full 40 ns period.
+     - ``spi`` and every run that reads registers (the host samples ``spi_miso`` at the rising edge with zero hold); sign-off port budget on ``spi_miso``.
+   * - DR-12
+     - ``N_SLOTS`` chosen by cell count alone could drop detections.
+     - low
+     - ``N_SLOTS`` is the value nearest 32,000 cells among those that drop no detection in the dense-garble workload.
+     - ``workload`` prints ``FIGURE slot_drops``; the choice is recorded in ``runs/``.
+   * - DR-13
+     - The plan left implicit that address-parity replies cannot be repaired.
+     - low
+     - Repair only DF11, DF17 and DF18; records say whether repair was attempted and how many bits changed.
+     - ``formats`` (DF11, DF17 and DF18 with one and two flipped low-confidence bits, DF20 with flipped bits left alone).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - A later reply's job took the other reply's amplitude and timing from that reply's slot, which another channel may have claimed meanwhile (pair on channel 0, slot reused by channel 3 before the second job runs).
+     - high
+     - At the overlap both replies' origin, amplitude, length, stamp and time-valid bit are copied into the channel's job registers and held until both jobs finish.
+     - ``overlaps`` (freed slot reused by channel 3 before the second job starts).
+   * - DR-15
+     - One lost PPS repeated a second, because the core counted only PPS edges while the channels free-ran.
+     - high
+     - The core free-runs like the channels, and a PPS advances the seconds only when half a nominal second has passed since the last advance.
+     - ``timebase`` (missing PPS, stamps after its return neither repeated nor skipped).
+   * - DR-16
+     - After a capture reset, the BIST or a stopped ADC clock, stamps were wrong by the missed samples until the next PPS, with nothing in the record to show it.
+     - high
+     - A time-valid bit per channel, cleared by capture reset, dropped samples or a gap of 16 cycles, set at the next PPS-flagged sample, and carried in every record.
+     - ``capture``, ``bist``, ``timebase`` (time-valid cleared and set again at the next PPS).
+   * - DR-17
+     - The scan capture cycle is timed in no mode: with ``test_mode`` 1 and ``scan_en`` 0 every domain runs on ``clk`` through the test multiplexers, and a fast ADC branch can break hold into the core.
+     - high
+     - Open. A capture mode (``test_mode`` 1, ``scan_en`` 0, every domain on ``clk`` at 40 ns) timed without the asynchronous exceptions is still to be added to the constraints and the sign-off configuration.
+     - Listed as open in ``signoff/pending``.
+   * - DR-18
+     - One long overlap heard on all four sectors needs eight slots when the overlapping reply also takes a slot.
+     - high
+     - The overlapping reply takes the channel's job entry, not a slot, and is decoded from the buffer alone.
+     - ``overlaps`` (all four sectors within 6 us, no slot drop); ``workload`` prints ``FIGURE slot_drops``.
+   * - DR-19
+     - A correct DF11 reply carries its interrogator code in the low 7 syndrome bits, so a repair against the full syndrome flips good bits.
+     - medium
+     - DF11 repairs match on syndrome bits 23 to 7 only, never flip the last 7 reply bits, and the low 7 bits are reported as the interrogator code.
+     - ``formats`` (correct DF11 replies to interrogators 1 and 3 left unchanged).
+   * - DR-20
+     - When an overlapping preamble's pulse falls on the earlier reply's first data bit (its origin from o+261 to o+359 of the earlier reply), the live decision of that bit, which sets the length, can be wrong, and a long reply is then handled as a short one.
+     - medium
+     - Open. The job could re-decide the first bit by amplitude and extend its span; until then the case is listed as a known weakness.
+     - Not covered; the bench keeps overlapping origins outside that window.

@@ -1,0 +1,389 @@
+Koszalite-MLAT interface
+========================
+
+This chapter gives what you see at the pins and registers of ``mlat_chip``, in enough detail to
+verify the chip from outside. The processing that turns samples into records is described in the
+specification (*Koszalite-MLAT specification*, sections "Signal processing" and "Time base").
+
+Ports
+-----
+
+Every signal port passes a pad of the IHP SG13G2 I/O library. Inputs use ``sg13g2_IOPadIn`` and
+outputs ``sg13g2_IOPadOut16mA``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Side
+     - Function
+   * - ``adc0_clk`` .. ``adc3_clk``
+     - in
+     - west (0, 1), south (2, 3)
+     - ADC clock, 40 MHz, forwarded by each ADC with its data
+   * - ``adc0_d[4:0]`` .. ``adc3_d[4:0]``
+     - in
+     - west (0, 1), south (2, 3)
+     - ADC sample, double data rate
+   * - ``rec_clk``
+     - out
+     - east
+     - record port clock, ``clk`` divided by 2
+   * - ``rec_data[7:0]``
+     - out
+     - east
+     - record byte
+   * - ``rec_valid``
+     - out
+     - east
+     - record byte valid
+   * - ``pps``
+     - in
+     - east
+     - one pulse per second, asynchronous
+   * - ``mon[3:0]``
+     - inout
+     - east
+     - analog pads reserved for the next revision's monitor, no core connection
+   * - ``clk``
+     - in
+     - north
+     - core clock, 117.5 MHz (25 MHz during scan shift)
+   * - ``rst_n``
+     - in
+     - north
+     - chip reset, active low, asynchronous
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - north
+     - host SPI, mode 0, up to 25 MHz
+   * - ``spi_miso``
+     - out
+     - north
+     - host SPI data out
+   * - ``irq``
+     - out
+     - north
+     - interrupt request, active-high level
+   * - ``test_mode``, ``scan_en``
+     - in
+     - north
+     - test controls, 0 in normal operation
+   * - ``scan_in[7:0]``
+     - in
+     - north
+     - scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - north
+     - scan chain outputs
+
+The ring also holds 6 VDD, 6 VSS, 6 IOVDD and 6 IOVSS pads. The core supply (VDD, VSS) is 1.2 V
+nominal and the I/O supply 3.3 V.
+
+ADC input
+---------
+
+Each ADC delivers 10-bit log video at 40 MSPS on five pins at double data rate. At a rising edge of
+``adcN_clk`` the pins carry bits 9 to 5 of a sample, and at the following falling edge bits 4 to 0
+of the same sample. Data is valid from 5.5 ns after each edge at the pin to the next edge.
+
+The chip takes one sample per ADC clock period. When the capture FIFO of a channel is full the
+sample is dropped and counted in ``DROPPED0`` to ``DROPPED3``. Samples that arrive while a channel
+is held in capture reset are discarded without being counted, and the channel's time-valid bit is
+cleared (see `Resets`_).
+
+Record output port
+------------------
+
+Each decoded reply leaves as one record. ``rec_clk`` toggles at every rising edge of ``clk``, so
+its period is 17.02 ns. ``rec_data`` and ``rec_valid`` change only just after a rising edge of
+``rec_clk`` at the pin, and you sample them on the next rising edge of ``rec_clk``. The output
+delay budget is 7.7 ns of the 17.0 ns period, and the minimum is 0.
+
+A record is 24 bytes (short reply) or 32 bytes (long reply), sent on consecutive ``rec_clk``
+cycles with ``rec_valid`` high, most significant byte of word 0 first. ``rec_valid`` is low for at
+least one ``rec_clk`` cycle between records, and ``rec_data`` is 0 while ``rec_valid`` is low.
+
+.. list-table:: Record words
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 63:62
+     - channel
+   * - 0
+     - 61
+     - long reply (112 bits)
+   * - 0
+     - 60
+     - overlapped, decoded again from the sample buffer
+   * - 0
+     - 59
+     - repair attempted
+   * - 0
+     - 58:57
+     - number of bits changed by the repair (0 to 2)
+   * - 0
+     - 56
+     - time valid
+   * - 0
+     - 55:48
+     - reference amplitude of the preamble
+   * - 0
+     - 47:0
+     - stamp: seconds in 47:30, samples since the second's PPS in 29:4, sixteenths of a sample in 3:0
+   * - 1
+     - 63:40
+     - syndrome of the final reply bits
+   * - 1
+     - 39:32
+     - number of low-confidence bits
+   * - 1
+     - 31:0
+     - 0
+   * - 2
+     - 63:0
+     - reply bits 1 to 64, bit 1 (the first sent) in bit 63; a short reply has bits 1 to 56 in 63:8 and 0 in 7:0
+   * - 3
+     - 63:16
+     - long replies only: reply bits 65 to 112, with 0 in 15:0
+
+Records leave in the order in which the record queue accepted them. The order between channels,
+and between a reply decoded live and one decoded again by the resolver, is free, so you must match
+records as a set. The queue holds 512 words (128 long records). A record that finds too little space
+is dropped whole. This revision has no counter of such drops.
+
+Host interface (SPI)
+--------------------
+
+The SPI slave works in mode 0 (clock idle low, data sampled on the rising edge of ``spi_sclk``).
+A frame is 48 bits, most significant bit first, with ``spi_cs_n`` low throughout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame bits
+     - Content
+   * - 1
+     - 1 for a read, 0 for a write
+   * - 2 to 8
+     - register address A[6:0]
+   * - 9 to 16
+     - dummy bits
+   * - 17 to 48
+     - data D[31:0]
+
+A write takes effect after the 48th bit. A frame with fewer bits writes nothing, and bits after the
+48th are ignored. You may raise ``spi_cs_n`` right after the last falling edge of ``spi_sclk``.
+Leave at least 0.5 us between the ends of two frames.
+
+For a read, ``spi_miso`` is launched on rising edges of ``spi_sclk``. Data bit 31 is driven from the
+16th rising edge, so you sample it at the 17th, and each later rising edge gives the next bit. The
+output delay budget is 20 ns of the 40 ns period, counted from the rising edge that launches the
+bit. Outside the data bits ``spi_miso`` is 0. The value is the register's content at some cycle
+between the end of the address and the 16th rising edge.
+
+Registers
+---------
+
+All registers are 32 bits wide. Bits not listed read 0 and ignore writes, and unlisted addresses
+read 0. Every register takes its reset value when ``rst_n`` is asserted. The soft resets do not
+change any register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4D4C0001
+     - chip identifier and revision
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] core soft reset, [7:4] capture reset of channels 3 to 0 (1 holds the unit in reset)
+   * - 0x02
+     - ``STATUS``
+     - RO
+     - 0
+     - [3:0] time valid of channels 3 to 0, [7:4] missing PPS of channels 3 to 0 (sticky), [8] BIST busy, [9] BIST done, [10] BIST failed
+   * - 0x03
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - one enable for each bit of ``IRQ_STATUS``
+   * - 0x04
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - [0] PPS seen by the core, [1] PPS missing at the core, [2] BIST done, [3] sample dropped, [4] detection lost for want of a slot, [11:8] missing PPS of channels 3 to 0
+   * - 0x08 to 0x0F
+     - ``COMPAND0`` to ``COMPAND7``
+     - RW
+     - base 32 times the segment, slope 16
+     - [7:0] base, [13:8] slope of one companding segment
+   * - 0x10
+     - ``CFAR_OFFSET``
+     - RW
+     - 24
+     - [7:0] threshold offset above the noise floor
+   * - 0x11
+     - ``HALF_AMP``
+     - RW
+     - 16
+     - [7:0] drop from the pulse amplitude to its half-amplitude point, in log units
+   * - 0x12
+     - ``RETRIGGER``
+     - RW
+     - 24
+     - [7:0] amount by which an overlapping preamble must exceed the reply in progress
+   * - 0x13
+     - ``CONF_DIFF``
+     - RW
+     - 16
+     - [7:0] least chip difference, per sample, for a confident bit
+   * - 0x14
+     - ``CONF_AGREE``
+     - RW
+     - 12
+     - [7:0] largest distance from the reference amplitude for a confident bit
+   * - 0x18
+     - ``NOMINAL_SAMPLES``
+     - RW
+     - 40,000,000
+     - [25:0] samples in a nominal second
+   * - 0x19
+     - ``TOL_SAMPLES``
+     - RW
+     - 4,000
+     - [25:0] samples past the nominal second before a channel declares its PPS missing
+   * - 0x1A
+     - ``NOMINAL_CYCLES``
+     - RW
+     - 117,500,000
+     - [27:0] core cycles in a nominal second
+   * - 0x1B
+     - ``TOL_CYCLES``
+     - RW
+     - 11,750
+     - [27:0] core cycles past the nominal second before the core declares its PPS missing
+   * - 0x1C
+     - ``SECONDS``
+     - RW
+     - 0
+     - [17:0] seconds count of the core
+   * - 0x20 to 0x23
+     - ``PPS_PERIOD0`` to ``PPS_PERIOD3``
+     - RO
+     - 0
+     - [25:0] samples between the last two PPS-flagged samples of the channel
+   * - 0x24 to 0x27
+     - ``DROPPED0`` to ``DROPPED3``
+     - RO, cleared by a write
+     - 0
+     - [15:0] samples dropped at a full FIFO, saturating
+   * - 0x28
+     - ``SLOT_DROPS``
+     - RO, cleared by a write
+     - 0
+     - [15:0] detections lost for want of a slot or job entry, saturating
+   * - 0x29
+     - ``REDECODE_MAX``
+     - RO, cleared by a write
+     - 0
+     - [15:0] worst re-decode time in core cycles
+   * - 0x2A
+     - ``RECORDS``
+     - RO, cleared by a write
+     - 0
+     - [15:0] records accepted by the record queue, wrapping
+   * - 0x2B
+     - ``OVERLAPS``
+     - RO, cleared by a write
+     - 0
+     - [15:0] overlaps detected, wrapping
+   * - 0x30
+     - ``BIST_CONTROL``
+     - RW
+     - 0
+     - [0] write 1 to start the memory BIST; reads 0
+   * - 0x31
+     - ``BIST_RESULT``
+     - RO
+     - 0
+     - [9:0] failing macro (channel 0 bank 0, channel 0 bank 1, ... channel 3 bank 1, queue low, queue high), [16] done, [17] busy
+
+``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its bit in ``IRQ_ENABLE``.
+
+Requests that meet
+------------------
+
+Where two requests reach one register or resource in the same cycle, the outcome is fixed as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Write of 1 to an ``IRQ_STATUS`` bit in the cycle in which the event sets it
+     - the bit stays set (the event wins)
+   * - Write to a counter (``DROPPED``, ``SLOT_DROPS``, ``RECORDS``, ``OVERLAPS``) in the cycle of an increment
+     - the counter becomes 1 (the increment is kept)
+   * - Write to ``REDECODE_MAX`` in the cycle of a new measurement
+     - the register takes the new measurement
+   * - Write to ``SECONDS`` in the cycle of a PPS advance
+     - the written value is kept and the advance is lost
+   * - Capture write and a preamble edge read or a resolver read on one bank of a channel
+     - the capture write goes first and the read waits one cycle or more
+   * - Preamble edge read and resolver read on one channel
+     - the edge read goes first
+   * - Two detections on different channels in one cycle
+     - slots are given in channel order, channel 0 first, each to the lowest free slot
+   * - Slot record and resolver record at the back end in one cycle
+     - the order is free; both are accepted
+   * - ``BIST_CONTROL`` start while the BIST is busy
+     - ignored
+   * - BIST against traffic
+     - the BIST holds the core and every capture side in reset while it runs, so traffic stops and no record refers to a word that the BIST wrote
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through a synchronizer in ``clk`` and in each
+``adcN_clk`` domain. It clears every register, counter, FIFO, slot and queue. Three resets act on
+one part of the chip alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - How it is applied
+     - What it clears
+     - What you see at the ports
+   * - Core soft reset
+     - ``CONTROL[0]`` = 1, or the BIST while it runs
+     - CFAR, preamble detectors, slots, job entries, resolver, record queue (queued records are lost), output port, every channel's sample numbering and time counters
+     - no record starts, a record being sent stops at once with ``rec_valid`` low; samples are discarded; registers and SPI work
+   * - Capture reset of channel c
+     - ``CONTROL[4+c]`` = 1, the core soft reset, or the BIST
+     - both sides of the channel's FIFO and both pointer synchronizers, packer, buffer write pointer, CFAR, detector, time counters, time-valid bit, and the channel's slot and resolver jobs (no record)
+     - the channel's samples are discarded; its ``PPS_PERIOD`` and ``DROPPED`` registers read 0 while it is held; the FIFO reads empty until both sides have left reset
+   * - SPI reset
+     - ``spi_cs_n`` high
+     - the SPI bit counter only
+     - a frame cut short writes nothing; a completed write still takes effect
+
+No port accepts a transfer while the logic behind it is in reset. The first sample after a capture
+reset ends is accepted in the first ADC cycle in which both FIFO sides have left reset. An SPI
+frame may start in the first cycle after ``rst_n`` is released.

@@ -1,0 +1,549 @@
+#!/usr/bin/env python3
+# Bench case generator
+
+import argparse
+import multiprocessing
+import os
+import sys
+
+import numpy as np
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import modes
+import scenario as sc
+from scenario import Scenario
+
+COMMAND = "python3 model/generate.py"
+NOMINAL = 8000
+TOLERANCE = 200
+SECOND_NS = NOMINAL * 25
+
+
+def start_run(run, seconds=0x2A5A0):
+    run.event(0, sc.OP_RESET_ASSERT)
+    run.event(400, sc.OP_RESET_RELEASE)
+    run.window("rst", range(4), -1000, 500, 150)
+    time_ns = run.read(1000, 0x00, 0x4D4C0001)
+    time_ns = run.setup_time(time_ns, NOMINAL, TOLERANCE, seconds)
+    first = run.pps_at(time_ns + 1000)
+    return first
+
+
+def pps_train(run, first, count, skip=()):
+    times = []
+    for index in range(1, count + 1):
+        if index in skip:
+            continue
+        times.append(run.pps_at(first + index * SECOND_NS))
+    return times
+
+
+def sample_of(run, channel, time_ns):
+    return run.sample_at(channel, time_ns)
+
+
+def weak_positions(rng, count, low, high):
+    return sorted(int(value) for value in rng.choice(np.arange(low, high), size=count, replace=False))
+
+
+def weak_reply(run, channel, sample, bits, amplitude, positions, label, expect):
+    # Put a slightly stronger pulse in the wrong chip, so the bit flips with low confidence
+    weak = {position: (amplitude - 24, amplitude - 8) for position in positions}
+    entry = run.reply(channel, sample, bits, amplitude, weak=weak, label=label)
+    entry["expect"] = expect
+    return entry
+
+
+def formats_run():
+    run = Scenario("formats", 760, seed=11)
+    rng = run.rng
+    first = start_run(run)
+    pps_train(run, first, 3)
+    time_ns = first + 6000
+    plan = [
+        [("DF11", {"ic": 1}), ("DF17", {"weak": 1}), ("DF20", {"weak": 2}), ("DF5", {})],
+        [("DF11", {"ic": 3}), ("DF17", {"weak": 2}), ("DF4", {}), ("DF18", {})],
+        [("DF11", {"weak": 1}), ("DF20", {"weak": 1}), ("DF17", {}), ("DF11", {"ic": 0})],
+        [("DF11", {"weak": 2}), ("DF18", {"weak": 1}), ("DF17", {"weak": 0, "amp": 130}), ("DF20", {})],
+    ]
+    for channel in range(4):
+        when = time_ns + 2000 * channel
+        for kind, options in plan[channel]:
+            if kind == "DF11":
+                bits = modes.df11(5, int(rng.integers(1, 1 << 24)), options.get("ic", 0))
+            else:
+                bits = modes.random_reply(rng, kind)
+            amplitude = options.get("amp", int(rng.integers(160, 420)))
+            sample = sample_of(run, channel, when)
+            count = options.get("weak", 0)
+            label = f"{kind} ch{channel} {options}"
+            if count:
+                high = 49 if kind == "DF11" else len(bits) - 1
+                positions = weak_positions(rng, count, 8, high)
+                repairable = kind in ("DF11", "DF17", "DF18")
+                expect = {"kind": "single", "attempted": int(repairable), "changed": count if repairable else 0,
+                          "correct": int(repairable)}
+                weak_reply(run, channel, sample, bits, amplitude, positions, label, expect)
+            else:
+                entry = run.reply(channel, sample, bits, amplitude, label=label)
+                entry["expect"] = {"kind": "single", "attempted": 0, "changed": 0, "correct": 1}
+            when += (len(bits) * 1000 + 8000 + 20000 + int(rng.integers(0, 9000)))
+    run.final = {"time": run.duration_ns - 30000, "figures": None, "counts": True}
+    return run
+
+
+SHORT_KINDS = ("DF11", "DF4", "DF5")
+LONG_KINDS = ("DF17", "DF18", "DF20")
+
+
+def place(run, channel, sample, kind, amplitude=None, expect=None, low_phase=False, label=None):
+    bits = modes.random_reply(run.rng, kind)
+    if amplitude is None:
+        amplitude = int(run.rng.integers(160, 400))
+    entry = run.reply(channel, sample, bits, amplitude, low_phase=low_phase,
+                      label=label or f"{kind} ch{channel} at {sample}")
+    if expect is not None:
+        entry["expect"] = expect
+    return entry
+
+
+def last_sample(entry):
+    return entry["sample"] + (4799 if len(entry["bits"]) == 112 else 2559)
+
+
+def pair(run, channel, sample, kind_first, kind_second, offset, amplitude=None, label=""):
+    rng = run.rng
+    if amplitude is None:
+        amplitude = int(rng.integers(150, 260))
+    first = place(run, channel, sample, kind_first, amplitude, expect={"kind": "first"},
+                  label=f"{label} first ch{channel} at {sample}")
+    second = place(run, channel, sample + offset, kind_second, amplitude + int(rng.integers(150, 260)),
+                   expect={"kind": "second"}, low_phase=True, label=f"{label} second ch{channel}")
+    return first, second
+
+
+def random_kind(rng, long_reply=None):
+    if long_reply is None:
+        long_reply = rng.random() < 0.5
+    kinds = LONG_KINDS if long_reply else SHORT_KINDS
+    return kinds[int(rng.integers(0, len(kinds)))]
+
+
+def clear_of_flags(run, channel, sample):
+    if not hasattr(run, "flag_cache"):
+        run.flag_cache = {}
+    if channel not in run.flag_cache:
+        run.flag_cache[channel] = run.flagged_samples(channel, run.edge_times(channel))
+    return all(not (sample - 20 <= flag <= sample + 300) for flag in run.flag_cache[channel])
+
+
+def busy_traffic(run, channel, sample, stop_sample, pair_share=0.75):
+    """Fill a channel with overlapped pairs and single replies, back to back."""
+    rng = run.rng
+    placed = []
+    while True:
+        while not clear_of_flags(run, channel, sample):
+            sample += 150
+        if rng.random() < pair_share:
+            kind_first = random_kind(rng)
+            last = 4799 if kind_first in LONG_KINDS else 2559
+            offset = int(rng.integers(201, last - 199 + 1))
+            while not clear_of_flags(run, channel, sample + offset):
+                offset = int(rng.integers(201, last - 199 + 1))
+            entries = pair(run, channel, sample, kind_first, random_kind(rng), offset)
+        else:
+            entries = (place(run, channel, sample, random_kind(rng), expect={"kind": "single"}),)
+        end = max(last_sample(entry) for entry in entries)
+        if end > stop_sample:
+            for entry in entries:
+                run.replies.remove(entry)
+            break
+        placed.extend(entries)
+        sample = end + int(rng.integers(450, 900))
+    return placed
+
+
+def finish_checks(run, time_ns, slot_drops=0, overlaps=None, records=None, figures=True):
+    """Add the closing register checks and the end of the run."""
+    if figures and overlaps:
+        run.event(time_ns, sc.OP_FIGURE_REDECODE)
+        time_ns += sc.FRAME_NS + 600
+    for channel in range(4):
+        if channel in getattr(run, "dropping", ()):
+            run.event(time_ns + 600, sc.OP_READ_NONZERO, 0x24 + channel, 0, 0xFFFF)
+            time_ns += 600 + sc.FRAME_NS
+            continue
+        time_ns = run.read(time_ns + 600, 0x24 + channel, 0, 0xFFFF)
+    time_ns = run.read(time_ns + 600, 0x28, slot_drops, 0xFFFF)
+    if overlaps is not None:
+        time_ns = run.read(time_ns + 600, 0x2B, overlaps, 0xFFFF)
+    if records is not None:
+        time_ns = run.read(time_ns + 600, 0x2A, records, 0xFFFF)
+    for address, value, expect, mask in getattr(run, "closing", ()):
+        if value is not None:
+            time_ns = run.write(time_ns + 600, address, value)
+        time_ns = run.read(time_ns + 600, address, expect, mask)
+    run.finish(time_ns + 600)
+
+
+def workload_run():
+    run = Scenario("workload", 2700, seed=5)
+    first = start_run(run)
+    pps_train(run, first, 13)
+    stop_ns = run.duration_ns - 90000
+    for channel in range(4):
+        sample = sample_of(run, channel, first + 4000 + 9000 * channel)
+        busy_traffic(run, channel, sample, sample_of(run, channel, stop_ns))
+    run.final = {"time": run.duration_ns - 60000, "figures": "all", "counts": True}
+    run.end_ns = run.duration_ns - 20000
+    return run
+
+
+def overlaps_run():
+    run = Scenario("overlaps", 1500, seed=7)
+    rng = run.rng
+    first = start_run(run)
+    pps_train(run, first, 7)
+    base = first + 5000
+
+    run.write(first + 2500, 0x03, 0x010)
+
+    # Earliest and latest second preamble in a long reply
+    sample = sample_of(run, 0, base)
+    pair(run, 0, sample, "DF17", "DF11", 201, label="earliest")
+    sample = sample_of(run, 1, base)
+    pair(run, 1, sample, "DF20", "DF17", 4600, label="latest")
+
+    # One overlap on two adjacent sectors, then on all four within 6 us
+    when = base + 250000
+    for channel in (2, 3):
+        pair(run, channel, sample_of(run, channel, when + 1500 * channel), "DF18", "DF5", 1300, label="adjacent")
+    when = base + 420000
+    for channel in range(4):
+        pair(run, channel, sample_of(run, channel, when + 1700 * channel), "DF17", "DF17", 2100, label="four")
+
+    # Freed slot taken by another channel before the second job runs
+    when = base + 640000
+    sample = sample_of(run, 0, when)
+    first_entry, second_entry = pair(run, 0, sample, "DF11", "DF20", 400, label="reuse")
+    reuse = sample_of(run, 3, when + 25 * 3200)
+    place(run, 3, reuse, "DF18", 520, expect={"kind": "single"}, label="reuse third")
+
+    # Weaker preamble inside a reply is ignored, a third one is lost
+    when = base + 640000
+    sample = sample_of(run, 1, when)
+    entry = place(run, 1, sample, "DF17", 200, expect={"kind": "single"}, label="ignored host")
+    place(run, 1, sample + 1500, "DF11", 200 + 56, low_phase=True, label="ignored weak")
+    sample = sample_of(run, 2, when)
+    pair(run, 2, sample, "DF20", "DF18", 500, amplitude=150, label="lost")
+    place(run, 2, sample + 1300, "DF4", 150 + 200 + 200, low_phase=True, label="lost third")
+    run.event(run.duration_ns - 42000, sc.OP_IRQ, 0, 1)
+    run.closing = [(0x29, 0, 0, 0xFFFF), (0x28, 0, 0, 0xFFFF), (0x2B, 0, 0, 0xFFFF), (0x04, 0x010, 0, 0x010)]
+    run.final = {"time": run.duration_ns - 40000, "figures": "redecode", "counts": False}
+    return run
+
+
+def clocks_run():
+    run = Scenario("clocks", 1000, seed=9)
+    for channel, period in enumerate((24960, 25040, 24992, 25008)):
+        run.set_period(channel, period)
+    first = start_run(run)
+    pps_train(run, first, 4)
+    for channel in range(4):
+        sample = sample_of(run, channel, first + 6000 + 7000 * channel)
+        busy_traffic(run, channel, sample, sample_of(run, channel, first + 750000), pair_share=0.5)
+    time_ns = first + 2 * SECOND_NS + 30000
+    for channel in range(4):
+        time_ns = run.read(time_ns, 0x20 + channel, run.pps_period(channel, time_ns), 0x3FFFFFF) + 600
+    time_ns = run.read(time_ns, 0x02, 0x000F, 0x00FF)
+    run.final = {"time": run.duration_ns - 35000, "figures": "redecode", "counts": True}
+    return run
+
+
+def traffic_with_breaks(run, channel, start_ns, stop_ns, breaks, pair_share=0.6):
+    """Busy traffic with a reply cut by each break (reset start, reset end in ns)."""
+    rng = run.rng
+    time_ns = start_ns
+    for break_start, break_end in sorted(breaks) + [(stop_ns, None)]:
+        if break_end is None:
+            busy_traffic(run, channel, sample_of(run, channel, time_ns), sample_of(run, channel, stop_ns),
+                         pair_share)
+            break
+        long_reply = rng.random() < 0.5
+        lead = 110000 if long_reply else 50000
+        busy_traffic(run, channel, sample_of(run, channel, time_ns),
+                     sample_of(run, channel, break_start - lead - 15000), pair_share)
+        place(run, channel, sample_of(run, channel, break_start - lead), random_kind(rng, long_reply),
+              expect="none", label=f"cut ch{channel} at {break_start}")
+        time_ns = max(break_end, break_start - lead + (120000 if long_reply else 64000)) + 25000
+
+
+def timebase_run():
+    run = Scenario("timebase", 1000, seed=13)
+    rng = run.rng
+    first = start_run(run)
+    second = pps_train(run, first, 4, skip=(2,))
+    p2, p4, p5 = second
+
+    run.write(first + 3000, 0x03, 0x00A)
+
+    # Stop channel 1 for 30 us
+    stop = sample_of(run, 1, first + 50000)
+    run.add_segment(1, stop, 25000, 30000000)
+    place(run, 1, sample_of(run, 1, first + 95000), "DF11", expect={"kind": "single"}, label="after stop")
+    run.read(first + 170000, 0x02, 0x000D, 0x000F)
+
+    # Edge of a reply before the flagged sample, detection after it
+    flags = run.flagged_samples(2, run.edge_times(2))
+    flag = [value for value in flags if value > sample_of(run, 2, p2 - 5000)][0]
+    place(run, 2, flag - 100, "DF17", expect={"kind": "single"}, label="edge before flag")
+    run.read(p2 + 15000, 0x02, 0x000F, 0x000F)
+    for channel in (0, 1, 3):
+        place(run, channel, sample_of(run, channel, p2 + 20000 + 9000 * channel), random_kind(rng),
+              expect={"kind": "single"}, label=f"second two ch{channel}")
+
+    # Missing PPS: every channel free-runs, then rejoins
+    for channel in range(4):
+        place(run, channel, sample_of(run, channel, p2 + 225000 + 8000 * channel), random_kind(rng),
+              expect={"kind": "single"}, label=f"free second ch{channel}")
+    run.event(p2 + 299000, sc.OP_IRQ, 0, 1)
+    run.read(p2 + 300000, 0x02, 0x00FF, 0x00FF)
+    run.read(p2 + 303000, 0x04, 0xF03, 0xF03)
+    end = run.write(p2 + 306000, 0x04, 0xF02)
+    run.event(end + 500, sc.OP_IRQ, 0, 0)
+    run.read(p2 + 309000, 0x02, 0x000F, 0x00FF)
+    run.read(p2 + 312000, 0x04, 0x001, 0xF03)
+    for channel in range(4):
+        place(run, channel, sample_of(run, channel, p4 + 6000 + 8000 * channel), random_kind(rng, False),
+              expect={"kind": "single"}, label=f"after return ch{channel}")
+
+    # Drop samples on channel 3 with a burst of fast clock edges
+    burst = sample_of(run, 3, p4 + 105000)
+    run.add_segment(3, burst, 5000)
+    run.add_segment(3, burst + 400, 25000)
+    run.drop_bursts.append((3, burst, burst + 400))
+    run.dropping = (3,)
+    after = p4 + 116000
+    run.event(after - 500, sc.OP_IRQ, 0, 1)
+    run.read(after, 0x02, 0x0007, 0x000F)
+    run.event(after + 2600, sc.OP_READ_NONZERO, 0x24 + 3, 0, 0xFFFF)
+    run.read(after + 5200, 0x04, 0x008, 0x008)
+    place(run, 3, sample_of(run, 3, after + 9000), "DF11", expect={"kind": "single"}, label="after drops")
+    place(run, 3, sample_of(run, 3, p5 + 8000), "DF18", expect={"kind": "single"}, label="after drops and PPS")
+    run.read(p5 + 5000, 0x02, 0x000F, 0x000F)
+    run.final = {"time": run.duration_ns - 50000, "figures": None, "counts": True}
+    return run
+
+
+def reset_run():
+    run = Scenario("reset", 820, seed=17)
+    first = start_run(run)
+    pps_train(run, first, 3)
+    reset_at = first + 300000
+    release = reset_at + 3000
+    for channel in range(4):
+        traffic_with_breaks(run, channel, first + 5000 + 4000 * channel, first + 740000,
+                            [(reset_at, release + 1000)])
+    run.event(reset_at, sc.OP_RESET_ASSERT)
+    run.read(reset_at + 300, 0x00, 0, 0xFFFFFFFF)
+    run.event(release, sc.OP_RESET_RELEASE)
+    run.window("rst", range(4), reset_at, release + 100, 150)
+    run.read(release + 4, 0x00, 0x4D4C0001)
+    run.setup_time(release + 2000, NOMINAL, TOLERANCE, 0x1234)
+    run.read(release + 20000, 0x02, 0x0000, 0x000F)
+    run.final = {"time": run.duration_ns - 40000, "figures": "redecode", "counts": False}
+    return run
+
+
+def capture_run():
+    run = Scenario("capture", 860, seed=19)
+    first = start_run(run)
+    pps_train(run, first, 4)
+    starts = [first + 240000 + 70000 * channel for channel in range(4)]
+    for channel in range(4):
+        start = starts[channel]
+        traffic_with_breaks(run, channel, first + 5000 + 4000 * channel, first + 780000,
+                            [(start, start + 8000)])
+    for channel, start in enumerate(starts):
+        time_ns = run.write(start, 0x01, 1 << (4 + channel))
+        time_ns = run.read(time_ns + 600, 0x20 + channel, 0, 0x3FFFFFF)
+        if channel < 3:
+            run.event(time_ns + 600, sc.OP_READ_NONZERO, 0x20 + channel + 1, 0, 0x3FFFFFF)
+        time_ns += 600 + sc.FRAME_NS
+        end = run.write(time_ns + 600, 0x01, 0)
+        run.window("capture", (channel,), start + sc.FRAME_NS + sc.WRITE_SETTLE_NS,
+                   end + sc.WRITE_SETTLE_NS, 150)
+        run.read(end + 3000, 0x02, 0, 1 << channel)
+    run.read(first + 790000, 0x02, 0x000F, 0x000F)
+    run.final = {"time": run.duration_ns - 40000, "figures": "redecode", "counts": False}
+    return run
+
+
+def core_reset_run():
+    run = Scenario("core_reset", 700, seed=23)
+    first = start_run(run)
+    pps_train(run, first, 3)
+    start = first + 280000
+    for channel in range(4):
+        traffic_with_breaks(run, channel, first + 5000 + 4000 * channel, first + 640000, [(start, start + 9000)])
+    time_ns = run.write(start, 0x01, 1)
+    run.event(time_ns + 500, sc.OP_QUIET_ON)
+    time_ns = run.read(time_ns + 600, 0x00, 0x4D4C0001)
+    time_ns = run.read(time_ns + 600, 0x20, 0, 0x3FFFFFF)
+    time_ns = run.read(time_ns + 600, 0x1A, round(NOMINAL * 25000 / sc.CLK_PS))
+    end = run.write(time_ns + 600, 0x01, 0)
+    run.event(end, sc.OP_QUIET_OFF)
+    run.window("core", range(4), start + sc.FRAME_NS + sc.WRITE_SETTLE_NS, end + sc.WRITE_SETTLE_NS, 150)
+    run.read(end + 3000, 0x02, 0x0000, 0x000F)
+    run.read(first + 2 * SECOND_NS + 10000, 0x02, 0x000F, 0x000F)
+    run.final = {"time": run.duration_ns - 40000, "figures": "redecode", "counts": False}
+    return run
+
+
+def spi_run():
+    run = Scenario("spi", 900, seed=29)
+    rng = run.rng
+    first = start_run(run)
+    pps_train(run, first, 4)
+
+    # Frames cut short, each followed at once by a whole frame
+    time_ns = first + 3000
+    run.event(time_ns, sc.OP_ABORT, 0x10, 99, 47)
+    time_ns = run.read(time_ns + 47 * 40 + 20, 0x00, 0x4D4C0001)
+    run.event(time_ns + 600, sc.OP_ABORT, 0x80 | 0x00, 0, 20)
+    time_ns = run.read(time_ns + 600 + 20 * 40 + 20, 0x10, 24)
+
+    # Register write and read back, unlisted and read-only addresses
+    time_ns = run.write(time_ns + 600, 0x03, 0x001)
+    time_ns = run.read(time_ns + 600, 0x03, 0x001, 0xFFF)
+    time_ns = run.write(time_ns + 600, 0x05, 0xFFFFFFFF)
+    time_ns = run.read(time_ns + 600, 0x05, 0)
+    time_ns = run.read(time_ns + 600, 0x7F, 0)
+    time_ns = run.write(time_ns + 600, 0x00, 0x12345678)
+    time_ns = run.read(time_ns + 600, 0x00, 0x4D4C0001)
+    time_ns = run.read(time_ns + 600, NOMINAL_SAMPLES_ADDRESS, NOMINAL, 0x3FFFFFF)
+    time_ns = run.read(time_ns + 600, 0x19, TOLERANCE, 0x3FFFFFF)
+    time_ns = run.read(time_ns + 600, 0x2A, 0, 0xFFFF)
+
+    # Traffic, with reads in between
+    traffic_end = first + 255000
+    for channel in range(4):
+        busy_traffic(run, channel, sample_of(run, channel, time_ns + 6000 + 3000 * channel),
+                     sample_of(run, channel, traffic_end), 0.5)
+    run.event(first + 1000 + SECOND_NS, sc.OP_IRQ, 0, 1)
+    run.read(first + 4000 + SECOND_NS, 0x04, 0x001, 0x001)
+    end = run.write(first + 7000 + SECOND_NS, 0x04, 0x001)
+    run.event(end + 1000, sc.OP_IRQ, 0, 0)
+    run.read(end + 1500, 0x04, 0x000, 0x001)
+    run.read(end + 5000, 0x00, 0x4D4C0001)
+    run.read(end + 8000, 0x1C, 0x2A5A1, 0x3FFFF)
+
+    # Change the processing registers while every channel is quiet
+    time_ns = traffic_end + 35000
+    settings = [(0x10, 30), (0x11, 20), (0x13, 10), (0x14, 6), (0x12, 24), (0x0F, (40 << 8) | 180)]
+    for address, value in settings:
+        time_ns = run.write(time_ns, address, value) + 600
+        mask = 0x3FFF if address < 0x10 else 0xFF
+        time_ns = run.read(time_ns, address, value, mask) + 600
+    for segment in range(7):
+        time_ns = run.read(time_ns, 0x08 + segment, (16 << 8) | (32 * segment), 0x3FFF) + 600
+    time_ns = run.write(time_ns, 0x2A, 0) + 600
+    time_ns = run.read(time_ns, 0x2A, 0, 0xFFFF) + 600
+
+    # Traffic with the new settings, one reply in the top companding segment
+    place(run, 0, sample_of(run, 0, time_ns + 30000), "DF17", 840, expect={"kind": "single"}, label="top segment")
+    for channel in range(4):
+        busy_traffic(run, channel, sample_of(run, channel, time_ns + 200000 + 3000 * channel),
+                     sample_of(run, channel, first + 820000), 0.5)
+    run.final = {"time": run.duration_ns - 40000, "figures": "redecode", "counts": False}
+    return run
+
+
+def bist_run():
+    run = Scenario("bist", 760, seed=31)
+    first = start_run(run)
+    pps_train(run, first, 3)
+    start = first + 240000
+    hold_ns = BIST_CYCLES * sc.CLK_PS // 1000
+    for channel in range(4):
+        traffic_with_breaks(run, channel, first + 5000 + 4000 * channel, first + 700000,
+                            [(start, start + hold_ns + 25000)])
+    run.write(start - 3000, 0x03, 0x004)
+    time_ns = run.write(start, BIST_CONTROL_ADDRESS, 1)
+    run.event(time_ns + 300, sc.OP_IRQ, 0, 0)
+    run.event(time_ns + 500, sc.OP_QUIET_ON)
+    run.read(time_ns + 600, 0x02, 0x100, 0x700)
+    run.read(time_ns + 3200, 0x31, 0x20000, 0x303FF)
+    run.event(time_ns + hold_ns - 5000, sc.OP_QUIET_OFF)
+    run.window("bist", range(4), time_ns + sc.WRITE_SETTLE_NS, time_ns + sc.WRITE_SETTLE_NS + hold_ns, 3000)
+    after = time_ns + hold_ns + 6000
+    run.read(after, 0x31, 0x10000, 0x303FF)
+    run.read(after + 2600, 0x02, 0x200, 0x70F)
+    run.event(after - 500, sc.OP_IRQ, 0, 1)
+    run.read(after + 5200, 0x04, 0x004, 0x004)
+    run.read(first + 2 * SECOND_NS + 10000, 0x02, 0x20F, 0x70F)
+    run.final = {"time": run.duration_ns - 40000, "figures": "redecode", "counts": False}
+    return run
+
+
+NOMINAL_SAMPLES_ADDRESS = 0x18
+BIST_CONTROL_ADDRESS = 0x30
+BIST_CYCLES = 5200
+
+
+RUNS = {
+    "formats": formats_run,
+    "workload": workload_run,
+    "overlaps": overlaps_run,
+    "clocks": clocks_run,
+    "timebase": timebase_run,
+    "reset": reset_run,
+    "capture": capture_run,
+    "core_reset": core_reset_run,
+    "spi": spi_run,
+    "bist": bist_run,
+}
+
+
+def generate(name, directory):
+    run = RUNS[name]()
+    records, info = run.expected()
+    run.verify(info)
+    final = run.final
+    time_ns = final["time"]
+    if final["figures"] and info["overlaps"]:
+        run.event(time_ns, sc.OP_FIGURE_REDECODE)
+        time_ns += sc.FRAME_NS + 600
+    if final["figures"] == "all":
+        run.event(time_ns, sc.OP_FIGURE_DROPS)
+        time_ns += 6 * (sc.FRAME_NS + 600)
+    counts = final["counts"]
+    finish_checks(run, time_ns, slot_drops=info["slot_drops"], overlaps=info["overlaps"] if counts else None,
+                  records=len(records) if counts else None, figures=False)
+    run.write_files(directory, COMMAND, records)
+    long_count = sum(1 for record in records if len(record["words"]) == 4)
+    lines = [f"{name}: {len(records)} records ({long_count} long), {info['overlaps']} overlaps, "
+             f"{info['slot_drops']} slot drops, {info['ignored']} ignored matches"]
+    lines += [f"  note: {note}" for note in sorted(set(run.notes))]
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="*", help="runs to generate, all by default")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
+                                                       "tests", "cases"))
+    parser.add_argument("--jobs", type=int, default=2)
+    arguments = parser.parse_args()
+    names = arguments.runs or list(RUNS)
+    print(f"generating {' '.join(names)}", flush=True)
+    with multiprocessing.Pool(arguments.jobs) as pool:
+        waiting = [pool.apply_async(generate, (name, arguments.out)) for name in names]
+        for result in waiting:
+            print(result.get(), flush=True)
+
+
+if __name__ == "__main__":
+    main()

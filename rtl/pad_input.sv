@@ -1,0 +1,13 @@
+// Input pad
+
+module pad_input (
+  input  wire  pad,
+  output logic p2c
+);
+
+  sg13g2_IOPadIn u_cell (
+    .pad (pad),
+    .p2c (p2c)
+  );
+
+endmodule

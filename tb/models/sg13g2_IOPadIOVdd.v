@@ -1,0 +1,5 @@
+// Simulation model of kit cell sg13g2_IOPadIOVdd
+
+module sg13g2_IOPadIOVdd ();
+
+endmodule

@@ -1,0 +1,10 @@
+// Simulation model of kit cell sg13g2_IOPadIn
+
+module sg13g2_IOPadIn (
+  input wire pad,
+  output wire p2c
+);
+
+  assign p2c = pad;
+
+endmodule
