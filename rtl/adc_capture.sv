@@ -64,8 +64,19 @@ module adc_capture (
 
   // Take the pad reset directly in test mode, to keep scan shift free of
   // resets launched from other flops.
-  assign read_rst_n  = test_mode ? rst_n_async : read_rst_sync_n;
-  assign write_rst_n = test_mode ? rst_n_async : write_rst_sync_n;
+  reset_mux u_read_reset_mux (
+    .functional_rst_n (read_rst_sync_n),
+    .test_rst_n       (rst_n_async),
+    .test_mode        (test_mode),
+    .rst_n            (read_rst_n)
+  );
+
+  reset_mux u_write_reset_mux (
+    .functional_rst_n (write_rst_sync_n),
+    .test_rst_n       (rst_n_async),
+    .test_mode        (test_mode),
+    .rst_n            (write_rst_n)
+  );
 
   // DDR pin capture
   logic [4:0] high_half;

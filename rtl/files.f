@@ -2,6 +2,7 @@ rtl/synchronizer.sv
 rtl/reset_synchronizer.sv
 rtl/clock_gate.sv
 rtl/clock_mux.sv
+rtl/reset_mux.sv
 rtl/sram_sample_bank.sv
 rtl/sram_record_bank.sv
 rtl/pad_input.sv

@@ -1,7 +1,7 @@
 // MLAT core
 
 module mlat_core #(
-  parameter int N_SLOTS = 5
+  parameter int N_SLOTS = 4
 ) (
   input  logic       clk,
   input  logic       rst_n,
@@ -67,7 +67,12 @@ module mlat_core #(
     .rst_n       (rst_n_sync)
   );
 
-  assign core_rst_n = test_mode ? rst_n : rst_n_sync;
+  reset_mux u_core_reset_mux (
+    .functional_rst_n (rst_n_sync),
+    .test_rst_n       (rst_n),
+    .test_mode        (test_mode),
+    .rst_n            (core_rst_n)
+  );
 
   // Scan chains are stitched after placement
   assign scan_out = 8'd0;
