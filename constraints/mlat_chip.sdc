@@ -1,15 +1,17 @@
 # Koszalite-MLAT chip constraints
 
 # Mode
-# The mode comes from MLAT_MODE (func, shift or bist). Synthesis and the
-# layout flow read the default, func.
+# The mode comes from MLAT_MODE (func, shift, capture or bist). Synthesis
+# and the layout flow read the default, func. Capture is the scan capture
+# cycle: test_mode 1 and scan_en 0, with every domain on clk.
 set mode func
 if {[info exists ::env(MLAT_MODE)]} {
   set mode $::env(MLAT_MODE)
 }
-if {$mode ni {func shift bist}} {
-  error "MLAT_MODE must be func, shift or bist, not $mode"
+if {$mode ni {func shift capture bist}} {
+  error "MLAT_MODE must be func, shift, capture or bist, not $mode"
 }
+set test_clocking [expr {$mode in {shift capture}}]
 
 # Budgets
 set core_period      8.511
@@ -36,7 +38,8 @@ set scan_out_ports  [get_ports {scan_out[*]}]
 # Test controls
 # Hold test_mode and scan_en at the mode's values: they select the clock
 # muxes, the reset bypass, the scan path and the clock gates' test enable.
-set_case_analysis [expr {$mode eq "shift"}] [get_ports {test_mode scan_en}]
+set_case_analysis $test_clocking [get_ports test_mode]
+set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 
 # Memory BIST enable
 set bist_enable_pins [get_pins {*/A_BIST_EN */B_BIST_EN}]
@@ -47,7 +50,7 @@ if {$mode ne "shift"} {
 }
 
 # Core clock
-if {$mode eq "shift"} {
+if {$test_clocking} {
   create_clock -name clk -period $shift_period [get_ports clk]
 } else {
   create_clock -name clk -period $core_period [get_ports clk]
@@ -57,7 +60,7 @@ if {$mode eq "shift"} {
 # Each ADC forwards its clock with the data. The upper half of a sample is
 # launched on the rising edge and the lower half on the falling edge, and
 # both are timed against the clock at the pin.
-if {$mode ne "shift"} {
+if {!$test_clocking} {
   foreach channel {0 1 2 3} {
     create_clock -name adc${channel}_clk -period $adc_period [get_ports adc${channel}_clk]
     set data [get_ports "adc${channel}_d\[*\]"]
@@ -72,7 +75,7 @@ if {$mode ne "shift"} {
 # The host drives spi_mosi and spi_cs_n after a rising edge and samples
 # spi_miso at the next one. spi_cs_n high resets the shift logic
 # asynchronously, so its release is timed as recovery within the input budget.
-if {$mode ne "shift"} {
+if {!$test_clocking} {
   create_clock -name spi_sclk -period $spi_period [get_ports spi_sclk]
   set_input_delay -clock spi_sclk -max $spi_input_max $spi_input_ports
   set_input_delay -clock spi_sclk -min 0.0 $spi_input_ports
@@ -84,7 +87,7 @@ if {$mode ne "shift"} {
 # rec_clk is the core clock divided by two in output_port and forwarded
 # through its pad. The clock is defined on the port, after the pad, so the
 # divider register's own output carries no clock definition.
-if {$mode ne "shift"} {
+if {!$test_clocking} {
   create_generated_clock -name rec_clk -source [get_ports clk] -divide_by 2 [get_ports rec_clk]
   set_output_delay -clock rec_clk -max $rec_output_max $rec_ports
   set_output_delay -clock rec_clk -min 0.0 $rec_ports
@@ -99,10 +102,10 @@ if {$mode ne "shift"} {
 }
 
 # Tester ports
-# Outside shift mode the tester drives only scan_in and reads only scan_out.
-# In shift mode every other clock is muxed to clk, so every data port is
-# timed against clk.
-if {$mode eq "shift"} {
+# In func and bist the tester drives only scan_in and reads only scan_out.
+# In shift and capture every other clock is muxed to clk, so every data port
+# is timed against clk.
+if {$test_clocking} {
   set tester_inputs [get_ports {adc0_d[*] adc1_d[*] adc2_d[*] adc3_d[*] spi_mosi spi_cs_n scan_in[*]}]
   set tester_outputs [get_ports {rec_clk rec_data[*] rec_valid spi_miso scan_out[*]}]
   set tester_period $shift_period
@@ -129,7 +132,7 @@ set_false_path -hold -from $async_ports
 set_max_delay $crossing_max -ignore_clock_latency -to [get_ports irq]
 
 # Crossings between asynchronous clocks
-if {$mode ne "shift"} {
+if {!$test_clocking} {
   foreach other {adc0_clk adc1_clk adc2_clk adc3_clk spi_sclk} {
     # Every path between clk and an ADC clock or spi_sclk ends in a
     # synchronizer, or in data held while a synchronized pointer or toggle

@@ -44,6 +44,18 @@ name = "bist"
 sdc = ["constraints/mlat_chip.sdc"]
 vars = { MLAT_MODE = "bist" }
 
+# Scan capture cycle: test_mode 1, scan_en 0, every domain on clk
+[[mode]]
+name = "capture"
+sdc = ["constraints/mlat_chip.sdc"]
+vars = { MLAT_MODE = "capture" }
+
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
 # Sample buffers, two per channel
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -63,8 +75,8 @@ reason = "the layout swaps every flop for its scan twin and stitches eight chain
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode takes the pad reset past every reset synchronizer, so that scan shift sees no reset launched from a flop; the tester holds rst_n still while it shifts"
+modes = ["shift", "capture"]
+reason = "test_mode takes the pad reset past every reset synchronizer, so that scan shift and capture see no reset launched from a flop; the tester holds rst_n still while it shifts and captures"
 
 [[crossing]]
 scheme = "reset"
@@ -141,7 +153,7 @@ output_pct = [0, 25]
 
 [[timing.port]]
 name = ["adc*_d", "spi_mosi", "spi_cs_n", "scan_in", "rec_clk", "rec_data", "rec_valid", "spi_miso", "scan_out"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0, 25]
 output_pct = [0, 25]
 
