@@ -1,0 +1,76 @@
+# Layout settings and stages
+
+export DESIGN_NAME = mlat_chip
+export NUM_CORES ?= 5
+export RESULTS_DIR ?= build/layout
+export REPORTS_DIR ?= $(RESULTS_DIR)/reports
+LOG_DIR ?= $(RESULTS_DIR)/logs
+
+# Kit. The views are the ones that sign-off reads: the platform's technology,
+# cell, pad and bond pad LEFs, and the kit's own LEF for the 2P SRAM, which the
+# platform lacks.
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+export TECH_LEF = $(PLATFORM)/lef/sg13g2_tech.lef
+export CELL_LEFS = $(PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM)/lef/sg13g2_io.lef \
+  $(PLATFORM)/lef/bondpad_70x70.lef \
+  $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+export SLOW_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# Design and constraints, one SDC whose mode MLAT_MODE selects
+export NETLIST ?= build/synth/mlat_chip.v
+export SDC_FILE ?= constraints/mlat_chip.sdc
+TIMING_MODES ?= func bist
+
+# Floorplan
+export CORE_SIDE ?= 2125
+export CORE_RING_SPACE = 17
+export IO_BONDPAD_NAME = bondpad_70x70
+export IO_BONDPAD_SIZE = 70
+export IO_SEALRING_OFFSET = 70
+export KEEPOUT_SIZE = 300
+export QUEUE_Y = 1050
+export MACRO_PLACE_HALO = 20
+export CHANNEL_MAX_WIDTH = 150
+export CHANNEL_DENSITY = 40
+export UTILIZATION_TARGET = 53
+
+# Routing
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+export ROUTING_LAYER_ADJUSTMENTS = Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export CHANNEL_LAYER_ADJUSTMENTS = Metal2 0.8 Metal3 0.7 Metal4 0.4
+
+# Scan
+export SCAN_CHAINS = 8
+export SCAN_BAND_HEIGHT = 100
+
+# Placement
+export PLACE_DENSITY ?= 0.6
+export OCV_DERATE = 0.05
+
+# Stages
+include tools/layout.mk
+
+# Picture of a stage, drawn from its DEF
+IMAGE_STAGE ?= 3_place
+export IMAGE_RESOLUTION ?= 1.5
+.PHONY: layout-image layout-check
+layout-image: $(RESULTS_DIR)/$(IMAGE_STAGE).png
+$(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ openroad -threads $(NUM_CORES) -no_splash -exit flow/image.tcl
+
+# Placed design against the floorplan and scan targets
+layout-check: $(RESULTS_DIR)/3_place.def
+	python3 flow/check_layout.py --def $< --config flow/flow.mk --lef $(TECH_LEF) $(CELL_LEFS)

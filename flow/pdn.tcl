@@ -1,0 +1,188 @@
+# Power grid
+
+set flow_dir [file dirname [file normalize [info script]]]
+set start_db $::env(RESULTS_DIR)/1_floorplan.odb
+source $flow_dir/setup.tcl
+set block [ord::get_db_block]
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid: ring, rails and top straps
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 4.0 -spacings 2.0 \
+  -core_offsets 2.0
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Flat SRAMs: horizontal Metal5 straps across their upright Metal4 bars
+define_pdn_grid -name sram_flat -macro -cells {RM_IHPSG13_.*} -orient {R0 MX MY R180} \
+  -halo 2.0 -grid_over_boundary
+add_pdn_stripe -grid sram_flat -layer Metal5 -width 1.8 -pitch 15.12 -offset 4.0
+add_pdn_connect -grid sram_flat -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_flat -layers {Metal5 TopMetal1}
+
+# Upright SRAMs have their bars parallel to Metal5, so vertical TopMetal1
+# straps reach the bars by stacked vias instead
+define_pdn_grid -name sram_upright -macro -cells {RM_IHPSG13_.*} -orient {R90 R270 MXR90 MYR90} \
+  -halo 2.0 -grid_over_boundary
+add_pdn_stripe -grid sram_upright -layer TopMetal1 -width 2.2 -pitch 25.0 -offset 6.0
+add_pdn_connect -grid sram_upright -layers {Metal4 TopMetal1}
+add_pdn_connect -grid sram_upright -layers {TopMetal1 TopMetal2}
+
+pdngen
+
+# Place an array of vias that fills a box, for a cut layer between two metals
+proc place_via_array {swire cut box} {
+  set tech [[ord::get_db] getTech]
+  array set rule {
+    TopVia1 {Metal5 TopMetal1 420 420 100 610}
+    TopVia2 {TopMetal1 TopMetal2 900 1060 500 550}
+  }
+  lassign $rule($cut) bottom top size spacing bottom_enclosure top_enclosure
+  lassign $box x1 y1 x2 y2
+  set enclosure [expr {max($bottom_enclosure, $top_enclosure)}]
+  set cols [expr {($x2 - $x1 - 2 * $enclosure + $spacing) / ($size + $spacing)}]
+  set rows [expr {($y2 - $y1 - 2 * $enclosure + $spacing) / ($size + $spacing)}]
+  if {$cols < 1 || $rows < 1} {
+    return 0
+  }
+  set name "${cut}_${cols}x${rows}"
+  set via [[ord::get_db_block] findVia $name]
+  if {$via == "NULL"} {
+    set via [odb::dbVia_create [ord::get_db_block] $name]
+    set params [odb::dbViaParams]
+    $params setCutLayer [$tech findLayer $cut]
+    $params setBottomLayer [$tech findLayer $bottom]
+    $params setTopLayer [$tech findLayer $top]
+    $params setXCutSize $size
+    $params setYCutSize $size
+    $params setXCutSpacing $spacing
+    $params setYCutSpacing $spacing
+    $params setXBottomEnclosure $bottom_enclosure
+    $params setYBottomEnclosure $bottom_enclosure
+    $params setXTopEnclosure $top_enclosure
+    $params setYTopEnclosure $top_enclosure
+    $params setNumCutRows $rows
+    $params setNumCutCols $cols
+    $via setViaParams $params
+  }
+  odb::dbSBox_create $swire $via [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] STRIPE
+  return [expr {$cols * $rows}]
+}
+
+# Find the side of the die that a pad or ring box lies on
+proc die_side {box} {
+  set core [[ord::get_db_block] getCoreArea]
+  if {[$box yMax] <= [$core yMin]} { return south }
+  if {[$box yMin] >= [$core yMax]} { return north }
+  if {[$box xMax] <= [$core xMin]} { return west }
+  if {[$box xMin] >= [$core xMax]} { return east }
+  return core
+}
+
+# Ring boxes by net and side
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getWireShapeType] != "RING" || [$box isVia]} continue
+      set side [die_side $box]
+      set long [expr {$side in {south north} ? [$box getDX] > [$box getDY] : [$box getDY] > [$box getDX]}]
+      if {$long} {
+        lappend ring($net,$side) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+
+# Feed the core ring from the 6 VDD and 6 VSS pads only. VDD comes off each
+# VDD pad's TopMetal2 port and VSS off the Metal5 bus nearest the core, so
+# neither strap crosses the other net on its own layer. VDD is the outer ring.
+set tm1 [[[ord::get_db] getTech] findLayer TopMetal1]
+set tm2 [[[ord::get_db] getTech] findLayer TopMetal2]
+set m5 [[[ord::get_db] getTech] findLayer Metal5]
+foreach {net feed_master layer depth lateral_low lateral_high} {
+  VDD sg13g2_IOPadVdd TopMetal2 38500 7500 72500
+  VSS sg13g2_IOPadVss Metal5 20000 5000 75000
+} {
+  set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  set layer_object [[[ord::get_db] getTech] findLayer $layer]
+  set cuts 0
+  set pads 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] != $feed_master} continue
+    set pad [$inst getBBox]
+    set side [die_side $pad]
+    set centre [expr {$side in {south north} ? ([$pad xMin] + [$pad xMax]) / 2 : ([$pad yMin] + [$pad yMax]) / 2}]
+    foreach box $ring($net,$side) {
+      lassign $box rx1 ry1 rx2 ry2
+      if {$side in {south north} ? $rx1 < $centre && $rx2 > $centre : $ry1 < $centre && $ry2 > $centre} break
+    }
+    switch $side {
+      south { set strap [list [expr {[$pad xMin] + $lateral_low}] [expr {[$pad yMax] - $depth}] [expr {[$pad xMin] + $lateral_high}] $ry2] }
+      north { set strap [list [expr {[$pad xMin] + $lateral_low}] $ry1 [expr {[$pad xMin] + $lateral_high}] [expr {[$pad yMin] + $depth}]] }
+      west  { set strap [list [expr {[$pad xMax] - $depth}] [expr {[$pad yMin] + $lateral_low}] $rx2 [expr {[$pad yMin] + $lateral_high}]] }
+      east  { set strap [list $rx1 [expr {[$pad yMin] + $lateral_low}] [expr {[$pad xMin] + $depth}] [expr {[$pad yMin] + $lateral_high}]] }
+    }
+    odb::dbSBox_create $swire $layer_object {*}$strap STRIPE
+    lassign $strap sx1 sy1 sx2 sy2
+    set landing [list [expr {max($sx1, $rx1)}] [expr {max($sy1, $ry1)}] [expr {min($sx2, $rx2)}] [expr {min($sy2, $ry2)}]]
+
+    # Via down to the ring where it lies on another layer
+    if {$layer == "TopMetal2" && $side in {west east}} {
+      incr cuts [place_via_array $swire TopVia2 $landing]
+    } elseif {$layer == "Metal5" && $side in {west east}} {
+      incr cuts [place_via_array $swire TopVia1 $landing]
+    } elseif {$layer == "Metal5"} {
+      # Stack through TopMetal1 between the VDD straps that cross this ring
+      lassign $landing lx1 ly1 lx2 ly2
+      set blocked {}
+      foreach other [[$block findNet VDD] getSWires] {
+        foreach box [$other getWires] {
+          if {[$box isVia] || [$box getTechLayer] != $tm1} continue
+          if {[$box xMax] + 3000 > $lx1 && [$box xMin] - 3000 < $lx2 && [$box yMax] > $ly1 && [$box yMin] < $ly2} {
+            lappend blocked [list [expr {[$box xMin] - 3000}] [expr {[$box xMax] + 3000}]]
+          }
+        }
+      }
+      set from $lx1
+      foreach span [concat [lsort -integer -index 0 $blocked] [list [list $lx2 $lx2]]] {
+        lassign $span low high
+        if {$low - $from >= 4000} {
+          set piece [list $from $ly1 $low $ly2]
+          incr cuts [place_via_array $swire TopVia1 $piece]
+          incr cuts [place_via_array $swire TopVia2 $piece]
+        }
+        set from [expr {max($from, $high)}]
+      }
+    }
+    incr pads
+  }
+  puts "pdn: $net ring fed from $pads pads, $cuts via cuts"
+}
+
+# Fail on any supply pin left off its net
+set open_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL"} {
+      puts "pdn: open supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      incr open_pins
+    }
+  }
+}
+if {$open_pins > 0} {
+  error "$open_pins supply pins are on no net"
+}
+
+# Fail on any part of the core grid that does not reach the pads
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $reports/pdn_$net.rpt
+}
+
+write_db $results/2_pdn.odb
+write_def $results/2_pdn.def
+puts "pdn: done"

@@ -1,0 +1,71 @@
+# Timing report of a stage in one mode
+
+set flow_dir [file dirname [file normalize [info script]]]
+set start_db $::env(RESULTS_DIR)/$::env(STAGE).odb
+source $flow_dir/setup.tcl
+check_constrained
+estimate_parasitics -placement
+
+set mode $::env(MLAT_MODE)
+set report $reports/$::env(STAGE)_$mode.rpt
+set block [ord::get_db_block]
+
+# Pins of the SRAMs, for their own paths
+set sram_inputs {}
+set sram_outputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] == "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin "$name/[[$iterm getMTerm] getName]"
+    if {[$iterm isOutputSignal]} {
+      lappend sram_outputs $pin
+    } elseif {![string match *CLK* $pin]} {
+      lappend sram_inputs $pin
+    }
+  }
+}
+
+# Summary lines, worst first
+set setup_wns [worst_slack -max -corner slow]
+set setup_tns [total_negative_slack -max -corner slow]
+set hold_wns [worst_slack -min]
+set hold_tns [total_negative_slack -min]
+set lines [list \
+  "mode $mode, stage $::env(STAGE), placement parasitics, OCV $::env(OCV_DERATE)" \
+  [format "setup WNS %.3f ns TNS %.3f ns (slow corner)" $setup_wns $setup_tns] \
+  [format "hold WNS %.3f ns TNS %.3f ns (slow and fast corners)" $hold_wns $hold_tns]]
+foreach corner {slow fast} {
+  lappend lines [format "hold WNS %.3f ns TNS %.3f ns at the %s corner" \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner] $corner]
+}
+foreach line $lines {
+  puts "report: $line"
+}
+
+set out [open $report w]
+puts $out [join $lines \n]
+close $out
+
+# Paths: worst setup, worst hold per corner, SRAM input hold, SRAM read
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} >> $report
+foreach corner {slow fast} {
+  report_checks -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded >> $report
+}
+if {[llength $sram_inputs] > 0} {
+  foreach corner {slow fast} {
+    report_checks -path_delay min -corner $corner -to [get_pins $sram_inputs] -group_path_count 5 -format full_clock_expanded >> $report
+  }
+  report_checks -path_delay max -corner slow -from [get_pins $sram_outputs] -group_path_count 5 -format full_clock_expanded >> $report
+  set sram_hold [get_property [lindex [find_timing_paths -path_delay min -to [get_pins $sram_inputs]] 0] slack]
+  set sram_read [get_property [lindex [find_timing_paths -path_delay max -corner slow -from [get_pins $sram_outputs]] 0] slack]
+  puts [format "report: worst hold into SRAM pins %.3f ns, worst SRAM read path %.3f ns" $sram_hold $sram_read]
+  set out [open $report a]
+  puts $out [format "SRAM input hold WNS %.3f ns, SRAM read path setup WNS %.3f ns" $sram_hold $sram_read]
+  close $out
+}
+report_tns
+report_wns
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts "report: written $report"
