@@ -48,9 +48,20 @@ module adc_capture (
     end
   end
 
+  // Keep the capture reset register off the synchronizer in test mode,
+  // because scan shift through that register would reset its stages.
+  logic read_rst_request_n;
+
+  reset_mux u_read_request_mux (
+    .functional_rst_n (rst_n & ~capture_reset_q),
+    .test_rst_n       (rst_n_async),
+    .test_mode        (test_mode),
+    .rst_n            (read_rst_request_n)
+  );
+
   reset_synchronizer u_read_reset (
     .clk         (clk),
-    .rst_n_async (rst_n & ~capture_reset_q),
+    .rst_n_async (read_rst_request_n),
     .rst_n       (read_rst_sync_n)
   );
 
