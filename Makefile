@@ -10,7 +10,7 @@ RTL_FILES = $(shell grep -v '^\s*\(//\|#\|$$\)' $(RTL_LIST))
 SDC      := constraints/mlat_chip.sdc
 SIGNOFF  := signoff/$(TOP).toml
 
-.PHONY: all early design signoff clean
+.PHONY: all early design signoff clean ci ci-function ci-layout ci-early ci-check-bad
 
 all: synth
 
@@ -20,6 +20,9 @@ include tools/tools.mk
 # Layout targets (floorplan, place, cts, route, final) from the layout scripts
 -include flow/flow.mk
 
+# Scan shift and reset simulations
+include tools/dft.mk
+
 # Check the constraints of every mode on the synthesized netlist
 early: $(SYNTH_NET)
 	signoff run $(SIGNOFF) --early $(SYNTH_NET) --out $(BUILD)/signoff-early -j 4
@@ -27,6 +30,26 @@ early: $(SYNTH_NET)
 # Check design.json against the sources
 design:
 	signoff run $(SIGNOFF) --only lock,design --out $(BUILD)/signoff-design
+
+# Continuous integration: function, synthesis, the flow through placement,
+# equivalence of the placed netlist, the early constraint check and the
+# floorplan check, with the check seen to fail on a bad layout
+ci: ci-function ci-layout ci-early ci-check-bad
+	@echo "ci: every step passed"
+
+ci-function:
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j 4
+
+ci-layout: synth
+	$(MAKE) -o $(SYNTH_NET) place layout-reports layout-check
+	$(MAKE) -o $(SYNTH_NET) eqcheck EQ_NET=$(RESULTS_DIR)/3_place.v
+
+ci-early: ci-layout
+	signoff run $(SIGNOFF) --early $(RESULTS_DIR)/3_place.def --out $(BUILD)/signoff-early-place -j 4
+
+ci-check-bad:
+	@echo "ci: the floorplan check must reject tests/cases/check_layout_bad.def"
+	! python3 flow/check_layout.py --def tests/cases/check_layout_bad.def --config flow/flow.mk --lef $(TECH_LEF) $(CELL_LEFS)
 
 # Run every check
 signoff:
