@@ -108,7 +108,10 @@
       "tests/cases/spi.records.hex",
       "tests/cases/bist.stim.hex",
       "tests/cases/bist.levels.hex",
-      "tests/cases/bist.records.hex"
+      "tests/cases/bist.records.hex",
+      "tests/cases/pool.stim.hex",
+      "tests/cases/pool.levels.hex",
+      "tests/cases/pool.records.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -121,7 +124,8 @@
       "+test=capture",
       "+test=core_reset",
       "+test=spi",
-      "+test=bist"
+      "+test=bist",
+      "+test=pool"
     ]
   },
   "spec": "doc/specification.rst",

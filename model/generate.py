@@ -189,7 +189,7 @@ def finish_checks(run, time_ns, slot_drops=0, overlaps=None, records=None, figur
 
 
 def workload_run():
-    run = Scenario("workload", 2700, seed=5)
+    run = Scenario("workload", 3100, seed=5)
     first = start_run(run)
     pps_train(run, first, 13)
     stop_ns = run.duration_ns - 90000
@@ -449,6 +449,11 @@ def spi_run():
         time_ns = run.read(time_ns, address, value, mask) + 600
     for segment in range(7):
         time_ns = run.read(time_ns, 0x08 + segment, (16 << 8) | (32 * segment), 0x3FFF) + 600
+
+    # Read the settings again, each after a write with other data
+    for address, value in settings:
+        mask = 0x3FFF if address < 0x10 else 0xFF
+        time_ns = run.read(time_ns, address, value, mask) + 600
     time_ns = run.write(time_ns, 0x2A, 0) + 600
     time_ns = run.read(time_ns, 0x2A, 0, 0xFFFF) + 600
 
@@ -488,6 +493,57 @@ def bist_run():
     return run
 
 
+def faded_reply(run, channel, sample, kind, count=3):
+    # Send a few bits at a level well below the preamble, so they lose their agreement confidence
+    bits = modes.random_reply(run.rng, kind)
+    amplitude = int(run.rng.integers(300, 400))
+    positions = weak_positions(run.rng, count, 8, len(bits) - 1)
+    weak = {position: (amplitude - 152, 0) for position in positions}
+    entry = run.reply(channel, sample, bits, amplitude, weak=weak, label=f"faded {kind} ch{channel}")
+    entry["expect"] = {"kind": "single", "attempted": 0, "changed": 0, "correct": 1, "low_min": count}
+    return entry
+
+
+def pool_run(repair_offset=3935):
+    run = Scenario("pool", 840, seed=37)
+    first = start_run(run)
+    pps_train(run, first, 3)
+
+    # Four replies at once, then channel 2 again while the other three still hold their slots
+    when = first + 5000
+    for channel, delay, kind in ((0, 0, "DF17"), (2, 3000, "DF11"), (1, 6000, "DF18"), (3, 9000, "DF20")):
+        faded_reply(run, channel, sample_of(run, channel, when + delay), kind)
+    faded_reply(run, 2, sample_of(run, 2, when + 77000), "DF17")
+
+    # Slot of an overlapped reply taken by another channel while its job runs
+    when = first + 220000
+    sample = sample_of(run, 2, when)
+    pair(run, 2, sample, "DF17", "DF11", 4000, label="reused slot")
+    place(run, 0, sample_of(run, 0, when + 115800), "DF18", expect={"kind": "single"}, label="slot taker")
+
+    # Reject preambles whose sample before pulse 1 lies one step above the threshold, at two
+    # offsets so that the threshold is once even and once odd
+    when = first + 470000
+    for offset in (24, 25):
+        if offset != 24:
+            run.write(when - 10000, 0x10, offset)
+        for channel in range(4):
+            sample = sample_of(run, channel, when + 3000 * channel)
+            threshold = run.threshold_at(channel, sample - 1)
+            entry = run.reply(channel, sample, [], 300, phase=0.0, label=f"gap above ch{channel} T {threshold}")
+            entry["expect"] = "none"
+            run.set_sample(channel, sample - 1, 4 * (threshold + 1) + 1)
+        when += 25000
+    run.write(when, 0x10, 24)
+
+    # Overlap that needs a repair of the earlier reply
+    when = first + 540000
+    earlier, _ = pair(run, 3, sample_of(run, 3, when), "DF17", "DF17", repair_offset, label="repair")
+    earlier["expect"].update({"attempted": 1, "changed": 2, "correct": 1})
+    run.final = {"time": run.duration_ns - 40000, "figures": "redecode", "counts": True}
+    return run
+
+
 NOMINAL_SAMPLES_ADDRESS = 0x18
 BIST_CONTROL_ADDRESS = 0x30
 BIST_CYCLES = 5200
@@ -504,6 +560,7 @@ RUNS = {
     "core_reset": core_reset_run,
     "spi": spi_run,
     "bist": bist_run,
+    "pool": pool_run,
 }
 
 

@@ -76,6 +76,7 @@ class Scenario:
         self.events = []
         self.windows = []
         self.drop_bursts = []
+        self.levels_set = []
         self.pps_rises = []
         self.nominal_samples = RESET_SAMPLES
         self.tol_samples = RESET_TOL_SAMPLES
@@ -205,7 +206,33 @@ class Scenario:
     def adc_values(self, channel, count):
         base = np.rint(self.floor[channel] + self.envelope(channel, count)).astype(np.int64)
         noise = xorshift_noise(self.seeds[channel], count, self.noise_span)
+        for level_channel, sample, value in self.levels_set:
+            if level_channel == channel and sample < count:
+                base[sample] = value - noise[sample]
         return base, np.clip(base + noise, 0, 1023)
+
+    def set_sample(self, channel, sample, value):
+        # Give one sample an exact ADC value, noise included
+        self.levels_set.append((channel, int(sample), int(value)))
+
+    def threshold_at(self, channel, sample):
+        """Threshold that applies to a sample of the channel's last epoch, with the reset companding table."""
+        edges = self.edge_times(channel)
+        count = int(np.searchsorted(edges, self.duration_ns * 1000)) - 2
+        write_times = edges[1:count + 1]
+        _, x_values = self.adc_values(channel, count)
+        registers = self.registers_for(write_times)
+        keep = np.ones(count, dtype=bool)
+        for window in self.windows:
+            if channel in window["channels"]:
+                first = int(np.searchsorted(write_times, window["start"] * 1000))
+                last = int(np.searchsorted(write_times, window["end"] * 1000, side="right"))
+                keep[first:last] = False
+                keep[:first] = False
+        indices = np.nonzero(keep)[0]
+        y = model.compand(x_values[indices], model.DEFAULT_REGISTERS["compand"])
+        threshold = model.thresholds(y, registers["cfar_offset"][indices])
+        return int(threshold[int(np.searchsorted(indices, sample))])
 
     # Time base
 
