@@ -5,18 +5,19 @@ source $flow_dir/setup.tcl
 source $flow_dir/scan.tcl
 set block [ord::get_db_block]
 
-# Die from the north pad row
+# Die from the core, or from the north pad row if that needs more
 set pad_width 80.0
 set pad_depth 180.0
 set ring_offset [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET)}]
+set ring_inner [expr {$ring_offset + $pad_depth}]
+set margin [expr {$ring_inner + $::env(CORE_RING_SPACE)}]
 set north_pad_count 27
-set die_side [expr {$north_pad_count * $pad_width + 2 * ($pad_depth + $ring_offset)}]
+set ring_side [expr {$north_pad_count * $pad_width + 2 * $ring_inner}]
+set die_side [expr {max($ring_side, ceil($::env(CORE_SIDE) + 2 * $margin))}]
 
 # Core centred in the ring, on the site grid, with room for the supply ring
 set site_width 0.48
 set row_height 3.78
-set ring_inner [expr {$ring_offset + $pad_depth}]
-set margin [expr {$ring_inner + $::env(CORE_RING_SPACE)}]
 set core_x [expr {ceil($margin / $site_width) * $site_width}]
 set core_y [expr {ceil($margin / $row_height) * $row_height}]
 set room_x [expr {$die_side - $margin - $core_x}]
@@ -75,25 +76,85 @@ set mouth 110.0
 set pair_depth [expr {2 * $strip_height + $mouth}]
 set arm_length [expr {2 * $pair_depth + 2 * $halo}]
 
-# West arm: channel 1 at the corner, channel 0 above
-set west_y(1) 0.0
-set west_y(0) [expr {$pair_depth + 2 * $halo}]
+# Pads of each side in order from its low end (west and east from the
+# south, north and south from the west)
+set ring_start $ring_inner
+set ring_end [expr {$die_side - $ring_inner}]
+set pad_order(IO_NORTH) {
+  scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+  test_mode scan_en IOVDD spi_sclk spi_cs_n clk rst_n spi_mosi spi_miso irq IOVSS
+  scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+}
+set pad_order(IO_WEST) {
+  adc1_d[0] adc1_d[1] adc1_d[2] adc1_clk adc1_d[3] adc1_d[4]
+  adc0_d[0] adc0_d[1] adc0_d[2] adc0_clk adc0_d[3] adc0_d[4]
+  IOVSS VDD VSS IOVDD IOVDD VSS VDD IOVSS
+}
+set pad_order(IO_SOUTH) {
+  IOVDD VDD VSS IOVSS VSS VDD IOVDD
+  adc2_d[0] adc2_d[1] adc2_d[2] adc2_clk adc2_d[3] adc2_d[4]
+  adc3_d[0] adc3_d[1] adc3_d[2] adc3_clk adc3_d[3] adc3_d[4]
+}
+set pad_order(IO_EAST) {
+  IOVSS VDD VSS IOVDD pps VSS VDD IOVSS
+  rec_data[0] rec_data[1] rec_data[2] rec_data[3] rec_clk rec_valid
+  rec_data[4] rec_data[5] rec_data[6] rec_data[7]
+  mon[0] mon[1] mon[2] mon[3]
+}
 
-# South arm starts past the logic band at the southwest corner
-set corner_band 220.0
-set south_x(2) [expr {$strip_width + 2 * $halo + $corner_band}]
-if {$south_x(2) + $arm_length - 2 * $halo > $core_width} {
-  set south_x(2) [expr {$strip_width + 2 * $halo}]
+# Low edge of a pad along its side, the pads spread evenly with equal gaps
+# at both ends. Some of the kit's supply pads break its rules where they abut
+# another pad, so every gap must take at least a 10 um filler.
+proc pad_location {row index} {
+  set count [llength $::pad_order($row)]
+  set gap [expr {($::ring_end - $::ring_start - $count * $::pad_width) / ($count + 1)}]
+  if {$gap < 10.0} {
+    error "pads of $row do not fit with fillers between them"
+  }
+  return [expr {round($::ring_start + $gap * ($index + 1) + $::pad_width * $index)}]
+}
+
+# Centre of a group of pads, in core coordinates along the side
+proc pads_centre {row pattern origin} {
+  set sum 0.0
+  set count 0
+  foreach entry $::pad_order($row) {
+    if {[string match $pattern $entry]} {
+      set sum [expr {$sum + [pad_location $row [lsearch -exact $::pad_order($row) $entry]] + $::pad_width / 2}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count - $origin}]
+}
+
+# West arm centred on its ADC pads, channel 1 nearer the southwest corner
+set west_start [expr {[pads_centre IO_WEST {adc[01]_*} $core_y] - $arm_length / 2}]
+set west_start [expr {round(min(max($west_start, 0.0), $core_height - $arm_length))}]
+set west_y(1) $west_start
+set west_y(0) [expr {$west_start + $pair_depth + 2 * $halo}]
+
+# South arm centred on its ADC pads, but right of the logic band that holds
+# the channel logic of the west arm at the southwest corner
+set corner_band $::env(CORNER_BAND)
+set band_end [expr {$strip_width + 2 * $halo + $corner_band}]
+set south_start [expr {[pads_centre IO_SOUTH {adc[23]_*} $core_x] - $arm_length / 2}]
+set south_start [expr {round(min(max($south_start, $band_end), $core_width - $arm_length))}]
+if {$south_start < $band_end} {
+  set south_start [expr {ceil($strip_width + 2 * $halo)}]
   puts "floorplan: core too narrow for the corner band, channel logic goes to the far end of the south arm"
 }
-set south_x(3) [expr {$south_x(2) + $pair_depth + 2 * $halo}]
+set south_x(2) $south_start
+set south_x(3) [expr {$south_start + $pair_depth + 2 * $halo}]
 
-# Record queue below the keep-out, flush with the east edge
+# Record queue flush with the east edge, its mouth on the record pads and
+# clear of the keep-out
 set keepout $::env(KEEPOUT_SIZE)
-set queue_y $::env(QUEUE_Y)
+set queue_depth [expr {2 * $queue_height + $mouth}]
+set queue_y [expr {[pads_centre IO_EAST {rec_*} $core_y] - $queue_depth / 2}]
+set queue_y [expr {round(min($queue_y, $core_height - $keepout - $queue_depth - 2 * $halo))}]
 set queue_x [expr {$core_width - $queue_width}]
-if {$queue_y + 2 * $queue_height + $mouth + $halo > $core_height - $keepout} {
-  error "record queue at y $queue_y runs into the keep-out"
+if {$queue_x < $south_start + $arm_length && $queue_y < $strip_width + 2 * $halo} {
+  error "record queue at y $queue_y runs into the south arm"
 }
 
 # Macro table: instance, x and y in the core, orientation
@@ -200,68 +261,15 @@ proc next_pad {entry row} {
   return [lindex $pool $index]
 }
 
-# Channel mouths along their sides, in die coordinates
-foreach channel {0 1} {
-  set mouth_at($channel) [die_y [expr {$west_y($channel) + $strip_height + $mouth / 2}]]
-}
-foreach channel {2 3} {
-  set mouth_at($channel) [die_x [expr {$south_x($channel) + $strip_height + $mouth / 2}]]
-}
-set mouth_at(queue) [die_y [expr {$queue_y + $queue_height + $mouth / 2}]]
-set ring_start $ring_inner
-set ring_end [expr {$die_side - $ring_inner}]
-
-# Pad groups: side, centre along the side, pitch, pads in order from the low end.
-# Supply pads keep a 10 um filler to their neighbours, because some of the
-# kit's supply pads break its rules where they abut another pad.
-set pad_groups [list \
-  IO_NORTH [expr {$die_side / 2}] 80 {
-    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[0] scan_out[1] scan_out[2] scan_out[3]
-    test_mode scan_en IOVDD spi_sclk spi_cs_n clk rst_n spi_mosi spi_miso irq IOVSS
-    scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
-  } \
-  IO_WEST $mouth_at(1) 80 {adc1_d[0] adc1_d[1] adc1_d[2] adc1_clk adc1_d[3] adc1_d[4]} \
-  IO_WEST $mouth_at(0) 80 {adc0_d[0] adc0_d[1] adc0_d[2] adc0_clk adc0_d[3] adc0_d[4]} \
-  IO_WEST 1560 90 {IOVSS VDD VSS IOVDD} \
-  IO_WEST 2100 90 {IOVDD VSS VDD IOVSS} \
-  IO_SOUTH 560 90 {IOVDD VDD VSS IOVSS} \
-  IO_SOUTH 1080 90 {VSS VDD IOVDD} \
-  IO_SOUTH $mouth_at(2) 80 {adc2_d[0] adc2_d[1] adc2_d[2] adc2_clk adc2_d[3] adc2_d[4]} \
-  IO_SOUTH $mouth_at(3) 80 {adc3_d[0] adc3_d[1] adc3_d[2] adc3_clk adc3_d[3] adc3_d[4]} \
-  IO_EAST 560 90 {IOVSS VDD VSS IOVDD} \
-  IO_EAST 1060 90 {pps VSS VDD IOVSS} \
-  IO_EAST $mouth_at(queue) 80 {
-    rec_data[0] rec_data[1] rec_data[2] rec_data[3] rec_clk rec_valid
-    rec_data[4] rec_data[5] rec_data[6] rec_data[7]
-  } \
-  IO_EAST [expr {$ring_end - 160}] 80 {mon[0] mon[1] mon[2] mon[3]} \
-]
-
-# Place the pads, each group clamped to its side and pushed past the group
-# before it, 10 um apart
+# Place the pads
 set placed_pads {}
-set ordered {}
-foreach {row centre pitch entries} $pad_groups {
-  lappend ordered [list $row $centre $pitch $entries]
-}
-foreach group [lsort -real -index 1 $ordered] {
-  lassign $group row centre pitch entries
-  if {![info exists row_end($row)]} {
-    set row_end($row) [expr {$ring_start - 10}]
-  }
-  set span [expr {[llength $entries] * $pitch - ($pitch - $pad_width)}]
-  set start [expr {min(max($centre - $span / 2, $ring_start), $ring_end - $span)}]
-  set start [expr {round(max($start, $row_end($row) + 10))}]
-  if {$start + $span > $ring_end} {
-    error "pads of $row do not fit: [join $entries]"
-  }
-  set row_end($row) [expr {$start + $span}]
-  foreach entry $entries {
+foreach row {IO_NORTH IO_WEST IO_SOUTH IO_EAST} {
+  set index 0
+  foreach entry $pad_order($row) {
     set name [next_pad $entry $row]
-    place_pad -row $row -location $start $name
+    place_pad -row $row -location [pad_location $row $index] $name
     lappend placed_pads $name
-    lappend pad_side($row) $entry
-    set start [expr {$start + $pitch}]
+    incr index
   }
 }
 foreach kind [array names supply_pads] {

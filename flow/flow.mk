@@ -1,7 +1,7 @@
 # Layout settings and stages
 
 export DESIGN_NAME = mlat_chip
-export NUM_CORES ?= 5
+export NUM_CORES ?= 6
 export RESULTS_DIR ?= build/layout
 export REPORTS_DIR ?= $(RESULTS_DIR)/reports
 LOG_DIR ?= $(RESULTS_DIR)/logs
@@ -34,17 +34,27 @@ export SDC_FILE ?= constraints/mlat_chip.sdc
 TIMING_MODES ?= func bist
 
 # Floorplan
-export CORE_SIDE ?= 2125
+# The core is square and sized for the utilization target: standard cells
+# plus macros over the core less the keep-out. CELL_AREA is the standard-cell
+# area in mm2 measured on the first placement after repair and scan swap,
+# without fill or decap, and moves to the frozen netlist's figure at RTL
+# freeze. With 1.59 and 1.502 mm2 the core is
+# sqrt((1.59 + 1.502) / 0.53 + 0.3^2) = 2.434 mm. The die is the core plus
+# pad, bond pad, seal offset and ring space on each side, or the 2.80 mm
+# that the north pad row needs if that is larger.
+export CELL_AREA = 1.59
+export MACRO_AREA = 1.502
+export UTILIZATION_TARGET = 53
+export KEEPOUT_SIZE = 300
+export CORE_SIDE ?= $(shell awk 'BEGIN { side = 1000 * sqrt(($(CELL_AREA) + $(MACRO_AREA)) / ($(UTILIZATION_TARGET) / 100.0) + ($(KEEPOUT_SIZE) / 1000.0) ^ 2); print int(side) + 1 }')
 export CORE_RING_SPACE = 17
 export IO_BONDPAD_NAME = bondpad_70x70
 export IO_BONDPAD_SIZE = 70
 export IO_SEALRING_OFFSET = 70
-export KEEPOUT_SIZE = 300
-export QUEUE_Y = 1050
+export CORNER_BAND = 220
 export MACRO_PLACE_HALO = 20
 export CHANNEL_MAX_WIDTH = 150
 export CHANNEL_DENSITY = 40
-export UTILIZATION_TARGET = 53
 
 # Routing
 export MIN_ROUTING_LAYER = Metal1
@@ -57,7 +67,8 @@ export SCAN_CHAINS = 8
 export SCAN_BAND_HEIGHT = 100
 
 # Placement
-export PLACE_DENSITY ?= 0.6
+export PLACE_DENSITY ?= 0.7
+export SETUP_MARGIN = 0.05
 export OCV_DERATE = 0.05
 
 # Stages
@@ -65,7 +76,7 @@ include tools/layout.mk
 
 # Picture of a stage, drawn from its DEF
 IMAGE_STAGE ?= 3_place
-export IMAGE_RESOLUTION ?= 1.5
+export IMAGE_RESOLUTION ?= 4
 .PHONY: layout-image layout-check
 layout-image: $(RESULTS_DIR)/$(IMAGE_STAGE).png
 $(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.def flow/image.tcl

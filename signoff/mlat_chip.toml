@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/mlat_chip.v"
-def = "build/layout/mlat_chip.def"
-gds = "build/layout/mlat_chip.gds"
+def = "build/layout/6_final.def"
+gds = "build/layout/6_final.gds"
 
 # Kit views with the pad ring's cells
 [platform]
