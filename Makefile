@@ -4,6 +4,11 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 TOP      := mlat_chip
+
+# Kit and flow views, where the environment does not name them
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 BUILD    := build
 RTL_LIST := rtl/files.f
 RTL_FILES = $(shell grep -v '^\s*\(//\|#\|$$\)' $(RTL_LIST))

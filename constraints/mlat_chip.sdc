@@ -114,10 +114,15 @@ if {$test_clocking} {
   set tester_outputs $scan_out_ports
   set tester_period $core_period
 }
-set_input_delay -clock clk -max [expr {$tester_share * $tester_period}] $tester_inputs
-set_input_delay -clock clk -min 0.0 $tester_inputs
-set_output_delay -clock clk -max [expr {$tester_share * $tester_period}] $tester_outputs
-set_output_delay -clock clk -min 0.0 $tester_outputs
+# The tester's budgets count from the mean arrival of clk at the registers,
+# because the tester strobes against its own copy of the clock and the
+# clock tree's insertion delay is not part of its share.
+source /opt/signoff/sdc.tcl
+set tester_clock [at_mean_arrival clk]
+set_input_delay {*}$tester_clock -max [expr {$tester_share * $tester_period}] $tester_inputs
+set_input_delay {*}$tester_clock -min 0.0 $tester_inputs
+set_output_delay {*}$tester_clock -max [expr {$tester_share * $tester_period}] $tester_outputs
+set_output_delay {*}$tester_clock -min 0.0 $tester_outputs
 
 # Reset and 1-PPS
 # rst_n and pps are asynchronous and pass synchronizers inside, so they are

@@ -35,6 +35,7 @@ SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOPS = re.compile(r"^sg13g2_df")
 BUFFERS = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTERS = re.compile(r"^sg13g2_inv_")
+LOCKUPS = re.compile(r"^sg13g2_dll")
 
 
 def unescape(name):
@@ -334,6 +335,8 @@ def main():
                     queue.append((net_of.get((inst, "X")), inverted))
                 elif INVERTERS.match(master) and pin == "A":
                     queue.append((net_of.get((inst, "Y")), 1 - inverted))
+                elif LOCKUPS.match(master) and pin == "D":
+                    queue.append((net_of.get((inst, "Q")), inverted))
                 else:
                     found.append((inst, pin, master, inverted))
         return found, seen
@@ -344,24 +347,29 @@ def main():
                 return inst, net_of.get((inst, pin))
         return None, None
 
+    # Clock domain of a register and whether it takes the falling edge
     def clock_of(inst):
         net = net_of.get((inst, "CLK"))
+        falling = 0
         for _ in range(64):
             source = driver_of.get(net)
             if source is None:
-                return net
+                return net, falling
             master = components[source[0]]["master"]
             if master.startswith("sg13g2_IOPad"):
-                return net_of.get((source[0], "pad"))
+                return net_of.get((source[0], "pad")), falling
             if master.startswith("sg13g2_mux2"):
                 net = net_of.get((source[0], "A0"))
             elif "gcp" in master:
                 net = net_of.get((source[0], "CLK"))
-            elif BUFFERS.match(master) or master.startswith("sg13g2_inv"):
+            elif BUFFERS.match(master):
                 net = net_of.get((source[0], "A"))
+            elif master.startswith("sg13g2_inv"):
+                net = net_of.get((source[0], "A"))
+                falling = 1 - falling
             else:
-                return source[0]
-        return net
+                return source[0], falling
+        return net, falling
 
     scan_flops = {n for n, c in components.items() if SCAN_FLOPS.match(c["master"])}
     plain = [n for n, c in components.items() if PLAIN_FLOPS.match(c["master"])]
@@ -397,6 +405,9 @@ def main():
         runs = [d for i, d in enumerate(domains) if i == 0 or d != domains[i - 1]]
         if len(runs) != len(set(runs)):
             faults.append(f"chain {index} returns to a clock domain it left ({' '.join(map(str, runs[:6]))})")
+        edges = [falling for _, falling in domains]
+        if edges != sorted(edges, reverse=True):
+            faults.append(f"chain {index} has a falling-edge flop behind a rising-edge one")
     covered = [inst for chain in chains for inst in chain]
     if len(covered) != len(set(covered)) or set(covered) != scan_flops:
         faults.append(f"chains hold {len(set(covered))} of {len(scan_flops)} scan flops")

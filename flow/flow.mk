@@ -65,11 +65,38 @@ export CHANNEL_LAYER_ADJUSTMENTS = Metal2 0.8 Metal3 0.7 Metal4 0.4
 # Scan
 export SCAN_CHAINS = 8
 export SCAN_BAND_HEIGHT = 100
+export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
+export SCAN_TIE_HIGH_CELL = sg13g2_tiehi
 
 # Placement
 export PLACE_DENSITY ?= 0.7
 export SETUP_MARGIN = 0.05
 export OCV_DERATE = 0.05
+
+# Spare cells, a group within reach of every flop
+export SPARE_REACH = 200
+export SPARE_PITCH = 250
+export SPARE_CELLS = sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_mux2_2 sg13g2_dfrbpq_1
+export SPARE_TIE_CELL = sg13g2_tielo
+
+# Clock tree. The kit's fanout limit of 8 binds the clock cells too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_MAX_SKEW = 0.35
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export HOLD_MARGIN = 0.1
+
+# SRAM clock advance over the flops that drive the SRAM inputs, in ns at the
+# slow and fast corners, and the buffer that drives each SRAM's clock pins
+export SRAM_CLOCK_ADVANCE = 0.8 0.35
+export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+
+# Routing repairs, decap before detailed routing and fill after it
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 20
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
+export RCX_RULES = $(PLATFORM)/rcx_patterns.rules
 
 # Stages
 include tools/layout.mk

@@ -3,8 +3,24 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set start_db $::env(RESULTS_DIR)/$::env(STAGE).odb
 source $flow_dir/setup.tcl
+
+# Behind the tree, clocks are propagated and port budgets follow it
+set stage $::env(STAGE)
+if {$stage ne "3_place"} {
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
 check_constrained
-estimate_parasitics -placement
+
+# Parasitics: estimated before routing, extracted after it
+if {$stage in {5_route 6_final}} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set parasitics extracted
+} else {
+  estimate_parasitics -placement
+  set parasitics placement
+}
 
 set mode $::env(MLAT_MODE)
 set report $reports/$::env(STAGE)_$mode.rpt
@@ -33,7 +49,7 @@ set setup_tns [total_negative_slack -max -corner slow]
 set hold_wns [worst_slack -min]
 set hold_tns [total_negative_slack -min]
 set lines [list \
-  "mode $mode, stage $::env(STAGE), placement parasitics, OCV $::env(OCV_DERATE)" \
+  "mode $mode, stage $::env(STAGE), $parasitics parasitics, OCV $::env(OCV_DERATE)" \
   [format "setup WNS %.3f ns TNS %.3f ns (slow corner)" $setup_wns $setup_tns] \
   [format "hold WNS %.3f ns TNS %.3f ns (slow and fast corners)" $hold_wns $hold_tns]]
 foreach corner {slow fast} {
@@ -67,5 +83,23 @@ if {[llength $sram_inputs] > 0} {
 }
 report_tns
 report_wns
+
+# Clock tree figures
+if {$stage ne "3_place"} {
+  foreach corner {slow fast} {
+    report_clock_skew -corner $corner >> $report
+    report_clock_latency -corner $corner >> $report
+  }
+  set hold_buffers 0
+  foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr hold_buffers
+    }
+  }
+  puts "report: $hold_buffers hold buffers"
+  set out [open $report a]
+  puts $out "hold buffers $hold_buffers"
+  close $out
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 puts "report: written $report"

@@ -59,10 +59,12 @@ proc swap_scan_flops {} {
   }
 }
 
-# Name of the clock that reaches a register, traced back through buffers,
-# gates and the functional side of test clock muxes
+# Clock that reaches a register, traced back through buffers, inverters,
+# gates and the functional side of test clock muxes, as a list of its name
+# and 1 where the register takes the falling edge
 proc clock_domain {inst} {
   set net [[$inst findITerm CLK] getNet]
+  set falling 0
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -72,23 +74,26 @@ proc clock_domain {inst} {
     }
     if {$driver == "NULL"} {
       foreach bterm [$net getBTerms] {
-        return [$bterm getName]
+        return [list [$bterm getName] $falling]
       }
-      return [$net getName]
+      return [list [$net getName] $falling]
     }
     set source [$driver getInst]
     set master [$source getMaster]
     if {[$master findMTerm pad] != "NULL"} {
-      return [[[$source findITerm pad] getNet] getName]
+      return [list [[[$source findITerm pad] getNet] getName] $falling]
     }
     if {[$master findMTerm A0] != "NULL"} {
       set net [[$source findITerm A0] getNet]
     } elseif {[$master findMTerm GATE] != "NULL"} {
       set net [[$source findITerm CLK] getNet]
     } elseif {[$master findMTerm A] != "NULL" && [$master findMTerm B] == "NULL"} {
+      if {[string match *_inv_* [$master getName]]} {
+        set falling [expr {!$falling}]
+      }
       set net [[$source findITerm A] getNet]
     } else {
-      return [$source getName]
+      return [list [$source getName] $falling]
     }
   }
   error "clock of [$inst getName] not traced"
@@ -113,6 +118,30 @@ proc first_stage {inst domain_of} {
   return 0
 }
 
+# Lockup latch between two flops of a chain, open while the leaving flop's
+# clock is low. Returns the net that the next flop's scan input takes.
+proc lockup_latch {source target data_net name} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [$db findMaster $::env(SCAN_LOCKUP_CELL)] $name]
+  set tie [odb::dbInst_create $block [$db findMaster $::env(SCAN_TIE_HIGH_CELL)] ${name}_tie]
+  set high [odb::dbNet_create $block ${name}_reset]
+  set output [odb::dbNet_create $block ${name}_q]
+  [$tie findITerm L_HI] connect $high
+  [$latch findITerm RESET_B] connect $high
+  [$latch findITerm D] connect $data_net
+  [$latch findITerm GATE_N] connect [[$source findITerm CLK] getNet]
+  [$latch findITerm Q] connect $output
+
+  # Start both beside the next flop, for placement to settle
+  lassign [$target getLocation] x y
+  foreach cell [list $latch $tie] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  return $output
+}
+
 proc stitch_scan_chains {chain_count} {
   set block [ord::get_db_block]
   set twins [lmap {plain twin} [array get ::scan_twin] {set twin}]
@@ -121,7 +150,7 @@ proc stitch_scan_chains {chain_count} {
   set flops {}
   foreach inst [$block getInsts] {
     if {[lsearch -exact $twins [[$inst getMaster] getName]] >= 0} {
-      set domain([$inst getName]) [clock_domain $inst]
+      lassign [clock_domain $inst] domain([$inst getName]) falling([$inst getName])
       lappend members($domain([$inst getName])) $inst
       lappend flops $inst
     }
@@ -155,11 +184,28 @@ proc stitch_scan_chains {chain_count} {
     set members_of_chain [lrange $order $start [expr {$start + $length - 1}]]
     set start [expr {$start + $length}]
 
-    # Keep a synchronizer's first stage off the end of the chain
+    # Put the falling-edge flops at the head of the chain. A falling-edge
+    # flop behind a rising-edge one would take its bit in the same cycle and
+    # shorten the shift by one.
+    set head {}
+    set tail {}
+    foreach inst $members_of_chain {
+      if {$falling([$inst getName])} {
+        lappend head $inst
+      } else {
+        lappend tail $inst
+      }
+    }
+    set members_of_chain [concat $head $tail]
+
+    # Keep a synchronizer's first stage off the end of the chain, moving a
+    # flop of the same edge in its place
     set last [expr {$length - 1}]
+    set last_edge $falling([[lindex $members_of_chain $last] getName])
     if {[first_stage [lindex $members_of_chain $last] domain]} {
       for {set k [expr {$last - 1}]} {$k >= 0} {incr k -1} {
-        if {![first_stage [lindex $members_of_chain $k] domain]} break
+        set candidate [lindex $members_of_chain $k]
+        if {![first_stage $candidate domain] && $falling([$candidate getName]) == $last_edge} break
       }
       if {$k < 0} {
         error "scan chain $chain holds only synchronizer first stages"
@@ -169,17 +215,33 @@ proc stitch_scan_chains {chain_count} {
       lappend members_of_chain $moved
     }
 
-    # Wire scan_in, flop to flop, and scan_out
+    # Wire scan_in, flop to flop, and scan_out. Where the chain passes
+    # between two clock domains on the same edge, a lockup latch clocked by
+    # the leaving flop holds its bit for half a cycle against the skew
+    # between the two trees. A falling-edge flop ahead of a rising-edge one
+    # already has half a cycle and gets none.
     set net [pad_core_net "scan_in\[$chain\]" p2c]
+    set previous {}
+    set latch_count 0
     foreach inst $members_of_chain {
+      set name [$inst getName]
+      if {$previous != {}} {
+        set previous_name [$previous getName]
+        if {$domain($previous_name) != $domain($name) && $falling($previous_name) == $falling($name)} {
+          set net [lockup_latch $previous $inst $net "scan_lockup_${chain}_$latch_count"]
+          puts $report "chain $chain lockup scan_lockup_${chain}_$latch_count from $previous_name ($domain($previous_name)) to $name ($domain($name))"
+          incr latch_count
+        }
+      }
       set scan_data [$inst findITerm SCD]
       $scan_data disconnect
       $scan_data connect $net
       set q [$inst findITerm Q]
       if {[$q getNet] == "NULL"} {
-        $q connect [odb::dbNet_create $block "[$inst getName]_scan"]
+        $q connect [odb::dbNet_create $block "${name}_scan"]
       }
       set net [$q getNet]
+      set previous $inst
     }
     set core_pin [[port_pad "scan_out\[$chain\]"] findITerm c2p]
     set tie_net [$core_pin getNet]
@@ -191,14 +253,19 @@ proc stitch_scan_chains {chain_count} {
       odb::dbNet_destroy $tie_net
     }
 
+    # Report the domains in chain order, falling-edge runs marked
     set domains {}
     foreach inst $members_of_chain {
-      if {[lindex $domains end] != $domain([$inst getName])} {
-        lappend domains $domain([$inst getName])
+      set label $domain([$inst getName])
+      if {$falling([$inst getName])} {
+        append label /falling
+      }
+      if {[lindex $domains end] != $label} {
+        lappend domains $label
       }
     }
-    puts $report "chain $chain length $length domains {$domains} first [[lindex $members_of_chain 0] getName] last [[lindex $members_of_chain end] getName]"
-    puts "scan: chain $chain, $length flops, domains $domains"
+    puts $report "chain $chain length $length domains {$domains} lockups $latch_count first [[lindex $members_of_chain 0] getName] last [[lindex $members_of_chain end] getName]"
+    puts "scan: chain $chain, $length flops, [llength $head] on the falling edge, $latch_count lockup latches, domains $domains"
   }
   close $report
 }

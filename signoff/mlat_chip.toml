@@ -150,12 +150,14 @@ name = ["scan_in", "scan_out"]
 modes = ["func", "bist"]
 input_pct = [0, 25]
 output_pct = [0, 25]
+against = "mean"
 
 [[timing.port]]
 name = ["adc*_d", "spi_mosi", "spi_cs_n", "scan_in", "rec_clk", "rec_data", "rec_valid", "spi_miso", "scan_out"]
 modes = ["shift", "capture"]
 input_pct = [0, 25]
 output_pct = [0, 25]
+against = "mean"
 
 # Output pads driving the board's load
 [[timing.macro_pin]]

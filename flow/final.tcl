@@ -1,0 +1,16 @@
+# Final layout
+
+set flow_dir [file dirname [file normalize [info script]]]
+set start_db $::env(RESULTS_DIR)/5_route.odb
+source $flow_dir/setup.tcl
+set block [ord::get_db_block]
+
+# Fill the gaps that decap left
+filler_placement -prefix FILL_ $::env(FILL_CELLS)
+global_connect
+check_placement -report_file_name $reports/6_final_legality.rpt
+
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog $results/6_final.v
+puts "final: done"

@@ -1,0 +1,41 @@
+# Routing
+
+set flow_dir [file dirname [file normalize [info script]]]
+set start_db $::env(RESULTS_DIR)/4_cts.odb
+source $flow_dir/setup.tcl
+source $flow_dir/routing.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Route globally, failing on any overflow
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $reports/5_route_congestion.rpt
+puts "route: global route without overflow"
+
+# Repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+
+# Repair antennas on the global routes
+repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+detailed_placement
+
+# Fill every gap wide enough with decap before the wires go in. Plain fill
+# takes the narrower gaps after routing.
+filler_placement -prefix DECAP_ $::env(DECAP_CELLS)
+global_connect
+check_placement -report_file_name $reports/5_route_legality.rpt
+
+# Route the nets the repairs and decap moved, then in detail
+global_route -congestion_iterations 100
+detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+check_antennas -report_file $reports/5_route_antenna.rpt
+
+write_db $results/5_route.odb
+write_def $results/5_route.def
+write_verilog $results/5_route.v
+puts "route: done"
