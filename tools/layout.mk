@@ -3,11 +3,14 @@
 PNR ?= laypnr
 PNR_RUN = $(PNR) -threads $(NUM_CORES) -no_splash -exit
 
-.PHONY: floorplan pdn place layout-reports layout
+.PHONY: floorplan pdn place cts route final layout-reports stage-reports layout
 
 floorplan: $(RESULTS_DIR)/1_floorplan.odb
 pdn: $(RESULTS_DIR)/2_pdn.odb
 place: $(RESULTS_DIR)/3_place.odb
+cts: $(RESULTS_DIR)/4_cts.odb
+route: $(RESULTS_DIR)/5_route.odb
+final: $(RESULTS_DIR)/6_final.odb
 layout: layout-reports layout-image layout-check
 
 $(RESULTS_DIR)/1_floorplan.odb: $(NETLIST) $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/routing.tcl
@@ -20,7 +23,23 @@ $(RESULTS_DIR)/2_pdn.odb: $(RESULTS_DIR)/1_floorplan.odb flow/pdn.tcl
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_pdn.odb flow/place.tcl
 	$(PNR_RUN) -log $(LOG_DIR)/3_place.log flow/place.tcl
 
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/cts.tcl flow/spares.tcl flow/sram_clock.tcl
+	$(PNR_RUN) -log $(LOG_DIR)/4_cts.log flow/cts.tcl
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb flow/route.tcl
+	$(PNR_RUN) -log $(LOG_DIR)/5_route.log flow/route.tcl
+
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb flow/final.tcl
+	$(PNR_RUN) -log $(LOG_DIR)/6_final.log flow/final.tcl
+
 layout-reports: $(RESULTS_DIR)/3_place.odb flow/report.tcl
 	for mode in $(TIMING_MODES); do \
 	  MLAT_MODE=$$mode STAGE=3_place $(PNR_RUN) -log $(LOG_DIR)/3_place_$$mode.log flow/report.tcl || exit 1; \
+	done
+
+# Timing of a later stage in every mode, REPORT_STAGE=4_cts, 5_route or 6_final
+REPORT_STAGE ?= 6_final
+stage-reports: $(RESULTS_DIR)/$(REPORT_STAGE).odb flow/report.tcl
+	for mode in $(TIMING_MODES); do \
+	  MLAT_MODE=$$mode STAGE=$(REPORT_STAGE) $(PNR_RUN) -log $(LOG_DIR)/$(REPORT_STAGE)_$$mode.log flow/report.tcl || exit 1; \
 	done

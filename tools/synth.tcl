@@ -70,7 +70,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_IOPad* || re
 
 # Constrain for the functional mode
 set ::env(MLAT_MODE) func
-read_sdc constraints/mlat_chip.sdc
+read_sdc -read_dir /opt/signoff constraints/mlat_chip.sdc
 
 # Build for speed. The balanced goal saved 2% of the cells but left 28-bit
 # ripple chains in the time base and the preamble stamps 1.5 ns short.
