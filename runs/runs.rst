@@ -1,0 +1,75 @@
+Runs
+====
+
+Each row is one run that decided something; its record is the file of the same name. Times are
+at the slow corner with 5% OCV and 250 ps of setup uncertainty. Hold before the clock tree is with
+ideal clocks. Overflow is the global-route estimate. Area is standard-cell area without pads and
+macros, and utilization counts cells and macros over the core less the keep-out.
+
+.. list-table:: Implementation runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - ``slots-and-size`` (five slots)
+     - 3eed9ab
+     - synthesis
+     - -0.337
+     - -2.53
+     - not timed
+     - not routed
+     - not run
+     - 1.297 mm2, 79,840 cells
+   * - ``slots-and-size`` (four slots)
+     - 71b7c0e
+     - synthesis
+     - -0.148
+     - -0.21
+     - not timed
+     - not routed
+     - not run
+     - 1.260 mm2, 77,432 cells
+   * - ``place-first``
+     - b4e906c
+     - placement, 2.80 mm die
+     - -3.751
+     - -93.69
+     - -0.591
+     - 27% of the die
+     - not run
+     - 1.588 mm2, 70.0%
+   * - ``place-53pct``
+     - aa2d08c
+     - placement, 3.108 mm die
+     - +0.722
+     - 0
+     - -0.625
+     - 4.5% of the die
+     - not run
+     - 1.551 mm2, 52.4%
+
+.. list-table:: Verification runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Bench
+     - Coverage (lines, branches)
+     - Mutants (all, control)
+   * - ``function-first``
+     - 3eed9ab
+     - 10 of 10 runs pass
+     - 98.8%, 96.9%
+     - 63%, 55% (19 of 30, 11 of 20)
+   * - ``function-survivors``
+     - 763ab42
+     - 11 of 11 runs pass
+     - 99.1%, 97.9%
+     - 90%, 100% (27 of 30, 20 of 20)
