@@ -102,27 +102,22 @@ if {!$test_clocking} {
 }
 
 # Tester ports
-# In func and bist the tester drives only scan_in and reads only scan_out.
 # In shift and capture every other clock is muxed to clk, so every data port
-# is timed against clk.
+# is timed against clk at the tester's share of the 40 ns period.
 if {$test_clocking} {
   set tester_inputs [get_ports {adc0_d[*] adc1_d[*] adc2_d[*] adc3_d[*] spi_mosi spi_cs_n scan_in[*]}]
   set tester_outputs [get_ports {rec_clk rec_data[*] rec_valid spi_miso scan_out[*]}]
-  set tester_period $shift_period
+  set_input_delay -clock clk -max [expr {$tester_share * $shift_period}] $tester_inputs
+  set_input_delay -clock clk -min 0.0 $tester_inputs
+  set_output_delay -clock clk -max [expr {$tester_share * $shift_period}] $tester_outputs
+  set_output_delay -clock clk -min 0.0 $tester_outputs
 } else {
-  set tester_inputs $scan_in_ports
-  set tester_outputs $scan_out_ports
-  set tester_period $core_period
+  # In func and bist scan_en holds every scan input off, and scan_out only
+  # repeats the last flop of its chain for a tester that reads it in test
+  # modes alone. Bound that pad path to one core period instead of giving
+  # it a budget at speed.
+  set_max_delay $crossing_max -ignore_clock_latency -to $scan_out_ports
 }
-# The tester's budgets count from the mean arrival of clk at the registers,
-# because the tester strobes against its own copy of the clock and the
-# clock tree's insertion delay is not part of its share.
-source /opt/signoff/sdc.tcl
-set tester_clock [at_mean_arrival clk]
-set_input_delay {*}$tester_clock -max [expr {$tester_share * $tester_period}] $tester_inputs
-set_input_delay {*}$tester_clock -min 0.0 $tester_inputs
-set_output_delay {*}$tester_clock -max [expr {$tester_share * $tester_period}] $tester_outputs
-set_output_delay {*}$tester_clock -min 0.0 $tester_outputs
 
 # Reset and 1-PPS
 # rst_n and pps are asynchronous and pass synchronizers inside, so they are

@@ -144,20 +144,12 @@ name = "*"
 driver = "sg13g2_IOPadOut4mA"
 load_ff = 5000
 
-# Tester, a quarter of the clk period each way
-[[timing.port]]
-name = ["scan_in", "scan_out"]
-modes = ["func", "bist"]
-input_pct = [0, 25]
-output_pct = [0, 25]
-against = "mean"
-
+# Tester, a quarter of the 40 ns test period each way
 [[timing.port]]
 name = ["adc*_d", "spi_mosi", "spi_cs_n", "scan_in", "rec_clk", "rec_data", "rec_valid", "spi_miso", "scan_out"]
 modes = ["shift", "capture"]
 input_pct = [0, 25]
 output_pct = [0, 25]
-against = "mean"
 
 # Output pads driving the board's load
 [[timing.macro_pin]]
