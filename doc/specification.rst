@@ -236,6 +236,23 @@ strong = max(m1, m2), confidence bit 1 is set when \|C1 - C2\| >= 20 x ``CONF_DI
 confidence bit 0 when \|strong - reference\| <= ``CONF_AGREE``. A bit is low-confidence unless
 both are set.
 
+The first bit gives the reply's length, and for a reply that no overlap claims the live decision
+stands. An overlapping preamble can put a pulse on either chip of the earlier reply's first bit
+(pulses 1 and 2 when it starts from o+261 to o+359 of that reply, pulse 3 when it starts before
+o+220), and the live decision is then unreliable. When an overlap claims the job entry, the earlier
+reply's first bit is therefore decided again from its two live chip sums C1 and C2, which are kept
+for the claim.
+Each chip is classed and the bit is looked up as in a job of the resolver (see Garble resolution),
+with the earlier reply as X, the overlapping reply as Y and the ``HALF_AMP`` value at the claim. The
+length from this decision replaces the live one in the job entry, in the end of the reply in
+progress (and so in the raised threshold), in the job and in the record. A short reply that is
+found to be long at the claim is in progress again until its long end.
+
+The overlap matches 199 samples after its own origin, no earlier than o+399 of the earlier reply,
+so both chip sums are known at the claim. Note that a pulse that covers only part of a chip (an overlap origin that is not a multiple
+of 20 samples from the earlier reply's origin) can still mislead the table and give the wrong
+length.
+
 Garble resolution
 ~~~~~~~~~~~~~~~~~
 

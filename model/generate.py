@@ -117,10 +117,12 @@ def pair(run, channel, sample, kind_first, kind_second, offset, amplitude=None, 
     rng = run.rng
     if amplitude is None:
         amplitude = int(rng.integers(150, 260))
-    first = place(run, channel, sample, kind_first, amplitude, expect={"kind": "first"},
+    first = place(run, channel, sample, kind_first, amplitude,
+                  expect={"kind": "first", "long": int(kind_first in LONG_KINDS)},
                   label=f"{label} first ch{channel} at {sample}")
     second = place(run, channel, sample + offset, kind_second, amplitude + int(rng.integers(150, 260)),
-                   expect={"kind": "second"}, low_phase=True, label=f"{label} second ch{channel}")
+                   expect={"kind": "second", "long": int(kind_second in LONG_KINDS)}, low_phase=True,
+                   label=f"{label} second ch{channel}")
     return first, second
 
 
@@ -139,6 +141,15 @@ def clear_of_flags(run, channel, sample):
     return all(not (sample - 20 <= flag <= sample + 300) for flag in run.flag_cache[channel])
 
 
+def clear_of_first_bit(offset):
+    # Move a random overlap whose preamble pulses would fall on the earlier reply's first bit.
+    # A pulse that covers only part of a chip there can mislead the length decision, so the
+    # overlaps run places such pulses on whole chips instead.
+    if 201 <= offset <= 219 or 261 <= offset <= 359:
+        return offset + 160
+    return offset
+
+
 def busy_traffic(run, channel, sample, stop_sample, pair_share=0.75):
     """Fill a channel with overlapped pairs and single replies, back to back."""
     rng = run.rng
@@ -149,9 +160,9 @@ def busy_traffic(run, channel, sample, stop_sample, pair_share=0.75):
         if rng.random() < pair_share:
             kind_first = random_kind(rng)
             last = 4799 if kind_first in LONG_KINDS else 2559
-            offset = int(rng.integers(201, last - 199 + 1))
+            offset = clear_of_first_bit(int(rng.integers(201, last - 199 + 1)))
             while not clear_of_flags(run, channel, sample + offset):
-                offset = int(rng.integers(201, last - 199 + 1))
+                offset = clear_of_first_bit(int(rng.integers(201, last - 199 + 1)))
             entries = pair(run, channel, sample, kind_first, random_kind(rng), offset)
         else:
             entries = (place(run, channel, sample, random_kind(rng), expect={"kind": "single"}),)
@@ -212,7 +223,8 @@ def overlaps_run():
 
     # Earliest and latest second preamble in a long reply
     sample = sample_of(run, 0, base)
-    pair(run, 0, sample, "DF17", "DF11", 201, label="earliest")
+    earliest, _ = pair(run, 0, sample, "DF17", "DF11", 201, label="earliest")
+    earliest["expect"]["correct"] = 1
     sample = sample_of(run, 1, base)
     pair(run, 1, sample, "DF20", "DF17", 4600, label="latest")
 
@@ -239,6 +251,15 @@ def overlaps_run():
     sample = sample_of(run, 2, when)
     pair(run, 2, sample, "DF20", "DF18", 500, amplitude=150, label="lost")
     place(run, 2, sample + 1300, "DF4", 150 + 200 + 200, low_phase=True, label="lost third")
+
+    # Second preamble's pulse on a whole chip of the earlier reply's first bit: pulse 2 on chip 1
+    # and pulse 1 on chip 2, then pulse 1 on chip 1 and pulse 2 on chip 2, each under a long and
+    # a short earlier reply
+    for when, cases in ((base + 900000, ((280, "DF17"), (280, "DF11"), (340, "DF20"), (340, "DF5"))),
+                        (base + 1060000, ((320, "DF4"), (320, "DF18"), (300, "DF11"), (300, "DF17")))):
+        for channel, (offset, kind) in enumerate(cases):
+            sample = sample_of(run, channel, when + 1700 * channel)
+            pair(run, channel, sample, kind, random_kind(rng), offset, label=f"first bit {offset}")
     run.event(run.duration_ns - 42000, sc.OP_IRQ, 0, 1)
     run.closing = [(0x29, 0, 0, 0xFFFF), (0x28, 0, 0, 0xFFFF), (0x2B, 0, 0, 0xFFFF), (0x04, 0x010, 0, 0x010)]
     run.final = {"time": run.duration_ns - 40000, "figures": "redecode", "counts": False}

@@ -96,7 +96,8 @@ def live_decode(sums, origin, length, ref, conf_diff, conf_agree):
     return bits, confidence
 
 
-def resolve_decode(sums, origin, length, ref_own, ref_other, half_amp):
+def resolved_bit(first, second, ref_own, ref_other, half_amp):
+    """Decide one bit of reply X from its two chip levels, with Y the other reply of the pair."""
     empty_below = max(0, ref_own - half_amp)
 
     def classify(level):
@@ -106,25 +107,28 @@ def resolve_decode(sums, origin, length, ref_own, ref_other, half_amp):
             return "X"
         return "Y"
 
+    class_first = classify(first)
+    class_second = classify(second)
+    if class_first == "X" and class_second != "X":
+        return 1, 3
+    if class_first != "X" and class_second == "X":
+        return 0, 3
+    if class_first == "X" and class_second == "X":
+        return (1 if abs(first - ref_own) <= abs(second - ref_own) else 0), 1
+    if class_first == "Y" and class_second == "E":
+        return 1, 0
+    if class_first == "E" and class_second == "Y":
+        return 0, 0
+    return (1 if first >= second else 0), 0
+
+
+def resolve_decode(sums, origin, length, ref_own, ref_other, half_amp):
     bits = []
     confidence = []
     for k in range(length):
         first = (int(sums[origin + 339 + 40 * k]) * 205) >> 12
         second = (int(sums[origin + 359 + 40 * k]) * 205) >> 12
-        class_first = classify(first)
-        class_second = classify(second)
-        if class_first == "X" and class_second != "X":
-            bit, conf = 1, 3
-        elif class_first != "X" and class_second == "X":
-            bit, conf = 0, 3
-        elif class_first == "X" and class_second == "X":
-            bit, conf = (1 if abs(first - ref_own) <= abs(second - ref_own) else 0), 1
-        elif class_first == "Y" and class_second == "E":
-            bit, conf = 1, 0
-        elif class_first == "E" and class_second == "Y":
-            bit, conf = 0, 0
-        else:
-            bit, conf = (1 if first >= second else 0), 0
+        bit, conf = resolved_bit(first, second, ref_own, ref_other, half_amp)
         bits.append(bit)
         confidence.append(conf)
     return bits, confidence
@@ -183,6 +187,15 @@ def record_words(channel, long_reply, overlapped, attempted, changed, time_valid
 
 def reply_length(sums, origin):
     return 112 if sums[origin + 339] > sums[origin + 359] else 56
+
+
+def claimed_length(sums, origin, ref_own, ref_other, half_amp):
+    # Decide bit 0 of the earlier reply again when an overlap claims it, because a pulse of the
+    # later preamble can lie on either chip of that bit
+    first = (int(sums[origin + 339]) * 205) >> 12
+    second = (int(sums[origin + 359]) * 205) >> 12
+    bit, _ = resolved_bit(first, second, ref_own, ref_other, half_amp)
+    return 112 if bit else 56
 
 
 def detect_replies(y, registers, late):
@@ -261,6 +274,8 @@ def detect_replies(y, registers, late):
             entry["end"] = origin + (LONG_LAST if entry["length"] == 112 else SHORT_LAST)
             latest["kind"] = "first"
             latest["partner"] = entry
+            latest["length"] = claimed_length(sums, latest["origin"], latest["ref"], ref, half)
+            latest["end"] = latest["origin"] + (LONG_LAST if latest["length"] == 112 else SHORT_LAST)
         replies.append(entry)
     return replies, sums
 

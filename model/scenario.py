@@ -637,7 +637,8 @@ class Scenario:
             reply = matches[0]
             decoded = reply["decoded"]
             actual = {"kind": reply["kind"], "attempted": decoded["attempted"], "changed": decoded["changed"],
-                      "correct": int(decoded["bits"] == entry["bits"]), "low": decoded["low_count"]}
+                      "correct": int(decoded["bits"] == entry["bits"]), "low": decoded["low_count"],
+                      "long": int(reply["length"] == 112)}
             for key, value in expect.items():
                 if key == "low_min":
                     if actual["low"] < value:

@@ -57,6 +57,8 @@ module job_entry #(
   logic        second_known_unused;
   logic [12:0] first_sum_unused;
   logic [12:0] second_sum_unused;
+  logic [12:0] first_second_sum_unused;
+  logic [12:0] second_second_sum_unused;
   logic        first_committed;
   logic        second_committed;
   logic        first_copied;
@@ -100,6 +102,7 @@ module job_entry #(
     .length_known        (first_known_unused),
     .live                (first_live),
     .first_sum           (first_sum_unused),
+    .second_sum          (first_second_sum_unused),
     .committed           (first_committed),
     .probe_covered       (first_covered)
   );
@@ -125,6 +128,7 @@ module job_entry #(
     .length_known        (second_known_unused),
     .live                (second_live),
     .first_sum           (second_sum_unused),
+    .second_sum          (second_second_sum_unused),
     .committed           (second_committed),
     .probe_covered       (second_covered)
   );

@@ -232,6 +232,7 @@ module mlat_core #(
     .retrigger                   (retrigger),
     .conf_diff                   (conf_diff),
     .conf_agree                  (conf_agree),
+    .half_amp                    (half_amp),
     .reply_active                (reply_active),
     .reply_ref                   (reply_ref),
     .slot_drop                   (slot_drop),

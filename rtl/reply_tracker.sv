@@ -21,6 +21,7 @@ module reply_tracker (
   output logic        length_known,
   output logic        live,
   output logic [12:0] first_sum,
+  output logic [12:0] second_sum,
   output logic        committed,
   output logic        probe_covered
 );
@@ -48,6 +49,7 @@ module reply_tracker (
       length_known <= 1'b0;
       live <= 1'b0;
       first_sum <= '0;
+      second_sum <= '0;
     end else if (load) begin
       origin <= load_origin;
       reference_amplitude <= load_ref;
@@ -60,10 +62,11 @@ module reply_tracker (
         first_sum <= chip_sum;
       end
       if (!length_known && relative == 16'd359) begin
+        second_sum <= chip_sum;
         long_reply <= first_sum > chip_sum;
         length_known <= 1'b1;
       end
-      if (live && relative == last_offset) begin
+      if (live && relative >= last_offset) begin
         live <= 1'b0;
       end
     end

@@ -20,6 +20,7 @@ module slot_pool #(
   input  logic [7:0]        retrigger,
   input  logic [7:0]        conf_diff,
   input  logic [7:0]        conf_agree,
+  input  logic [7:0]        half_amp,
   output logic [3:0]        reply_active,
   output logic [3:0][7:0]   reply_ref,
   output logic              slot_drop,
@@ -73,6 +74,7 @@ module slot_pool #(
   logic [3:0]                current_known;
   logic [3:0]                current_live;
   logic [3:0][12:0]          current_first_sum;
+  logic [3:0][12:0]          current_second_sum;
   logic [3:0]                current_committed_unused;
   logic [3:0]                current_covered;
 
@@ -229,6 +231,86 @@ module slot_pool #(
 
   assign current_load = allocated;
 
+  // Decide the first bit of a claimed reply again
+  // A pulse of the overlapping preamble can lie on either chip of the earlier reply's first bit,
+  // so the claim replaces the live length by the resolver's classification. The kept chip sums are
+  // scaled and measured ahead of the claim cycle, which only classifies.
+  logic [3:0][8:0] first_level;
+  logic [3:0][8:0] second_level;
+  logic [3:0][7:0] empty_limit;
+  logic [3:0]      first_below;
+  logic [3:0]      second_below;
+  logic [3:0][8:0] first_own_distance;
+  logic [3:0][8:0] first_other_distance;
+  logic [3:0][8:0] second_own_distance;
+  logic [3:0][8:0] second_other_distance;
+  logic [3:0]      first_not_weaker;
+  logic [3:0]      claimed_long;
+
+  // Scale the kept chip sums
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_level <= '0;
+      second_level <= '0;
+      empty_limit <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        first_level[c] <= 9'(({8'd0, current_first_sum[c]} * 21'd205) >> 12);
+        second_level[c] <= 9'(({8'd0, current_second_sum[c]} * 21'd205) >> 12);
+        empty_limit[c] <= (current_ref[c] > half_amp) ? (current_ref[c] - half_amp) : 8'd0;
+      end
+    end
+  end
+
+  // Measure both chips against both reference amplitudes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_below <= '0;
+      second_below <= '0;
+      first_own_distance <= '0;
+      first_other_distance <= '0;
+      second_own_distance <= '0;
+      second_other_distance <= '0;
+      first_not_weaker <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        first_below[c] <= first_level[c] < {1'b0, empty_limit[c]};
+        second_below[c] <= second_level[c] < {1'b0, empty_limit[c]};
+        first_own_distance[c] <= (first_level[c] > {1'b0, current_ref[c]}) ? (first_level[c] - {1'b0, current_ref[c]}) : ({1'b0, current_ref[c]} - first_level[c]);
+        first_other_distance[c] <= (first_level[c] > {1'b0, detect_ref[c]}) ? (first_level[c] - {1'b0, detect_ref[c]}) : ({1'b0, detect_ref[c]} - first_level[c]);
+        second_own_distance[c] <= (second_level[c] > {1'b0, current_ref[c]}) ? (second_level[c] - {1'b0, current_ref[c]}) : ({1'b0, current_ref[c]} - second_level[c]);
+        second_other_distance[c] <= (second_level[c] > {1'b0, detect_ref[c]}) ? (second_level[c] - {1'b0, detect_ref[c]}) : ({1'b0, detect_ref[c]} - second_level[c]);
+        first_not_weaker[c] <= first_level[c] >= second_level[c];
+      end
+    end
+  end
+
+  // Classify the chips and look up the bit
+  logic [3:0] first_own;
+  logic [3:0] second_own;
+  logic [3:0] first_other;
+  logic [3:0] second_other;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      first_own[c] = !first_below[c] && (first_own_distance[c] <= first_other_distance[c]);
+      second_own[c] = !second_below[c] && (second_own_distance[c] <= second_other_distance[c]);
+      first_other[c] = !first_below[c] && !first_own[c];
+      second_other[c] = !second_below[c] && !second_own[c];
+      if (first_own[c] && second_own[c]) begin
+        claimed_long[c] = first_own_distance[c] <= second_own_distance[c];
+      end else if (first_own[c] || second_own[c]) begin
+        claimed_long[c] = first_own[c];
+      end else if (first_other[c] && second_below[c]) begin
+        claimed_long[c] = 1'b1;
+      end else if (first_below[c] && second_other[c]) begin
+        claimed_long[c] = 1'b0;
+      end else begin
+        claimed_long[c] = first_not_weaker[c];
+      end
+    end
+  end
+
   // Follow each channel's replies and overlap jobs
   for (genvar c = 0; c < 4; c++) begin : g_channel
     reply_tracker u_current (
@@ -252,6 +334,7 @@ module slot_pool #(
       .length_known        (current_known[c]),
       .live                (current_live[c]),
       .first_sum           (current_first_sum[c]),
+      .second_sum          (current_second_sum[c]),
       .committed           (current_committed_unused[c]),
       .probe_covered       (current_covered[c])
     );
@@ -265,9 +348,9 @@ module slot_pool #(
       .claim                    (class_claim[c] && !cancel[c]),
       .claim_first_origin       (current_origin[c]),
       .claim_first_ref          (current_ref[c]),
-      .claim_first_long         (current_long[c]),
+      .claim_first_long         (claimed_long[c]),
       .claim_first_length_known (current_known[c]),
-      .claim_first_live         (current_live[c]),
+      .claim_first_live         (current_live[c] || (claimed_long[c] && !current_long[c])),
       .claim_first_sum          (current_first_sum[c]),
       .claim_first_slot         (current_slot[c]),
       .claim_second_origin      (detect_origin[c]),
