@@ -66,8 +66,8 @@ First review
    * - DR-10
      - The west and south SRAM arms met at the southwest corner.
      - medium
-     - A 220 um logic band at the corner; the record queue at y 1,050 to 1,600 um.
-     - The floorplan check script; the placement picture in ``runs/``.
+     - A logic band of about 220 um at the corner; the record queue on the east below the keep-out. On the 53% outline the west arm starts 216 um above the core's lower edge and the south arm at x = 1,150 um.
+     - The floorplan check script (``make layout-check``); the placement picture in ``runs/place-53pct/``.
    * - DR-11
      - ``spi_miso`` launched on the falling edge misses its 20 ns budget by about 4 ns.
      - medium
@@ -100,7 +100,7 @@ Second review
      - A later reply's job took the other reply's amplitude and timing from that reply's slot, which another channel may have claimed meanwhile (pair on channel 0, slot reused by channel 3 before the second job runs).
      - high
      - At the overlap both replies' origin, amplitude, length, stamp and time-valid bit are copied into the channel's job registers and held until both jobs finish.
-     - ``overlaps`` (freed slot reused by channel 3 before the second job starts).
+     - ``overlaps`` (freed slot reused by channel 3 before the second job starts), ``pool`` (a channel 0 detection takes the freed slot of a channel 2 pair while its job runs).
    * - DR-15
      - One lost PPS repeated a second, because the core counted only PPS edges while the channels free-ran.
      - high

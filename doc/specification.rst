@@ -403,11 +403,25 @@ sooner than 2.35 ns at the fast corner, its capture flops keep their hold.
 Floorplan
 ---------
 
-The die is square and set by the pad ring. Pads are 80 um wide and 180 um deep, with the 70 um
-bond pad and the 70 um seal-ring offset outside them, so a side of n pads needs 80n + 640 um. The
-north side carries 25 signal and 2 I/O supply pads, so the die is 2.80 mm on a side. The other sides
-hold west 12 signal and 8 supply pads, south 12 and 7, and east 15 and 7. No core supply pad sits on
-the north side, where only the host and test logic are placed.
+The die is square. Pads are 80 um wide and 180 um deep, with the 70 um bond pad and the 70 um
+seal-ring offset outside them, so a side of n pads needs 80n + 640 um. The north side carries 25
+signal and 2 I/O supply pads, so the pad ring alone needs a die of 2.80 mm. The other sides hold
+west 12 signal and 8 supply pads, south 12 and 7, and east 15 and 7. No core supply pad sits on the
+north side, where only the host and test logic are placed.
+
+The die is the larger of that floor and the outline that 53% utilization gives. Utilization is
+standard-cell area (fill, decap and taps aside) plus macro area, over the core area less the
+keep-out. With the standard-cell area measured after placement, scan swap and repair
+(1.59 mm2) and the 1.502 mm2 of macros, the core is
+
+.. code-block:: text
+
+   core area = (1.59 + 1.502) / 0.53 + 0.09 = 5.92 mm2, core side = 2.434 mm
+   die side  = 2.434 + 2 x (180 + 70 + 70 + 17) um = 3.108 mm
+
+where 17 um is the space between the pads and the core's power ring. The outline is larger than
+the pad ring's floor, so each side's pads are spread evenly with I/O fillers between them. The
+outline is computed again from the cell area at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -419,11 +433,11 @@ the north side, where only the host and test logic are placed.
    * - south
      - channels 2 and 3, the same pairs turned upright (1,025 x 784 um), flush with the south edge
    * - southwest corner
-     - a logic band of about 220 um keeps the arms apart, so one arm starts at about 1,045 um
+     - a logic band of about 220 um keeps the arms apart: the west arm, centred on its ADC pads, starts 216 um above the core's lower edge, and the south arm starts at x = 1,150 um
    * - centre
      - decoder slots, slot pool and the resolver's back end
    * - east
-     - the two record-queue strips as a facing pair with the output port between them, at about y 1,050 to 1,600 um
+     - the two record-queue strips as a facing pair with the output port between them, flush with the east edge from y = 1,161 um, centred on the record pads and below the keep-out
    * - north
      - SPI, registers, BIST controller and the clock entry
    * - northeast
