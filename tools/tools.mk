@@ -40,15 +40,18 @@ cells: $(SYNTH_NET)
 
 # Prove the netlist equal to the RTL. The checker refuses linked paths and
 # inputs in its own folder, so it runs in the real folder with the inputs
-# one level down. Both sides read the pad library copy of synthesis.
+# one level down. Both sides read the pad library copy of synthesis. The
+# scan outputs, which the RTL ties low and the layout drives from the
+# chains, are taken off both sides and compared by the scan shift check, and
+# scan_en is held at 0.
 PAD_LIB_COPY := $(SYNTH_DIR)/kit/sg13g2_io_slow_1p08V_3p0V_125C.lib
 EQ_LIBS      := $(filter-out %/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS)) $(PAD_LIB_COPY)
 
 eqcheck: $(EQ_NET)
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/design
 	gatesyn ref --top $(TOP) --all-boxes $(addprefix --lib ,$(EQ_LIBS)) -o $(EQ_DIR)/design/reference.v \
-	  --findings $(EQ_DIR)/design/reference.findings $(RTL_FILES)
-	cp $(EQ_NET) $(EQ_DIR)/design/netlist.v
+	  --remove-port scan_out --findings $(EQ_DIR)/design/reference.findings $(RTL_FILES)
+	python3 tools/equivalence_netlist.py $(EQ_NET) $(EQ_DIR)/design/netlist.v scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/design/stages
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@KIT@|$(KIT_REF)|g' -e "s|@PAD_LIB@|$$(realpath $(PAD_LIB_COPY))|g" \
 	  tools/equivalence.yaml > $(EQ_DIR)/job.yaml
