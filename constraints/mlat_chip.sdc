@@ -112,10 +112,13 @@ if {$test_clocking} {
   set_output_delay -clock clk -max [expr {$tester_share * $shift_period}] $tester_outputs
   set_output_delay -clock clk -min 0.0 $tester_outputs
 } else {
-  # In func and bist scan_en holds every scan input off, and scan_out only
-  # repeats the last flop of its chain for a tester that reads it in test
-  # modes alone. Bound that pad path to one core period instead of giving
-  # it a budget at speed.
+  # In func and bist scan_in still reaches each chain's first flop, so it
+  # keeps the tester's share of the core period. scan_out only repeats the
+  # last flop of its chain for a tester that reads it in test modes alone,
+  # so that pad path is bounded to one core period instead of given a
+  # budget at speed.
+  set_input_delay -clock clk -max [expr {$tester_share * $core_period}] $scan_in_ports
+  set_input_delay -clock clk -min 0.0 $scan_in_ports
   set_max_delay $crossing_max -ignore_clock_latency -to $scan_out_ports
 }
 

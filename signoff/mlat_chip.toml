@@ -144,6 +144,12 @@ name = "*"
 driver = "sg13g2_IOPadOut4mA"
 load_ff = 5000
 
+# Tester, a quarter of the clk period for scan_in in func and bist
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func", "bist"]
+input_pct = [0, 25]
+
 # Tester, a quarter of the 40 ns test period each way
 [[timing.port]]
 name = ["adc*_d", "spi_mosi", "spi_cs_n", "scan_in", "rec_clk", "rec_data", "rec_valid", "spi_miso", "scan_out"]
