@@ -43,8 +43,18 @@ read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup, then hold
+# Repair setup
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# Balance the forwarded record port by hand and keep it out of hold repair
+source $flow_dir/forwarded.tcl
+buffer_forwarded_clock rec_clk
+estimate_parasitics -placement
+set record_ports [get_ports {rec_data[*] rec_valid}]
+balance_forwarded_data rec_clk [lmap port $record_ports {get_full_name $port}] $::env(REC_LAG_MARGIN)
+set_false_path -hold -to $record_ports
+
+# Repair hold
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -report_file_name $reports/4_cts_legality.rpt

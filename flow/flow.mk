@@ -82,14 +82,23 @@ export SPARE_TIE_CELL = sg13g2_tielo
 # Clock tree. The kit's fanout limit of 8 binds the clock cells too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 100
-export CTS_MAX_SKEW = 0.35
+# A skew limit above 0 lets the tree and the later repairs spend skew on
+# purpose up to it. At 0.35 ns the flops ended 0.52 ns apart at the slow
+# corner, so the tree is kept balanced instead.
+export CTS_MAX_SKEW = 0
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export HOLD_MARGIN = 0.1
 
 # SRAM clock advance over the flops that drive the SRAM inputs, in ns at the
 # slow and fast corners, and the buffer that drives each SRAM's clock pins
-export SRAM_CLOCK_ADVANCE = 0.8 0.35
+export SRAM_CLOCK_ADVANCE = 0.8 0.4
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+
+# Forwarded record port. The data must lag rec_clk at the pads by the hold
+# uncertainty and a reserve for routing, at each corner.
+export REC_CLOCK_BUFFER = sg13g2_buf_8
+export REC_DELAY_CELL = sg13g2_dlygate4sd3_1
+export REC_LAG_MARGIN = 0.15
 
 # Routing repairs, decap before detailed routing and fill after it
 export ANTENNA_CELL = sg13g2_antennanp

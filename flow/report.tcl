@@ -101,5 +101,21 @@ if {$stage ne "3_place"} {
   puts $out "hold buffers $hold_buffers"
   close $out
 }
+
+# Lag of the record data behind the forwarded clock at the pads, by corner
+if {$stage ne "3_place"} {
+  source $flow_dir/scan.tcl
+  source $flow_dir/forwarded.tcl
+  set clock_pin [[port_pad rec_clk] getName]/pad
+  set out [open $report a]
+  foreach port [get_ports {rec_data[*] rec_valid}] {
+    set pin [[port_pad [get_full_name $port]] getName]/pad
+    set line [format "forwarded lag %-12s slow %.3f ns fast %.3f ns" [get_full_name $port] \
+      [forwarded_lag $pin $clock_pin slow] [forwarded_lag $pin $clock_pin fast]]
+    puts "report: $line"
+    puts $out $line
+  }
+  close $out
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 puts "report: written $report"

@@ -9,29 +9,37 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# The forwarded record port was balanced by hand at the clock tree. Hold
+# repair with both corners loaded would see slow rec_clk against fast data.
+set_false_path -hold -to [get_ports {rec_data[*] rec_valid}]
+
 # Route globally, failing on any overflow
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $reports/5_route_congestion.rpt
 puts "route: global route without overflow"
 
-# Repair on global-route parasitics
+# Repair on global-route parasitics, then route the changed nets again
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
+puts "route: repaired on global routes"
 
 # Repair antennas on the global routes
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-detailed_placement
+check_antennas -report_file $reports/5_route_antenna_global.rpt
+global_connect
 
 # Fill every gap wide enough with decap before the wires go in. Plain fill
 # takes the narrower gaps after routing.
 filler_placement -prefix DECAP_ $::env(DECAP_CELLS)
 global_connect
 check_placement -report_file_name $reports/5_route_legality.rpt
+write_db $results/5_route_global.odb
 
-# Route the nets the repairs and decap moved, then in detail
-global_route -congestion_iterations 100
+# Route in detail
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
 check_antennas -report_file $reports/5_route_antenna.rpt
 

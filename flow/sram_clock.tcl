@@ -85,41 +85,52 @@ dict for {sram pins} $srams {
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
 
-  # Take the nearest tap that arrives early enough, with a first guess at
-  # the buffer and wire after it, and move to an earlier one until the
-  # advance holds at both corners
-  set extra_slow 0.3
-  set extra_fast 0.12
-  for {set attempt 0} {$attempt < 8} {incr attempt} {
-    set best {}
+  # Try the nearest taps that arrive early enough with a first guess at the
+  # buffer and wire after them, then earlier taps with a larger guess, and
+  # keep the first with which the advance holds at both corners. A far tap
+  # can lose on its wire what it gains, so each is timed, and the one that
+  # comes nearest is kept if none holds.
+  set input [$buffer findITerm A]
+  set best {}
+  foreach {extra_slow extra_fast} {0.3 0.12 0.45 0.2 0.6 0.3 0.8 0.4} {
+    set candidates {}
     foreach entry $tap_table {
       lassign $entry tap slow fast x y
       if {$slow > $launch_slow - $advance_slow - $extra_slow || $fast > $launch_fast - $advance_fast - $extra_fast} continue
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best == {} || $distance < [lindex $best 1]} {
-        set best [list $tap $distance]
+      lappend candidates [list $tap [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    }
+    foreach candidate [lrange [lsort -integer -index 1 $candidates] 0 2] {
+      set tap [lindex $candidate 0]
+      if {[$input getNet] != "NULL"} {
+        $input disconnect
       }
+      $input connect [$tap getNet]
+      estimate_parasitics -placement
+      lassign [arrivals [iterm_name [lindex $pins 0]]] sram_slow sram_fast
+      set short [expr {max(($advance_slow - ($launch_slow - $sram_slow)) / $advance_slow, \
+        ($advance_fast - ($launch_fast - $sram_fast)) / $advance_fast)}]
+      if {$best == {} || $short < [lindex $best 1]} {
+        set best [list $tap $short $sram_slow $sram_fast]
+      }
+      if {$short <= 0} break
     }
-    if {$best == {}} {
-      error "no clock tap early enough for $sram"
-    }
-    set input [$buffer findITerm A]
-    if {[$input getNet] != "NULL"} {
-      $input disconnect
-    }
-    $input connect [[lindex $best 0] getNet]
-    estimate_parasitics -placement
-    lassign [arrivals [iterm_name [lindex $pins 0]]] sram_slow sram_fast
-    set short_slow [expr {$advance_slow - ($launch_slow - $sram_slow)}]
-    set short_fast [expr {$advance_fast - ($launch_fast - $sram_fast)}]
-    if {$short_slow <= 0 && $short_fast <= 0} break
-    set extra_slow [expr {$extra_slow + max($short_slow, 0) + 0.05}]
-    set extra_fast [expr {$extra_fast + max($short_fast, 0) + 0.02}]
+    if {$best != {} && [lindex $best 1] <= 0} break
+  }
+  if {$best == {}} {
+    error "no clock tap early enough for $sram"
+  }
+  lassign $best tap short sram_slow sram_fast
+  if {[$input getNet] != [$tap getNet]} {
+    $input disconnect
+    $input connect [$tap getNet]
+  }
+  if {$short > 0} {
+    puts "sram clock: warning, $sram misses its advance"
   }
   set line [format "%-60s %9.3f %9.3f %9.3f %9.3f" $sram $launch_slow [expr {$launch_slow - $sram_slow}] \
     $launch_fast [expr {$launch_fast - $sram_fast}]]
   puts $report $line
-  puts "sram clock: $line, from [iterm_name [lindex $best 0]]"
+  puts "sram clock: $line, from [iterm_name $tap]"
   set_dont_touch [get_cells sram_clock_$sram_index]
   incr sram_index
 }
