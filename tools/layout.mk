@@ -23,7 +23,7 @@ $(RESULTS_DIR)/2_pdn.odb: $(RESULTS_DIR)/1_floorplan.odb flow/pdn.tcl
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_pdn.odb flow/place.tcl
 	$(PNR_RUN) -log $(LOG_DIR)/3_place.log flow/place.tcl
 
-$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/cts.tcl flow/spares.tcl flow/sram_clock.tcl
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/cts.tcl flow/spares.tcl flow/sram_clock.tcl flow/forwarded.tcl
 	$(PNR_RUN) -log $(LOG_DIR)/4_cts.log flow/cts.tcl
 
 $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb flow/route.tcl
