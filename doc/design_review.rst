@@ -114,8 +114,8 @@ Second review
    * - DR-17
      - The scan capture cycle is timed in no mode: with ``test_mode`` 1 and ``scan_en`` 0 every domain runs on ``clk`` through the test multiplexers, and a fast ADC branch can break hold into the core.
      - high
-     - Open. A capture mode (``test_mode`` 1, ``scan_en`` 0, every domain on ``clk`` at 40 ns) timed without the asynchronous exceptions is still to be added to the constraints and the sign-off configuration.
-     - Listed as open in ``signoff/pending``.
+     - A fourth mode, ``capture`` (``test_mode`` 1, ``scan_en`` 0, every domain on ``clk`` at 40 ns), is timed for setup and hold with no asynchronous exceptions, since every former crossing is then a path within ``clk``.
+     - The early constraint check in mode ``capture`` (lock, sdc, constrained, exceptions); sign-off ``slack`` in mode ``capture`` on the routed layout.
    * - DR-18
      - One long overlap heard on all four sectors needs eight slots when the overlapping reply also takes a slot.
      - high

@@ -107,6 +107,9 @@ Clocks and modes
    * - ``shift``
      - ``test_mode`` 1, ``scan_en`` 1
      - ``clk`` alone at 40 ns; every other domain's clock is switched to ``clk`` by a test clock multiplexer
+   * - ``capture``
+     - ``test_mode`` 1, ``scan_en`` 0
+     - ``clk`` alone at 40 ns, as in ``shift``; the scan capture cycle, in which every path between former clock domains is timed within ``clk``
    * - ``bist``
      - ``test_mode`` 0, ``scan_en`` 0, BIST enable 1 at the SRAMs
      - every clock as in ``func``
