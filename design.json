@@ -111,7 +111,10 @@
       "tests/cases/bist.records.hex",
       "tests/cases/pool.stim.hex",
       "tests/cases/pool.levels.hex",
-      "tests/cases/pool.records.hex"
+      "tests/cases/pool.records.hex",
+      "tests/cases/threshold.stim.hex",
+      "tests/cases/threshold.levels.hex",
+      "tests/cases/threshold.records.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -125,7 +128,8 @@
       "+test=core_reset",
       "+test=spi",
       "+test=bist",
-      "+test=pool"
+      "+test=pool",
+      "+test=threshold"
     ]
   },
   "spec": "doc/specification.rst",

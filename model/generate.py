@@ -98,11 +98,11 @@ SHORT_KINDS = ("DF11", "DF4", "DF5")
 LONG_KINDS = ("DF17", "DF18", "DF20")
 
 
-def place(run, channel, sample, kind, amplitude=None, expect=None, low_phase=False, label=None):
+def place(run, channel, sample, kind, amplitude=None, expect=None, low_phase=False, label=None, phase=None):
     bits = modes.random_reply(run.rng, kind)
     if amplitude is None:
         amplitude = int(run.rng.integers(160, 400))
-    entry = run.reply(channel, sample, bits, amplitude, low_phase=low_phase,
+    entry = run.reply(channel, sample, bits, amplitude, phase=phase, low_phase=low_phase,
                       label=label or f"{kind} ch{channel} at {sample}")
     if expect is not None:
         entry["expect"] = expect
@@ -565,6 +565,80 @@ def pool_run(repair_offset=3935):
     return run
 
 
+def empty_in_reply(entry, sample):
+    """True when the reply puts no pulse on the sample."""
+    offset = sample - entry["sample"]
+    if offset < 0 or offset >= 320 + 40 * len(entry["bits"]):
+        return True
+    if offset < 320:
+        return all(not (pulse <= offset < pulse + 20) for pulse in (0, 40, 140, 180))
+    bit = entry["bits"][(offset - 320) // 40]
+    return (bit == 1) != ((offset - 320) % 40 < 20)
+
+
+def faint_pair(run, channel, sample, kind):
+    # Put the gap samples of the later preamble on empty chips of the earlier reply, so that only
+    # the two levels decide whether it matches
+    first = place(run, channel, sample, kind, 14, expect={"kind": "first", "long": int(kind in LONG_KINDS)},
+                  label=f"faint first ch{channel}", phase=0.0)
+    offset = int(run.rng.integers(600, 1200))
+    while not all(empty_in_reply(first, sample + offset + gap) for gap in (-1, 30, 100, 170)):
+        offset += 1
+    second = place(run, channel, sample + offset, "DF11", 18, expect={"kind": "second", "long": 0},
+                   label=f"faint second ch{channel}", phase=0.0)
+    return first, second
+
+
+def clear_release(run, time_ns):
+    """Move a CONTROL write forward until every channel's release is clear of clock edges."""
+    for _ in range(200):
+        try:
+            for channel in range(4):
+                run.capture_release(channel, time_ns)
+            return time_ns
+        except sc.model.ModelError:
+            time_ns += 3
+    raise sc.model.ModelError("no clear release time")
+
+
+def threshold_run():
+    run = Scenario("threshold", 420, seed=41)
+    run.floor = [0, 0, 0, 0]
+    run.noise_span = 1
+    run.allow_missing_edges = True
+    first = start_run(run)
+    pps_train(run, first, 1)
+
+    # Overlap faint replies at a zero CFAR offset
+    # The earlier reply's ref plus RETRIGGER stays below HALF_AMP, so the raised threshold clamps
+    # to 0 and the later preamble at level 4 is matched against the plain threshold.
+    time_ns = run.write(first + 2000, 0x10, 0) + 600
+    run.write(time_ns, 0x12, 1)
+    for channel in range(4):
+        sample = sample_of(run, channel, first + 26000 + 3000 * channel)
+        faint_pair(run, channel, sample, random_kind(run.rng, False))
+    time_ns = run.write(first + 150000, 0x10, 24) + 600
+    run.write(time_ns, 0x12, 24)
+
+    # Release the capture resets under strong preambles
+    # Each channel publishes its first threshold two samples after the preamble's origin, so the
+    # match comes two samples late and most bits lose their agreement confidence. A release one
+    # sample earlier would match one sample late, with every bit confident.
+    next_pps = first + SECOND_NS
+    start = run.write(next_pps - 9000, 0x01, 0xF0)
+    release = clear_release(run, next_pps - 5600)
+    run.write(release, 0x01, 0)
+    for channel in range(4):
+        sample, end_ns = run.capture_release(channel, release)
+        run.window("capture", (channel,), start, end_ns, 10)
+        entry = place(run, channel, sample + 418, "DF17", 700, label=f"first threshold ch{channel}", phase=0.0)
+        entry["detected_late"] = 2
+        entry["expect"] = {"kind": "single", "correct": 1, "attempted": 0, "low_min": 20}
+    run.read(next_pps + 6000, 0x02, 0x000F, 0x000F)
+    run.final = {"time": run.duration_ns - 40000, "figures": "redecode", "counts": True}
+    return run
+
+
 NOMINAL_SAMPLES_ADDRESS = 0x18
 BIST_CONTROL_ADDRESS = 0x30
 BIST_CYCLES = 5200
@@ -582,6 +656,7 @@ RUNS = {
     "spi": spi_run,
     "bist": bist_run,
     "pool": pool_run,
+    "threshold": threshold_run,
 }
 
 

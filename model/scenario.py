@@ -5,7 +5,9 @@ import numpy as np
 import mlat_model as model
 
 CLK_PS = 8511
+CLK_FIRST_RISE_PS = 4255
 SPI_BIT_NS = 40
+SPI_FIRST_RISE_NS = 20
 FRAME_NS = 20 + 48 * SPI_BIT_NS
 PPS_WIDTH_NS = 2000
 SAMPLE_PS = 25000
@@ -82,6 +84,7 @@ class Scenario:
         self.tol_samples = RESET_TOL_SAMPLES
         self.notes = []
         self.spec_only = False
+        self.allow_missing_edges = False
         self.end_ns = self.duration_ns - 5000
 
     # Clocks
@@ -119,6 +122,29 @@ class Scenario:
     def sample_at(self, channel, time_ns):
         edges = self.edge_times(channel)
         return int(np.searchsorted(edges, time_ns * 1000))
+
+    def capture_release(self, channel, write_ns):
+        """First sample taken after the CONTROL write at write_ns ends a capture reset, and a time in ns
+        halfway between its rising edge and the next.
+
+        CONTROL changes at the third core clock edge after the last spi_sclk rising edge. The read side
+        leaves reset three core edges later, the write side two ADC edges after that, and the sample
+        that rises next is the first one written into the FIFO.
+        """
+        last_bit_ps = (write_ns + SPI_FIRST_RISE_NS + 47 * SPI_BIT_NS) * 1000
+        first_clock_ps = CLK_FIRST_RISE_PS + ((last_bit_ps - CLK_FIRST_RISE_PS) // CLK_PS + 1) * CLK_PS
+        read_release_ps = first_clock_ps + 5 * CLK_PS
+        edges = self.edge_times(channel)
+        index = int(np.searchsorted(edges, read_release_ps, side="right"))
+
+        # Refuse a write whose release comes too close to a clock edge to be known
+        if min(first_clock_ps - last_bit_ps, last_bit_ps - first_clock_ps + CLK_PS) < 1000:
+            raise model.ModelError(f"{self.name}: CONTROL write at {write_ns} ns too close to a core clock edge")
+        if min(edges[index] - read_release_ps, read_release_ps - edges[index - 1]) < 2000:
+            raise model.ModelError(f"{self.name}: capture release at {write_ns} ns too close to a channel "
+                                   f"{channel} edge")
+        sample = index + 2
+        return sample, int(edges[sample] + (edges[sample + 1] - edges[sample]) // 2) // 1000
 
     # Host actions
 
@@ -462,7 +488,7 @@ class Scenario:
                 raise model.ModelError(
                     f"{self.name}: channel {channel} reply at sample {indices[reply['origin']]} ends at "
                     f"{end_ns} ns, too close to the reset at {closing_ns} ns")
-            if not reply["edges_found"]:
+            if not reply["edges_found"] and not self.allow_missing_edges:
                 raise model.ModelError(f"{self.name}: edge missing in channel {channel} reply at "
                                        f"sample {indices[reply['origin']]}")
             detect = reply["detect"]
@@ -626,8 +652,9 @@ class Scenario:
             expect = entry.get("expect")
             if expect is None:
                 continue
+            anchor = entry["sample"] + entry.get("detected_late", 0)
             matches = [reply for reply in seen.get(entry["channel"], [])
-                       if entry["sample"] - 1 <= reply["sample"] <= entry["sample"]]
+                       if anchor - 1 <= reply["sample"] <= anchor]
             if expect == "none":
                 if matches:
                     raise model.ModelError(f"{self.name}: {entry['label']} should give no record")
