@@ -42,17 +42,24 @@ cells: $(SYNTH_NET)
 # inputs in its own folder, so it runs in the real folder with the inputs
 # one level down. Both sides read the pad library copy of synthesis. The
 # scan outputs, which the RTL ties low and the layout drives from the
-# chains, are taken off both sides and compared by the scan shift check, and
-# scan_en is held at 0.
+# chains, are taken off both sides with their pads, the netlist's scan
+# lockup latches are replaced by wires, and scan_en is held at 0; the scan
+# shift check judges the scan path instead. The synthesis stages that guide
+# the check get the same changes.
 PAD_LIB_COPY := $(SYNTH_DIR)/kit/sg13g2_io_slow_1p08V_3p0V_125C.lib
 EQ_LIBS      := $(filter-out %/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS)) $(PAD_LIB_COPY)
 
 eqcheck: $(EQ_NET)
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/design
-	gatesyn ref --top $(TOP) --all-boxes $(addprefix --lib ,$(EQ_LIBS)) -o $(EQ_DIR)/design/reference.v \
+	gatesyn ref --top $(TOP) --all-boxes $(addprefix --lib ,$(EQ_LIBS)) -o $(EQ_DIR)/design/full_reference.v \
 	  --remove-port scan_out --findings $(EQ_DIR)/design/reference.findings $(RTL_FILES)
+	python3 tools/equivalence_netlist.py $(EQ_DIR)/design/full_reference.v $(EQ_DIR)/design/reference.v scan_out
+	mv $(EQ_DIR)/design/full_reference.v.boxes $(EQ_DIR)/design/reference.v.boxes
 	python3 tools/equivalence_netlist.py $(EQ_NET) $(EQ_DIR)/design/netlist.v scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/design/stages
+	for stage in $(SYNTH_DIR)/stages/*.v; do \
+	  python3 tools/equivalence_netlist.py $$stage $(EQ_DIR)/design/stages/$$(basename $$stage) scan_out || exit 1; \
+	done
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@KIT@|$(KIT_REF)|g' -e "s|@PAD_LIB@|$$(realpath $(PAD_LIB_COPY))|g" \
 	  tools/equivalence.yaml > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml 2>&1 | tee log.txt | grep Verdict
