@@ -21,21 +21,12 @@ was added where the ports can show it.
    * - the sample-before-pulse test of the preamble match
      - preambles rejected because the sample before pulse 1 is exactly one step above the threshold, at an even and an odd threshold
 
-The draw of mutants follows the text of the RTL, so it changed with the RTL fixes that landed at
-the same time. The run on commit 763ab42 caught 27 of 30 (90%, bar 85%) and 20 of 20 (bar 70%).
-Three survivors remain:
-
-.. code-block:: text
-
-   survivor 2 (all): rtl/record_queue.sv:54: write_index[0] stuck at 0
-   survivor 4 (all): rtl/preamble_detect.sv:73: bit 2 of a constant inverted in 'raised_level <= 8'd0;'
-   survivor 5 (all): rtl/slot_pool.sv:193: '!cancel[c]' stuck at 1
-
-Survivor 2 needs a record queue with 508 words or more waiting, which the output port's drain
-rate never allows at any reply rate the ADCs can deliver. Survivor 5 needs a capture reset to rise
-in the exact cycle in which a detection is classed, with a detection on a higher channel competing
-for the last slot. Survivor 4 is reachable only with a near-zero noise floor and a reply weaker
-than ``HALF_AMP``; no test covers it yet.
+The draw of mutants follows the text of the RTL, so it moves whenever the RTL changes. The
+function checks of a clean checkout at commit 3bf9108 (the RTL of 763ab42) caught 22 of 30
+overall (bar 85%) and 15 of 20 in control logic (bar 70%). Survivor 2 there needs a record queue
+with 508 words or more waiting, which the output port's drain rate never allows at any reply rate
+the ADCs can deliver, and survivor 5 needs a capture reset to rise in the exact cycle in which a
+detection is classed, with a detection on a higher channel competing for the last slot.
 
 Draw after the length re-decision
 ---------------------------------

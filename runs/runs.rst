@@ -54,6 +54,33 @@ macros, and utilization counts cells and macros over the core less the keep-out.
      - 4.5% of the die
      - not run
      - 1.551 mm2, 52.4%
+   * - ``place-ci``
+     - c0f51dd
+     - placement, clean checkout
+     - +0.944
+     - 0
+     - -0.656
+     - estimate only
+     - not run
+     - 1.612 mm2, 53.5%
+   * - ``cts-balanced``
+     - 376f1aa
+     - clock tree; global route overflows
+     - +1.231
+     - 0
+     - +0.100
+     - 147,587 tracks
+     - not run
+     - not recorded
+   * - ``global-route``
+     - after fbf300f
+     - global route of the clock tree, detailed route started
+     - +1.109
+     - 0
+     - +0.100
+     - 21 tracks on 20 gcell edges
+     - not run
+     - 1.564 mm2, 52.7%
 
 .. list-table:: Verification runs
    :header-rows: 1
@@ -72,4 +99,9 @@ macros, and utilization counts cells and macros over the core less the keep-out.
      - 763ab42
      - 11 of 11 runs pass
      - 99.1%, 97.9%
-     - 90%, 100% (27 of 30, 20 of 20)
+     - 73%, 75% (22 of 30, 15 of 20)
+   * - ``function-survivors`` (threshold run)
+     - 1114661
+     - 12 of 12 runs pass
+     - 99.2%, 98.0%
+     - 83%, 80% (25 of 30, 16 of 20)
