@@ -41,8 +41,8 @@ the parity syndrome and repairs up to two low-confidence bits, and then enters t
      - 4
      - preamble match, leading edges to 1/16 sample, reference amplitude, stamp
    * - ``decoder_slot``
-     - ``N_SLOTS`` (5)
-     - bit decisions with a 2-bit confidence from live chip sums
+     - ``N_SLOTS`` (4)
+     - bit decisions with a 2-bit confidence from live chip sums; four slots are the fewest that lose no detection in the dense-garble workload, and every count from 4 to 6 is above the 32,000-cell estimate
    * - ``slot_pool``
      - 1
      - slot allocation, overlap detection, job entries
