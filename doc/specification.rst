@@ -371,6 +371,13 @@ Throughput
      - 84.8 us after its reply ends
      - 204.8 us - 120 us, before its oldest word is overwritten
 
+The dense-garble workload of the bench runs all four channels at their peak reply rate with
+overlapping pairs back to back. A resolver front end cannot be busy all the time, because each
+channel holds one job entry, every reply lasts at least 64 us and a long reply is re-read in
+about 300 cycles. In that workload each front end is busy about 11% of the time, and the back end
+takes every record. The power that the workload gives is therefore below that of a resolver that
+never rests.
+
 Memories
 --------
 
