@@ -25,8 +25,11 @@ set spi_output_max   20.0
 set crossing_max     8.5
 
 # The tester is assumed to take a quarter of the clk period each way, as no
-# tester has been chosen.
+# tester has been chosen. In shift and capture it drives its inputs no
+# sooner than an eighth of the 40 ns period after the clk edge, past the
+# clock tree's insertion delay, as a tester's programmable drive edge allows.
 set tester_share 0.25
+set tester_drive 0.125
 
 # Port groups
 set spi_input_ports [get_ports {spi_mosi spi_cs_n}]
@@ -108,7 +111,7 @@ if {$test_clocking} {
   set tester_inputs [get_ports {adc0_d[*] adc1_d[*] adc2_d[*] adc3_d[*] spi_mosi spi_cs_n scan_in[*]}]
   set tester_outputs [get_ports {rec_clk rec_data[*] rec_valid spi_miso scan_out[*]}]
   set_input_delay -clock clk -max [expr {$tester_share * $shift_period}] $tester_inputs
-  set_input_delay -clock clk -min 0.0 $tester_inputs
+  set_input_delay -clock clk -min [expr {$tester_drive * $shift_period}] $tester_inputs
   set_output_delay -clock clk -max [expr {$tester_share * $shift_period}] $tester_outputs
   set_output_delay -clock clk -min 0.0 $tester_outputs
 } else {

@@ -439,7 +439,7 @@ outline is computed again from the cell area at RTL freeze.
    * - Region
      - Content
    * - west
-     - channels 0 (above) and 1: each channel's two buffer strips flush with the west core edge, one mirrored, pins facing across a channel of about 110 um that opens to the channel's ADC pads; capture and the read-data registers in that channel, CFAR, detector and resolver front end just east of the strips; the arm measures 784 x 1,025 um with halos
+     - channels 0 (above) and 1: each channel's two buffer strips one halo (20 um) in from the west core edge, one mirrored, pins facing across a channel of about 110 um that opens to the channel's ADC pads; capture and the read-data registers in that channel, CFAR, detector and resolver front end just east of the strips; the arm measures 784 x 1,025 um with halos
    * - south
      - channels 2 and 3, the same pairs turned upright (1,025 x 784 um), flush with the south edge
    * - southwest corner
@@ -454,8 +454,10 @@ outline is computed again from the cell area at RTL freeze.
      - a 300 um square at the core corner kept free of cells and signal routing (placement blockage, routing blockages on Metal1 to Metal5) for the next revision's monitor
 
 The channels beside and between SRAM strips get partial placement blockages and reduced global
-routing capacity, because the placer otherwise packs them and the router overflows at their
-mouths. Halos are at least 20 um. Utilization is counted as standard-cell area (fill and decap
+routing capacity on the layers that cross them, because the placer otherwise packs them and the
+router overflows at their mouths. The west strips stand one halo in from the core edge so that the
+gap between them and the pad ring is no channel of its own. Scan chains run band by band, so that
+scan wiring stays short and horizontal. Halos are at least 20 um. Utilization is counted as standard-cell area (fill and decap
 aside) plus macro area, over the core area less the keep-out, and the target at RTL freeze is 53%.
 
 Power, test and routing

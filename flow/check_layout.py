@@ -254,7 +254,7 @@ def main():
             faults.append(f"{name} outside the core")
         if round(comp["x"] * 1000) % 5 or round(comp["y"] * 1000) % 5:
             faults.append(f"{name} off the grid")
-        west = abs(box[0] - core[0]) < 0.01
+        west = abs(box[0] - core[0] - halo) < 0.01
         south = abs(box[1] - core[1]) < 0.01
         east = abs(box[2] - core[2]) < 0.01
         if "1P" in comp["master"] and west and comp["orient"] not in FLAT:

@@ -5,7 +5,7 @@ set start_db $::env(RESULTS_DIR)/5_route.odb
 source $flow_dir/setup.tcl
 set block [ord::get_db_block]
 
-# Fill the gaps that decap left
+# Fill any gap left open after routing
 filler_placement -prefix FILL_ $::env(FILL_CELLS)
 global_connect
 check_placement -report_file_name $reports/6_final_legality.rpt

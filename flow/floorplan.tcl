@@ -127,6 +127,12 @@ proc pads_centre {row pattern origin} {
   return [expr {$sum / $count - $origin}]
 }
 
+# West strips one halo in from the core edge. With the ring space outside
+# it, that gap is the only way past the arm on its west side for the ADC pad
+# wires and for the mouths' wires to logic above the arm, because the strips
+# block Metal2 and Metal4.
+set west_x $halo
+
 # West arm centred on its ADC pads, channel 1 nearer the southwest corner
 set west_start [expr {[pads_centre IO_WEST {adc[01]_*} $core_y] - $arm_length / 2}]
 set west_start [expr {round(min(max($west_start, 0.0), $core_height - $arm_length))}]
@@ -136,11 +142,11 @@ set west_y(0) [expr {$west_start + $pair_depth + 2 * $halo}]
 # South arm centred on its ADC pads, but right of the logic band that holds
 # the channel logic of the west arm at the southwest corner
 set corner_band $::env(CORNER_BAND)
-set band_end [expr {$strip_width + 2 * $halo + $corner_band}]
+set band_end [expr {$west_x + $strip_width + 2 * $halo + $corner_band}]
 set south_start [expr {[pads_centre IO_SOUTH {adc[23]_*} $core_x] - $arm_length / 2}]
 set south_start [expr {round(min(max($south_start, $band_end), $core_width - $arm_length))}]
 if {$south_start < $band_end} {
-  set south_start [expr {ceil($strip_width + 2 * $halo)}]
+  set south_start [expr {ceil($west_x + $strip_width + 2 * $halo)}]
   puts "floorplan: core too narrow for the corner band, channel logic goes to the far end of the south arm"
 }
 set south_x(2) $south_start
@@ -161,8 +167,8 @@ if {$queue_x < $south_start + $arm_length && $queue_y < $strip_width + 2 * $halo
 set macro_table {}
 foreach channel {0 1} {
   set y $west_y($channel)
-  lappend macro_table $sample_sram($channel,0) 0.0 $y MX
-  lappend macro_table $sample_sram($channel,1) 0.0 [expr {$y + $strip_height + $mouth}] R0
+  lappend macro_table $sample_sram($channel,0) $west_x $y MX
+  lappend macro_table $sample_sram($channel,1) $west_x [expr {$y + $strip_height + $mouth}] R0
 }
 foreach channel {2 3} {
   set x $south_x($channel)
@@ -358,6 +364,29 @@ foreach inst $macros {
 source $flow_dir/routing.tcl
 foreach region [macro_channels] {
   create_blockage -region $region -max_density $::env(CHANNEL_DENSITY)
+}
+
+# Thin the core just past each end of a channel too, for one channel width,
+# so that the wires leaving it have room to turn
+foreach region [macro_channels] {
+  lassign $region x1 y1 x2 y2
+  if {$x2 - $x1 > $y2 - $y1} {
+    set reach [expr {$y2 - $y1}]
+    set ends [list [list [expr {$x1 - $reach}] $y1 $x1 $y2] [list $x2 $y1 [expr {$x2 + $reach}] $y2]]
+  } else {
+    set reach [expr {$x2 - $x1}]
+    set ends [list [list $x1 [expr {$y1 - $reach}] $x2 $y1] [list $x1 $y2 $x2 [expr {$y2 + $reach}]]]
+  }
+  foreach end $ends {
+    lassign $end ex1 ey1 ex2 ey2
+    set ex1 [expr {max($ex1, $core_x)}]
+    set ey1 [expr {max($ey1, $core_y)}]
+    set ex2 [expr {min($ex2, $core_x + $core_width)}]
+    set ey2 [expr {min($ey2, $core_y + $core_height)}]
+    if {$ex2 > $ex1 && $ey2 > $ey1} {
+      create_blockage -region [list $ex1 $ey1 $ex2 $ey2] -max_density $::env(CHANNEL_DENSITY)
+    }
+  }
 }
 
 # Swap every flop for its scan twin before the grid is built

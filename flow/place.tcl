@@ -148,6 +148,7 @@ check_placement -report_file_name $reports/3_place_legality.rpt
 puts "place: placement is legal"
 
 # Congestion estimate from a global route that may overflow
+adjust_routing
 global_route -verbose -allow_congestion -congestion_iterations 30 -skip_large_fanout_nets 1000 \
   -congestion_report_file $reports/3_place_congestion.rpt
 puts "place: done"

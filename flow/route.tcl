@@ -14,6 +14,7 @@ set_propagated_clock [all_clocks]
 set_false_path -hold -to [get_ports {rec_data[*] rec_valid}]
 
 # Route globally, failing on any overflow
+adjust_routing
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $reports/5_route_congestion.rpt
 puts "route: global route without overflow"
@@ -32,9 +33,10 @@ repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
 check_antennas -report_file $reports/5_route_antenna_global.rpt
 global_connect
 
-# Fill every gap wide enough with decap before the wires go in. Plain fill
-# takes the narrower gaps after routing.
-filler_placement -prefix DECAP_ $::env(DECAP_CELLS)
+# Fill every gap before the wires go in, with decap wherever it fits. Plain
+# fill takes only the gaps narrower than the smallest decap, because
+# filler_placement stops on any gap that its cells cannot fill.
+filler_placement -prefix FILL_ [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
 global_connect
 check_placement -report_file_name $reports/5_route_legality.rpt
 write_db $results/5_route_global.odb

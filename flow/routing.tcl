@@ -12,6 +12,10 @@ proc macro_channels {} {
     }
   }
   set regions {}
+
+  # A gap to the core edge no wider than the halo holds no cells, only
+  # wires, and is not a channel
+  set halo [expr {round($::env(MACRO_PLACE_HALO) * 1000)}]
   foreach a $boxes {
     foreach b $boxes {
       set x1 [expr {max([$a xMin], [$b xMin])}]
@@ -27,16 +31,16 @@ proc macro_channels {} {
         lappend regions [list [$a xMax] $y1 [$b xMin] $y2]
       }
     }
-    if {[$a xMin] - [$core xMin] > 0 && [$a xMin] - [$core xMin] <= $limit} {
+    if {[$a xMin] - [$core xMin] > $halo && [$a xMin] - [$core xMin] <= $limit} {
       lappend regions [list [$core xMin] [$a yMin] [$a xMin] [$a yMax]]
     }
-    if {[$core xMax] - [$a xMax] > 0 && [$core xMax] - [$a xMax] <= $limit} {
+    if {[$core xMax] - [$a xMax] > $halo && [$core xMax] - [$a xMax] <= $limit} {
       lappend regions [list [$a xMax] [$a yMin] [$core xMax] [$a yMax]]
     }
-    if {[$a yMin] - [$core yMin] > 0 && [$a yMin] - [$core yMin] <= $limit} {
+    if {[$a yMin] - [$core yMin] > $halo && [$a yMin] - [$core yMin] <= $limit} {
       lappend regions [list [$a xMin] [$core yMin] [$a xMax] [$a yMin]]
     }
-    if {[$core yMax] - [$a yMax] > 0 && [$core yMax] - [$a yMax] <= $limit} {
+    if {[$core yMax] - [$a yMax] > $halo && [$core yMax] - [$a yMax] <= $limit} {
       lappend regions [list [$a xMin] [$a yMax] [$a xMax] [$core yMax]]
     }
   }
@@ -49,14 +53,23 @@ proc macro_channels {} {
 
 # Signal layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 
-# Channels get less capacity than open core
-foreach region [macro_channels] {
-  foreach {layer adjustment} $::env(CHANNEL_LAYER_ADJUSTMENTS) {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+# Reserve capacity for detailed routing. Only the global-route steps call
+# this, since the placer reads the same settings. In a channel only the
+# layers that cross it lose more, for the access to the SRAM pins along its
+# sides, while the layers along it carry the wires that leave by its ends.
+proc adjust_routing {} {
+  foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set tech [[ord::get_db] getTech]
+  foreach region [macro_channels] {
+    lassign $region x1 y1 x2 y2
+    set across [expr {$x2 - $x1 > $y2 - $y1 ? "VERTICAL" : "HORIZONTAL"}]
+    foreach {layer adjustment} $::env(CHANNEL_LAYER_ADJUSTMENTS) {
+      if {[[$tech findLayer $layer] getDirection] == $across} {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+      }
+    }
   }
 }
-

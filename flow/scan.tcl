@@ -166,7 +166,10 @@ proc stitch_scan_chains {chain_count} {
       set row [expr {$y / $band}]
       lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
     }
-    foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+    # Sort by x first, then stably by band, so that the band is the main
+    # key. The other way round the chain runs up and down the whole core at
+    # each x and fills the vertical layers with scan wire.
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
       lappend order [lindex $item 2]
     }
     puts "scan: domain $name, [llength $members($name)] flops"

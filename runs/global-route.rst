@@ -94,8 +94,22 @@ Figures at the clock tree stage, with placement parasitics for timing.
 
 The 21 tracks are single-track excesses on Metal2 just east of the west arm, at the end of channel
 0's mouth (y 1,382 to 1,454 um) and beside its upper strip (y 1,548 to 1,577 um), and one at the top
-of channel 3's upper strip. The router reports free tracks at each of them and went on to detailed
-routing.
+of channel 3's upper strip. The router reports free tracks at each of them and goes on.
+
+Detailed routing took 83 s and brought the signal nets from 49,922 violations to none. The
+antenna pass inside it then added 247 jumpers and 4 diodes and routed those nets again. The 490
+violations left are all on VDD and VSS (TopVia1 and TopVia2 cut shorts and spacing, and Metal5
+shorts between VDD and VSS) at 24 pad feeds of the west and east ring and two on the south side.
+They come from the grid's pad feeds, which this run did not change::
+
+    Violations left: 324 Cut Short on TopVia1, 108 Cut Spacing on TopVia1, 39 Short on Metal5, 10 Cut Spacing on TopVia2, 6 Cut Short on TopVia2, 2 Metal Spacing on TopMetal1, 1 Metal Spacing on TopMetal2.
+
+Sign-off on ``6_final.def`` (``global-route/signoff.txt``) passes placement, macros, grid,
+antenna, clocks and electrical. Slack passes every item of ``func`` and ``bist``, with +1.265 ns of
+setup at the slow corner and +0.114 ns of hold at the fast corner. It fails hold from the ADC data
+inputs and removal from ``spi_cs_n`` in ``shift`` and ``capture``, modes that the flow does not time.
+The routing check had found 348 spacing and width faults on signal nets (Metal1 and Metal2) in its
+first strip, west of x = 1,520 um, which the router had not reported, and was still running.
 
 Tries
 -----
@@ -151,7 +165,8 @@ rounds at the clock tree stage.
 Not checked
 -----------
 
-Detailed routing was started in ``build/layout`` and had not ended when this was written, so
-there is no routed DRC count, antenna result, extracted timing or sign-off run. The scan shift
-check was not run on the reordered chains. The plan's floorplan section still has the west strips
-flush with the core edge.
+The routing item of sign-off had not ended when this was written, and the 348 faults of its first
+strip were not traced. The supply faults at the pad feeds were not mended. No GDS was written,
+because the final stage only fills and writes the database. The scan shift check was not run on
+the reordered chains. The plan's floorplan section still has the west strips flush with the core
+edge.

@@ -74,12 +74,12 @@ macros, and utilization counts cells and macros over the core less the keep-out.
      - not recorded
    * - ``global-route``
      - after fbf300f
-     - global route of the clock tree, detailed route started
-     - +1.109
+     - detailed route, sign-off partial
+     - +1.265
      - 0
-     - +0.100
+     - +0.114
      - 21 tracks on 20 gcell edges
-     - not run
+     - 490, all on supply pad feeds
      - 1.564 mm2, 52.7%
 
 .. list-table:: Verification runs

@@ -150,11 +150,12 @@ name = ["scan_in"]
 modes = ["func", "bist"]
 input_pct = [0, 25]
 
-# Tester, a quarter of the 40 ns test period each way
+# Tester in shift and capture: inputs driven from an eighth to a quarter of
+# the 40 ns period after the clk edge, outputs strobed a quarter before it
 [[timing.port]]
 name = ["adc*_d", "spi_mosi", "spi_cs_n", "scan_in", "rec_clk", "rec_data", "rec_valid", "spi_miso", "scan_out"]
 modes = ["shift", "capture"]
-input_pct = [0, 25]
+input_pct = [12.5, 25]
 output_pct = [0, 25]
 
 # Output pads driving the board's load
