@@ -15,7 +15,7 @@ RTL_FILES = $(shell grep -v '^\s*\(//\|#\|$$\)' $(RTL_LIST))
 SDC      := constraints/mlat_chip.sdc
 SIGNOFF  := signoff/$(TOP).toml
 
-.PHONY: all early design signoff clean ci ci-function ci-layout ci-early ci-check-bad
+.PHONY: all early design signoff clean ci ci-function ci-layout ci-early ci-check-bad ci-dft
 
 all: synth
 
@@ -37,9 +37,10 @@ design:
 	signoff run $(SIGNOFF) --only lock,design --out $(BUILD)/signoff-design
 
 # Continuous integration: function, synthesis, the flow through placement,
-# equivalence of the placed netlist, the early constraint check and the
-# floorplan check, with the check seen to fail on a bad layout
-ci: ci-function ci-layout ci-early ci-check-bad
+# equivalence of the placed netlist, the early constraint check, the
+# floorplan check, the scan shift and reset checks, and each project check
+# seen to fail on its bad input
+ci: ci-function ci-layout ci-early ci-check-bad ci-dft
 	@echo "ci: every step passed"
 
 ci-function:
@@ -51,6 +52,9 @@ ci-layout: synth
 
 ci-early: ci-layout
 	signoff run $(SIGNOFF) --early $(RESULTS_DIR)/3_place.def --out $(BUILD)/signoff-early-place -j 4
+
+ci-dft: ci-layout
+	$(MAKE) -o $(SYNTH_NET) dft dft-bad
 
 ci-check-bad:
 	@echo "ci: the floorplan check must reject tests/cases/check_layout_bad.def"
