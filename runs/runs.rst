@@ -63,6 +63,15 @@ macros, and utilization counts cells and macros over the core less the keep-out.
      - estimate only
      - not run
      - 1.612 mm2, 53.5%
+   * - ``place-ci`` (band-ordered chains)
+     - 940a133
+     - placement, clean checkout
+     - +1.014
+     - 0
+     - -0.670
+     - estimate only
+     - not run
+     - 1.564 mm2, 52.7%
    * - ``cts-balanced``
      - 376f1aa
      - clock tree; global route overflows
