@@ -43,3 +43,9 @@ reached the scan flops; the check's copies now replace that pad and the lockup l
 and the placed netlist proves equal to the RTL with scan_en held at 0.
 
 Excerpts: ``place-ci/timing.txt``, ``place-ci/check.txt``, ``place-ci/synthesis.txt``.
+
+The same path at commit 940a133, after the scan chains were ordered band by band and the west
+strips moved one halo in, gave setup +1.014 ns (func and bist), hold -0.670 ns with ideal clocks,
+52.7% utilization, 8 chains of 1,758 to 1,759 flops, 12 of 12 floorplan checks, an equivalent
+placed netlist, and the early constraint check passing sdc (47 items), constrained (33) and
+exceptions (3). The scan shift check passed on all eight chains of that netlist.
