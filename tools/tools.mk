@@ -12,7 +12,7 @@ SYNTH_NET    := $(SYNTH_DIR)/$(TOP).v
 EQ_DIR       := $(SYNTH_DIR)/equivalence
 EQ_NET       ?= $(SYNTH_NET)
 
-.PHONY: lint synth cells eqcheck
+.PHONY: lint synth cells equivalence
 
 # Elaborate and check the RTL, with the kit cells' simulation models
 SRAM_MODELS  := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -49,7 +49,7 @@ cells: $(SYNTH_NET)
 PAD_LIB_COPY := $(SYNTH_DIR)/kit/sg13g2_io_slow_1p08V_3p0V_125C.lib
 EQ_LIBS      := $(filter-out %/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS)) $(PAD_LIB_COPY)
 
-eqcheck: $(EQ_NET)
+equivalence: $(EQ_NET)
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/design
 	gatesyn ref --top $(TOP) --all-boxes $(addprefix --lib ,$(EQ_LIBS)) -o $(EQ_DIR)/design/full_reference.v \
 	  --remove-port scan_out --findings $(EQ_DIR)/design/reference.findings $(RTL_FILES)
