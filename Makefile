@@ -48,7 +48,7 @@ ci-function:
 
 ci-layout: synth
 	$(MAKE) -o $(SYNTH_NET) place layout-reports layout-check
-	$(MAKE) -o $(SYNTH_NET) eqcheck EQ_NET=$(RESULTS_DIR)/3_place.v
+	$(MAKE) -o $(SYNTH_NET) equivalence EQ_NET=$(RESULTS_DIR)/3_place.v
 
 ci-early: ci-layout
 	signoff run $(SIGNOFF) --early $(RESULTS_DIR)/3_place.def --out $(BUILD)/signoff-early-place -j 4
