@@ -36,26 +36,26 @@ estimate_parasitics -placement
 # Hang the SRAM clocks on the tree
 source $flow_dir/sram_clock.tcl
 
-# Time against the constraints again. Port budgets count from the clock
-# arrival at the registers, which only a built tree gives.
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+# Time every mode again. Port budgets count from the clock arrival at the
+# registers, which only a built tree gives.
+source $flow_dir/modes.tcl
+read_modes $::env(REPAIR_MODES)
 estimate_parasitics -placement
+report_modes tree
 
 # Repair setup
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
-# Balance the forwarded record port by hand and keep it out of hold repair
+# Balance the forwarded record port by hand
 source $flow_dir/forwarded.tcl
 buffer_forwarded_clock rec_clk
 estimate_parasitics -placement
 set record_ports [get_ports {rec_data[*] rec_valid}]
 balance_forwarded_data rec_clk [lmap port $record_ports {get_full_name $port}] $::env(REC_LAG_MARGIN)
-set_false_path -hold -to $record_ports
 
 # Repair hold
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+report_modes repaired
 detailed_placement
 check_placement -report_file_name $reports/4_cts_legality.rpt
 global_connect

@@ -89,6 +89,9 @@ export CTS_MAX_SKEW = 0
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export HOLD_MARGIN = 0.1
 
+# Modes timed and repaired from the clock tree on, the main one first
+export REPAIR_MODES = func bist shift capture
+
 # SRAM clock advance over the flops that drive the SRAM inputs, in ns at the
 # slow and fast corners, and the buffer that drives each SRAM's clock pins
 export SRAM_CLOCK_ADVANCE = 0.8 0.4
@@ -110,8 +113,31 @@ export RCX_RULES = $(PLATFORM)/rcx_patterns.rules
 # Stages
 include tools/layout.mk
 
+# Final GDS: the kit's cell layouts over the routed DEF, the kit's seal ring
+# at the die edge, and metal fill in rows of the kit's fill shapes. The GDS
+# script draws the fill itself, because the kit's fill script had not ended
+# its Metal1 step after 12 minutes on this die. Activ and GatPoly get no fill.
+KLAYOUT_KIT = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 PDK_ROOT=$(PDK_ROOT)
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+export GDS_TECH = $(PLATFORM)/sg13g2.lyt
+export GDS_MAP = $(PLATFORM)/sg13g2.map
+export GDS_CELLS = $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds \
+  $(PLATFORM)/gds/bondpad_70x70.gds $(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+  $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+export GDS_FILL_INSET = 80
+
+.PHONY: gds
+gds: $(RESULTS_DIR)/6_final.gds
+final: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.png
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/gds.py
+	die=$$(awk '/^DIEAREA/ { print $$7 / 1000; exit }' $(RESULTS_DIR)/6_final.def); \
+	$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
+	  -rd width=$$die -rd height=$$die -rd output=$(RESULTS_DIR)/6_seal.gds
+	GDS_DEF=$(RESULTS_DIR)/6_final.def GDS_SEAL=$(RESULTS_DIR)/6_seal.gds GDS_FILE=$@ klayout -zz -r flow/gds.py
+
 # Picture of a stage, drawn from its DEF
 IMAGE_STAGE ?= 3_place
+.PRECIOUS: $(foreach stage,3_place 4_cts 5_route 6_final,$(RESULTS_DIR)/$(stage).def)
 export IMAGE_RESOLUTION ?= 4
 .PHONY: layout-image layout-check
 layout-image: $(RESULTS_DIR)/$(IMAGE_STAGE).png

@@ -61,7 +61,9 @@ proc buffer_forwarded_clock {port} {
     return
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(REC_CLOCK_BUFFER)] forwarded_${port}]
-  set pad_net [odb::dbNet_create $block forwarded_${port}]
+  # The net must not share the buffer's name: in the written Verilog a net
+  # and an instance of one name clash, and the netlist reader stops.
+  set pad_net [odb::dbNet_create $block forwarded_${port}_pad]
   $pad_input disconnect
   $pad_input connect $pad_net
   [$buffer findITerm X] connect $pad_net

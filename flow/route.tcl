@@ -5,13 +5,8 @@ set start_db $::env(RESULTS_DIR)/4_cts.odb
 source $flow_dir/setup.tcl
 source $flow_dir/routing.tcl
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
-# The forwarded record port was balanced by hand at the clock tree. Hold
-# repair with both corners loaded would see slow rec_clk against fast data.
-set_false_path -hold -to [get_ports {rec_data[*] rec_valid}]
+source $flow_dir/modes.tcl
+read_modes $::env(REPAIR_MODES)
 
 # Route globally, failing on any overflow
 adjust_routing
@@ -24,6 +19,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+report_modes global
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
 puts "route: repaired on global routes"

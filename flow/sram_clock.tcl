@@ -76,7 +76,7 @@ dict for {sram pins} $srams {
   # Buffer beside the clock pins
   lassign [iterm_centre [lindex $pins 0]] pin_x pin_y
   set buffer [odb::dbInst_create $block [$db findMaster $::env(SRAM_CLOCK_BUFFER)] sram_clock_$sram_index]
-  set net [odb::dbNet_create $block sram_clock_$sram_index]
+  set net [odb::dbNet_create $block sram_clock_net_$sram_index]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
   foreach iterm $pins {

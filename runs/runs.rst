@@ -90,6 +90,15 @@ macros, and utilization counts cells and macros over the core less the keep-out.
      - 21 tracks on 20 gcell edges
      - 490, all on supply pad feeds
      - 1.564 mm2, 52.7%
+   * - ``route-modes``
+     - after 30b917e
+     - final GDS, sign-off partial
+     - +1.130
+     - 0
+     - +0.1165
+     - 7 tracks on 7 gcell edges
+     - 492 (490 on supply pad feeds)
+     - not recorded
 
 .. list-table:: Verification runs
    :header-rows: 1

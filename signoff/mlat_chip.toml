@@ -71,6 +71,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for its scan twin and stitches eight chains after the first placement; the RTL declares the scan ports and ties scan_out low"
 
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the layout puts a lockup latch wherever a scan chain passes between two clock domains on the same edge, open while the leaving flop's clock is low, so that the bit holds for half a cycle against the skew between the trees"
+
 # Reset
 [[crossing]]
 scheme = "other"

@@ -1,0 +1,102 @@
+# Final GDS
+
+import os
+import re
+import sys
+
+import pya
+
+# Read the routed DEF over the kit's LEFs, with the platform's layer map
+def_file = os.environ["GDS_DEF"]
+out_file = os.environ["GDS_FILE"]
+seal_file = os.environ.get("GDS_SEAL", "")
+cell_gds = os.environ["GDS_CELLS"].split()
+
+technology = pya.Technology()
+technology.load(os.environ["GDS_TECH"])
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.map_file = os.environ["GDS_MAP"]
+lefdef.lef_files = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split()
+lefdef.read_lef_with_def = False
+lefdef.macro_resolution_mode = 1
+
+layout = pya.Layout()
+print(f"gds: reading {def_file}")
+layout.read(def_file, options)
+top = layout.top_cell()
+
+# Empty the cells of the LEF macros, so that the kit's layouts take their place
+macros = set()
+for path in lefdef.lef_files:
+    with open(path) as lef:
+        macros.update(re.findall(r"^MACRO\s+(\S+)", lef.read(), re.MULTILINE))
+placed = {}
+for index in top.each_child_cell():
+    name = layout.cell(index).name
+    if name in macros:
+        placed[name] = index
+        layout.cell(index).clear()
+print(f"gds: {len(placed)} cell masters placed")
+
+# Read each cell library and keep the cells that the design uses
+cell_options = pya.LoadLayoutOptions()
+cell_options.cell_conflict_resolution = pya.LoadLayoutOptions.AddToCell
+for path in cell_gds:
+    print(f"gds: merging {path}")
+    layout.read(path, cell_options)
+
+missing = [name for name, index in placed.items() if layout.cell(index).is_empty()]
+if missing:
+    print(f"gds: no layout for {', '.join(sorted(missing))}")
+    sys.exit(1)
+
+# Drop the library cells that nothing instantiates
+for cell in list(layout.each_cell()):
+    if cell.cell_index() != top.cell_index() and cell.is_top():
+        layout.delete_cell_rec(cell.cell_index())
+
+# Put the seal ring into the top cell at the origin
+if seal_file:
+    seal = pya.Layout()
+    seal.read(seal_file)
+    seal_top = seal.top_cell()
+    seal_top.flatten(True)
+    top.copy_tree(seal_top)
+    print(f"gds: seal ring {seal_top.name} from {seal_file}")
+
+# Fill each metal in rows of the kit's fill shapes (datatype 22), apart from
+# the metal of its own layer, the macros, the pads and the seal ring
+fill_rules = {
+    "Metal1": (8, 2.0, 5.0, 1.2, 1.0),
+    "Metal2": (10, 5.0, 2.0, 1.2, 1.0),
+    "Metal3": (30, 2.0, 5.0, 1.2, 1.0),
+    "Metal4": (50, 5.0, 2.0, 1.2, 1.0),
+    "Metal5": (67, 2.0, 5.0, 1.2, 1.0),
+    "TopMetal1": (126, 10.0, 5.0, 3.0, 4.9),
+    "TopMetal2": (134, 5.0, 10.0, 3.0, 4.9),
+}
+fill_inset = float(os.environ.get("GDS_FILL_INSET", "80"))
+if fill_inset > 0:
+    dbu = layout.dbu
+    die = top.bbox()
+    area = pya.Region(die.enlarged(-int(fill_inset / dbu), -int(fill_inset / dbu)))
+    blocked = pya.Region()
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if name.startswith("RM_IHPSG13") or name.startswith("sg13g2_IOPad") or name.startswith("sg13g2_Corner") \
+                or name.startswith("sg13g2_Filler") or name.startswith("bondpad"):
+            blocked.insert(instance.bbox().enlarged(int(1.0 / dbu), int(1.0 / dbu)))
+    area -= blocked
+    for name, (number, width, height, space, clearance) in fill_rules.items():
+        metal = pya.Region(top.begin_shapes_rec(layout.layer(number, 0)))
+        region = area - metal.sized(int(clearance / dbu))
+        fill_cell = layout.create_cell(f"fill_{name}")
+        fill_cell.shapes(layout.layer(number, 22)).insert(pya.Box(0, 0, int(width / dbu), int(height / dbu)))
+        box = pya.Box(0, 0, int((width + space) / dbu), int((height + space) / dbu))
+        before = top.child_instances()
+        top.fill_region(region, fill_cell.cell_index(), box, None)
+        print(f"gds: {name} fill, {top.child_instances() - before} shapes")
+
+layout.write(out_file)
+print(f"gds: wrote {out_file}, {layout.cells()} cells")
