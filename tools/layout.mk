@@ -23,13 +23,16 @@ $(RESULTS_DIR)/2_pdn.odb: $(RESULTS_DIR)/1_floorplan.odb flow/pdn.tcl
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_pdn.odb flow/place.tcl
 	$(PNR_RUN) -log $(LOG_DIR)/3_place.log flow/place.tcl
 
-$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/cts.tcl flow/spares.tcl flow/sram_clock.tcl flow/forwarded.tcl
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/cts.tcl flow/modes.tcl flow/spares.tcl flow/sram_clock.tcl flow/forwarded.tcl
 	$(PNR_RUN) -log $(LOG_DIR)/4_cts.log flow/cts.tcl
 
-$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb flow/route.tcl
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb flow/route.tcl flow/modes.tcl
 	$(PNR_RUN) -log $(LOG_DIR)/5_route.log flow/route.tcl
 
-$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb flow/final.tcl
+# Metal bridges on the nets that the route leaves over an antenna limit
+export ANTENNA_BRIDGE_SCRIPT = tools/antenna_bridges.tcl
+
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb flow/final.tcl $(ANTENNA_BRIDGE_SCRIPT)
 	$(PNR_RUN) -log $(LOG_DIR)/6_final.log flow/final.tcl
 
 layout-reports: $(RESULTS_DIR)/3_place.odb flow/report.tcl
