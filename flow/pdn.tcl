@@ -127,6 +127,44 @@ foreach {net feed_master layer depth lateral_low lateral_high} {
       west  { set strap [list [expr {[$pad xMax] - $depth}] [expr {[$pad yMin] + $lateral_low}] $rx2 [expr {[$pad yMin] + $lateral_high}]] }
       east  { set strap [list $rx1 [expr {[$pad yMin] + $lateral_low}] [expr {[$pad xMin] + $depth}] [expr {[$pad yMin] + $lateral_high}]] }
     }
+
+    # Narrow a side strap away from a grid stripe of its own net that ends
+    # closer than the layer's spacing, or the gap between them breaks the rule
+    lassign $strap sx1 sy1 sx2 sy2
+    if {$side in {west east} && $layer == "TopMetal2"} {
+      foreach other [[$block findNet $net] getSWires] {
+        foreach box [$other getWires] {
+          if {[$box isVia] || [$box getTechLayer] != $layer_object} continue
+          if {[$box xMax] <= $sx1 || [$box xMin] >= $sx2} continue
+          if {[$box yMax] < $sy1 && $sy1 - [$box yMax] < 2000} { set sy1 [expr {[$box yMax] + 2000}] }
+          if {[$box yMin] > $sy2 && [$box yMin] - $sy2 < 2000} { set sy2 [expr {[$box yMin] - 2000}] }
+        }
+      }
+      set strap [list $sx1 $sy1 $sx2 $sy2]
+    }
+
+    # Clear the grid's own via stacks from under a side strap, where they
+    # would short the other net's strap or collide with the landing's vias.
+    # A stack goes whole, with its Metal5 fill, by its centre, or parts of it
+    # would be left hanging.
+    lassign $strap sx1 sy1 sx2 sy2
+    foreach other_net [expr {$side in {west east} ? {VDD VSS} : {}}] {
+      foreach other [[$block findNet $other_net] getSWires] {
+        foreach box [$other getWires] {
+          if {[$box isVia]} {
+            lassign [$box getViaXY] vx vy
+          } elseif {[$box getWireShapeType] == "DRCFILL"} {
+            set vx [expr {([$box xMin] + [$box xMax]) / 2}]
+            set vy [expr {([$box yMin] + [$box yMax]) / 2}]
+          } else {
+            continue
+          }
+          if {$vx > $sx1 - 1000 && $vx < $sx2 + 1000 && $vy > $sy1 - 1000 && $vy < $sy2 + 1000} {
+            odb::dbSBox_destroy $box
+          }
+        }
+      }
+    }
     odb::dbSBox_create $swire $layer_object {*}$strap STRIPE
     lassign $strap sx1 sy1 sx2 sy2
     set landing [list [expr {max($sx1, $rx1)}] [expr {max($sy1, $ry1)}] [expr {min($sx2, $rx2)}] [expr {min($sy2, $ry2)}]]
@@ -137,10 +175,11 @@ foreach {net feed_master layer depth lateral_low lateral_high} {
     } elseif {$layer == "Metal5" && $side in {west east}} {
       incr cuts [place_via_array $swire TopVia1 $landing]
     } elseif {$layer == "Metal5"} {
-      # Stack through TopMetal1 between the VDD straps that cross this ring
+      # Stack through TopMetal1 between the core straps of either net that cross
+      # this ring, since a VSS strap closer than the spacing breaks the rule too
       lassign $landing lx1 ly1 lx2 ly2
       set blocked {}
-      foreach other [[$block findNet VDD] getSWires] {
+      foreach other [concat [[$block findNet VDD] getSWires] [[$block findNet VSS] getSWires]] {
         foreach box [$other getWires] {
           if {[$box isVia] || [$box getTechLayer] != $tm1} continue
           if {[$box xMax] + 3000 > $lx1 && [$box xMin] - 3000 < $lx2 && [$box yMax] > $ly1 && [$box yMin] < $ly2} {
