@@ -201,21 +201,28 @@ proc stitch_scan_chains {chain_count} {
     }
     set members_of_chain [concat $head $tail]
 
-    # Keep a synchronizer's first stage off the end of the chain, moving a
-    # flop of the same edge in its place
-    set last [expr {$length - 1}]
-    set last_edge $falling([[lindex $members_of_chain $last] getName])
-    if {[first_stage [lindex $members_of_chain $last] domain]} {
-      for {set k [expr {$last - 1}]} {$k >= 0} {incr k -1} {
-        set candidate [lindex $members_of_chain $k]
-        if {![first_stage $candidate domain] && $falling([$candidate getName]) == $last_edge} break
+    # Keep a synchronizer's first stage off the end of every run of one
+    # domain and edge, and so off the chain's end: the flop after the run's
+    # last one is of another domain, a lockup latch or the scan output, and
+    # a first stage must drive only its own domain. A flop of the same run
+    # takes its place.
+    set labels [lmap inst $members_of_chain {
+      list $domain([$inst getName]) $falling([$inst getName])
+    }]
+    for {set i 0} {$i < $length} {incr i} {
+      set label [lindex $labels $i]
+      if {$i < $length - 1 && [lindex $labels [expr {$i + 1}]] == $label} continue
+      if {![first_stage [lindex $members_of_chain $i] domain]} continue
+      for {set k [expr {$i - 1}]} {$k >= 0 && [lindex $labels $k] == $label} {incr k -1} {
+        if {![first_stage [lindex $members_of_chain $k] domain]} break
       }
-      if {$k < 0} {
-        error "scan chain $chain holds only synchronizer first stages"
+      if {$k < 0 || [lindex $labels $k] != $label} {
+        error "scan chain $chain: a run of [lindex $label 0] holds only synchronizer first stages"
       }
       set moved [lindex $members_of_chain $k]
-      set members_of_chain [lreplace $members_of_chain $k $k]
-      lappend members_of_chain $moved
+      lset members_of_chain $k [lindex $members_of_chain $i]
+      lset members_of_chain $i $moved
+      puts $report "chain $chain run end [$moved getName] in place of first stage [[lindex $members_of_chain $k] getName]"
     }
 
     # Wire scan_in, flop to flop, and scan_out. Where the chain passes
