@@ -57,12 +57,25 @@ ci-dft: ci-layout
 	$(MAKE) -o $(SYNTH_NET) dft dft-bad
 
 ci-check-bad:
-	@echo "ci: the floorplan check must reject tests/cases/check_layout_bad.def"
-	! python3 flow/check_layout.py --def tests/cases/check_layout_bad.def --config flow/flow.mk --lef $(TECH_LEF) $(CELL_LEFS)
+	@echo "ci: the layout check must reject tests/cases/check_layout_bad.def on each of its checks"
+	@mkdir -p $(BUILD)
+	! python3 flow/check_layout.py --routed --def tests/cases/check_layout_bad.def --config flow/flow.mk \
+	  --lef $(TECH_LEF) $(CELL_LEFS) > $(BUILD)/check_layout_bad.txt
+	@cat $(BUILD)/check_layout_bad.txt
+	@for check in "keep-out empty" "signal pad sides" "macros" "scan chains" "routing layers" "spare groups" "decap coverage"; do \
+	  grep -q "FAIL $$check:" $(BUILD)/check_layout_bad.txt || { echo "ci: the bad layout passed $$check"; exit 1; }; \
+	done
 
-# Run every check
-signoff:
-	signoff run $(SIGNOFF) -j 4
+# Rebuild every result to the GDS, run the project's own layout and scan
+# checks on the routed layout, then every sign-off check. Each step runs
+# even when one before it fails, and any failure fails the target.
+signoff: synth
+	status=0; \
+	$(MAKE) -o $(SYNTH_NET) gds || exit 1; \
+	$(MAKE) -o $(SYNTH_NET) layout-check-routed || status=1; \
+	$(MAKE) -o $(SYNTH_NET) dft SCAN_NET=$(RESULTS_DIR)/6_final.v DFT_DIR=$(BUILD)/dft-final || status=1; \
+	signoff run $(SIGNOFF) -j 4 || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/signoff-early $(BUILD)/signoff-design

@@ -150,11 +150,84 @@ def covers(outer, inner):
     return outer[0] <= inner[0] + 1e-3 and outer[1] <= inner[1] + 1e-3 and outer[2] >= inner[2] - 1e-3 and outer[3] >= inner[3] - 1e-3
 
 
+def centre(box):
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def check_spares(components, boxes, masters, settings, report):
+    # Every flop needs a whole spare group within reach
+    reach = float(settings["SPARE_REACH"])
+    groups = defaultdict(list)
+    for name in components:
+        match = re.match(r"^spare_(\d+)_\d+$", name)
+        if match:
+            groups[match.group(1)].append(centre(boxes[name]))
+    expected = len(settings["SPARE_CELLS"].split())
+    short = [group for group, cells in groups.items() if len(cells) != expected]
+    flops = [name for name, comp in components.items()
+             if SCAN_FLOPS.match(comp["master"]) or PLAIN_FLOPS.match(comp["master"])]
+    flops = [name for name in flops if not name.startswith("spare_")]
+    worst, worst_flop = 0.0, None
+    for name in flops:
+        x, y = centre(boxes[name])
+        distance = min((max(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in cells)
+                        for cells in groups.values()), default=float("inf"))
+        if distance > worst:
+            worst, worst_flop = distance, name
+    far = worst > reach or not groups or short
+    detail = f"{len(groups)} groups of {expected} cells, {len(flops)} flops, farthest {worst:.0f} um ({worst_flop}), reach {reach:.0f} um"
+    if short:
+        detail += f"; {len(short)} groups not whole, first spare_{short[0]}"
+    report.result("spare groups", not far, detail)
+
+
+def check_decap(components, boxes, masters, layout, settings, report):
+    # Plain fill only where no decap fits: every run of fill between two
+    # other cells is narrower than the smallest decap
+    decaps = settings["DECAP_CELLS"].split()
+    fills = settings["FILL_CELLS"].split()
+    smallest = min(masters[name]["size"][0] for name in decaps)
+    rows = defaultdict(list)
+    decap_area = fill_area = 0.0
+    for name, comp in components.items():
+        master = comp["master"]
+        if master in decaps or master in fills:
+            box = boxes[name]
+            rows[round(box[1], 3)].append((box[0], box[2], master in decaps))
+            area = (box[2] - box[0]) * (box[3] - box[1])
+            if master in decaps:
+                decap_area += area
+            else:
+                fill_area += area
+    wide, widest = 0, 0.0
+    for pieces in rows.values():
+        pieces.sort()
+        run_start = run_end = None
+        for left, right, is_decap in pieces + [(float("inf"), float("inf"), True)]:
+            if is_decap or run_end is None or left > run_end + 1e-3:
+                if run_end is not None:
+                    width = run_end - run_start
+                    widest = max(widest, width)
+                    if width >= smallest - 1e-3:
+                        wide += 1
+                run_start = run_end = None
+            if not is_decap:
+                if run_start is None:
+                    run_start = left
+                run_end = right
+    total = decap_area + fill_area
+    share = 100.0 * decap_area / total if total else 0.0
+    report.result("decap coverage", total > 0 and wide == 0,
+                  f"decap {decap_area / 1e6:.3f} mm2 ({share:.1f}% of filler area), plain fill {fill_area / 1e6:.3f} mm2, "
+                  f"widest run of plain fill {widest:.2f} um against the smallest decap {smallest:.2f} um, {wide} runs as wide")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--routed", action="store_true")
     args = parser.parse_args()
 
     print(f"check_layout: reading {args.def_file}")
@@ -372,7 +445,7 @@ def main():
         return net, falling
 
     scan_flops = {n for n, c in components.items() if SCAN_FLOPS.match(c["master"])}
-    plain = [n for n, c in components.items() if PLAIN_FLOPS.match(c["master"])]
+    plain = [n for n, c in components.items() if PLAIN_FLOPS.match(c["master"]) and not n.startswith("spare_")]
     report.result("scan flops", not plain and scan_flops, f"{len(scan_flops)} scan flops, {len(plain)} plain flops")
 
     chain_count = int(settings["SCAN_CHAINS"])
@@ -436,6 +509,10 @@ def main():
               if l not in SIGNAL_LAYERS and p not in ("VDD", "VSS", "IOVDD", "IOVSS")]
     wrong += [f"net {n} on {l}" for n, l in layout["wires"] if l not in SIGNAL_LAYERS]
     report.result("routing layers", not wrong, "signals on Metal1 to Metal5" if not wrong else "; ".join(wrong[:6]))
+
+    if args.routed:
+        check_spares(components, boxes, masters, settings, report)
+        check_decap(components, boxes, masters, layout, settings, report)
 
     print(f"check_layout: {report.failures} checks failed")
     return 1 if report.failures else 0

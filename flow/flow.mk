@@ -139,7 +139,7 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/gds.py
 IMAGE_STAGE ?= 3_place
 .PRECIOUS: $(foreach stage,3_place 4_cts 5_route 6_final,$(RESULTS_DIR)/$(stage).def)
 export IMAGE_RESOLUTION ?= 4
-.PHONY: layout-image layout-check
+.PHONY: layout-image layout-check layout-check-routed
 layout-image: $(RESULTS_DIR)/$(IMAGE_STAGE).png
 $(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ openroad -threads $(NUM_CORES) -no_splash -exit flow/image.tcl
@@ -147,3 +147,8 @@ $(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.def flow/image.tcl
 # Placed design against the floorplan and scan targets
 layout-check: $(RESULTS_DIR)/3_place.def
 	python3 flow/check_layout.py --def $< --config flow/flow.mk --lef $(TECH_LEF) $(CELL_LEFS)
+
+# Routed layout against the same targets, with spare reach and decap coverage
+layout-check-routed: $(RESULTS_DIR)/6_final.def
+	python3 flow/check_layout.py --routed --def $< --config flow/flow.mk --lef $(TECH_LEF) $(CELL_LEFS) \
+	  | tee $(REPORTS_DIR)/6_final_layout_check.txt
