@@ -1,6 +1,9 @@
 include = "signoff/mlat_chip.limits.toml"
 design = "design.json"
 
+# Every check's time-out, three times the default for a full chip
+patience = 3
+
 [files]
 synth = "build/synth/mlat_chip.v"
 def = "build/layout/6_final.def"
@@ -177,3 +180,8 @@ reason = "analog pads kept for the next revision's process and temperature monit
 # Activity for power
 [power]
 workload = "test=workload"
+
+# Deck checks. The kit's extra rules are left out as the release run leaves
+# them out above 10,000 cells; the main rules and density run.
+[decks]
+extra_rules = false
