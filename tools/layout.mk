@@ -13,7 +13,7 @@ route: $(RESULTS_DIR)/5_route.odb
 final: $(RESULTS_DIR)/6_final.odb
 layout: layout-reports layout-image layout-check
 
-$(RESULTS_DIR)/1_floorplan.odb: $(NETLIST) $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/routing.tcl
+$(RESULTS_DIR)/1_floorplan.odb: $(NETLIST) $(SDC_FILE) flow/flow.mk flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/routing.tcl
 	@mkdir -p $(LOG_DIR)
 	$(PNR_RUN) -log $(LOG_DIR)/1_floorplan.log flow/floorplan.tcl
 
