@@ -75,6 +75,10 @@ export OCV_DERATE = 0.05
 
 # Spare cells, a group within reach of every flop
 export SPARE_REACH = 200
+# Legalization spread a group's cells up to 14 um from its centre, so groups are
+# laid out for the reach less this allowance, and every cell of the group
+# stays in reach
+export SPARE_SPREAD = 25
 export SPARE_PITCH = 250
 export SPARE_CELLS = sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_mux2_2 sg13g2_dfrbpq_1
 export SPARE_TIE_CELL = sg13g2_tielo

@@ -3,7 +3,7 @@
 # Groups stand on a square grid and only where flops are near. A grid point
 # inside a macro, its halo or the keep-out moves to the nearest flop. Any flop
 # still out of reach then gets a group of its own at its place.
-set spare_reach [expr {round($::env(SPARE_REACH) * 1000)}]
+set spare_reach [expr {round(($::env(SPARE_REACH) - $::env(SPARE_SPREAD)) * 1000)}]
 set spare_pitch [expr {round($::env(SPARE_PITCH) * 1000)}]
 set core [$block getCoreArea]
 
