@@ -36,13 +36,12 @@ TIMING_MODES ?= func bist
 # Floorplan
 # The core is square and sized for the utilization target: standard cells
 # plus macros over the core less the keep-out. CELL_AREA is the standard-cell
-# area in mm2 measured on the first placement after repair and scan swap,
-# without fill or decap, and moves to the frozen netlist's figure at RTL
-# freeze. With 1.59 and 1.502 mm2 the core is
-# sqrt((1.59 + 1.502) / 0.53 + 0.3^2) = 2.434 mm. The die is the core plus
+# area in mm2 of the routed layout at RTL freeze, without fill or decap. With
+# 1.640 and 1.502 mm2 the core is
+# sqrt((1.640 + 1.502) / 0.53 + 0.3^2) = 2.454 mm. The die is the core plus
 # pad, bond pad, seal offset and ring space on each side, or the 2.80 mm
 # that the north pad row needs if that is larger.
-export CELL_AREA = 1.59
+export CELL_AREA = 1.640
 export MACRO_AREA = 1.502
 export UTILIZATION_TARGET = 53
 export KEEPOUT_SIZE = 300
