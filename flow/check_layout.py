@@ -339,7 +339,7 @@ def main():
         elif not (west or south or east):
             faults.append(f"{name} touches no core edge")
         cells = [n for n, c in components.items()
-                 if masters.get(c["master"], {"class": ""})["class"].startswith("CORE")
+                 if masters.get(c["master"], {"class": ""})["class"] in ("CORE", "CORE ANTENNACELL")
                  and overlap(boxes[n], (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo))]
         if cells:
             faults.append(f"{len(cells)} cells within the halo of {name}")
@@ -357,7 +357,7 @@ def main():
                 pairs.append((a, b, gap_x, gap_y))
     def cells_in(region):
         return [n for n, c in components.items()
-                if masters.get(c["master"], {"class": ""})["class"].startswith("CORE") and overlap(boxes[n], region)]
+                if masters.get(c["master"], {"class": ""})["class"] in ("CORE", "CORE ANTENNACELL") and overlap(boxes[n], region)]
 
     densities = []
     for a, b, gap_x, gap_y in pairs:
