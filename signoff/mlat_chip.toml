@@ -4,10 +4,14 @@ design = "design.json"
 # Every check's time-out, three times the default for a full chip
 patience = 3
 
+# Layout folder, another with -D layout=FOLDER
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/mlat_chip.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # Kit views with the pad ring's cells
 [platform]
