@@ -91,7 +91,7 @@ proc clock_source {net side} {
     set cell $::cell_of($name)
     switch -glob $cell {
       sg13g2_IOPadIn {return [list [pin_net $name pad] $inverted]}
-      sg13g2_buf_* {set net [pin_net $name A]}
+      sg13g2_buf_* - sg13g2_dlygate* {set net [pin_net $name A]}
       sg13g2_inv_* {
         set net [pin_net $name A]
         set inverted [expr {!$inverted}]
@@ -118,7 +118,7 @@ proc scan_loads {net inverted latched} {
       lappend found [list $name $inverted $latched]
     } elseif {$pin eq "c2p" && [info exists ::pad_port($name)]} {
       lappend found [list $name $inverted $latched]
-    } elseif {[string match sg13g2_buf_* $cell]} {
+    } elseif {[string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell]} {
       lappend found {*}[scan_loads [pin_net $name X] $inverted $latched]
     } elseif {[string match sg13g2_inv_* $cell]} {
       lappend found {*}[scan_loads [pin_net $name Y] [expr {!$inverted}] $latched]
