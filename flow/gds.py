@@ -51,10 +51,17 @@ if missing:
     print(f"gds: no layout for {', '.join(sorted(missing))}")
     sys.exit(1)
 
-# Drop the library cells that nothing instantiates
+# Drop the library cells that nothing instantiates. Pruning keeps a subcell
+# that a used cell shares with an unused one, as the pads do.
 for cell in list(layout.each_cell()):
     if cell.cell_index() != top.cell_index() and cell.is_top():
-        layout.delete_cell_rec(cell.cell_index())
+        layout.prune_cell(cell.cell_index(), -1)
+
+used = {layout.cell(index).name for index in top.each_child_cell()}
+lost = sorted(set(placed) - used)
+if lost:
+    print(f"gds: cells lost from the top: {', '.join(lost)}")
+    sys.exit(1)
 
 # Put the seal ring into the top cell at the origin
 if seal_file:

@@ -39,6 +39,13 @@ write_db $results/5_route_global.odb
 
 # Route in detail
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+
+# Route again from the wires where markers are left. The router cures
+# antennas only on a route that ends clean.
+for {set round 1} {$round <= 3 && [detailed_route_num_drvs] > 0} {incr round} {
+  puts "route: [detailed_route_num_drvs] markers left, routing again"
+  detailed_route -output_drc $reports/5_route_drc_$round.rpt -verbose 1
+}
 check_antennas -report_file $reports/5_route_antenna.rpt
 
 write_db $results/5_route.odb
