@@ -8,6 +8,36 @@ set block [ord::get_db_block]
 source $flow_dir/modes.tcl
 read_modes $::env(REPAIR_MODES)
 
+# Put a diode on every SRAM input that logic drives. The SRAM views carry
+# partial metal areas on their pins, which sign-off's antenna check counts
+# and the router's repair does not, so a long wire into an SRAM pin can pass
+# the flow and fail sign-off. Tied pins need none.
+set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] != "BLOCK"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net == "NULL"} continue
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match *tie* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} continue
+    set diode [odb::dbInst_create $block $diode_master "sram_diode_$diodes"]
+    [$diode findITerm A] connect $net
+    set box [$iterm getBBox]
+    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $diode setPlacementStatus PLACED
+    incr diodes
+  }
+}
+detailed_placement
+global_connect
+puts "route: $diodes diodes on SRAM inputs"
+
 # Route globally, failing on any overflow
 adjust_routing
 global_route -congestion_iterations 100 -verbose \
