@@ -360,6 +360,16 @@ foreach inst $macros {
   create_blockage -region $region
 }
 
+# Keep Metal1 wires 1 um off every macro. The SRAMs' Metal1 is wide at
+# their edges and needs 0.22 um, more than the router keeps from their
+# obstruction.
+set metal1 [[[ord::get_db] getTech] findLayer Metal1]
+foreach inst $macros {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $metal1 [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 1000}] \
+    [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 1000}]
+}
+
 # Thin the channels between and beside the strips
 source $flow_dir/routing.tcl
 foreach region [macro_channels] {

@@ -165,8 +165,23 @@ foreach {net feed_master layer depth lateral_low lateral_high} {
         }
       }
     }
-    odb::dbSBox_create $swire $layer_object {*}$strap STRIPE
+    # Draw a TopMetal2 strap that joins a ring on its own layer as fingers
+    # narrower than the wide-metal width. One wide strap, merged with the
+    # outer ring, stands 2 um from the inner ring over its whole width, where
+    # wide TopMetal2 needs 5 um.
     lassign $strap sx1 sy1 sx2 sy2
+    if {$layer == "TopMetal2" && $side in {south north}} {
+      set finger 4000
+      set gap 2000
+      set count [expr {($sx2 - $sx1 + $gap) / ($finger + $gap)}]
+      set x [expr {$sx1 + ($sx2 - $sx1 - $count * $finger - ($count - 1) * $gap) / 2}]
+      for {set index 0} {$index < $count} {incr index} {
+        odb::dbSBox_create $swire $layer_object $x $sy1 [expr {$x + $finger}] $sy2 STRIPE
+        incr x [expr {$finger + $gap}]
+      }
+    } else {
+      odb::dbSBox_create $swire $layer_object {*}$strap STRIPE
+    }
     set landing [list [expr {max($sx1, $rx1)}] [expr {max($sy1, $ry1)}] [expr {min($sx2, $rx2)}] [expr {min($sy2, $ry2)}]]
 
     # Via down to the ring where it lies on another layer
