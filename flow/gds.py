@@ -72,38 +72,49 @@ if seal_file:
     top.copy_tree(seal_top)
     print(f"gds: seal ring {seal_top.name} from {seal_file}")
 
-# Fill each metal in rows of the kit's fill shapes (datatype 22), apart from
-# the metal of its own layer, the macros, the pads and the seal ring
+# Fill each metal with the kit's fill shapes (datatype 22), kept off the
+# metal of its own layer, the pads and the seal ring. The macros hold no
+# Metal5, so only Metal5 fill runs over them. Large shapes go first and small
+# ones then take the gaps that they leave beside the wires.
 fill_rules = {
-    "Metal1": (8, 2.0, 5.0, 1.2, 1.0),
-    "Metal2": (10, 5.0, 2.0, 1.2, 1.0),
-    "Metal3": (30, 2.0, 5.0, 1.2, 1.0),
-    "Metal4": (50, 5.0, 2.0, 1.2, 1.0),
-    "Metal5": (67, 2.0, 5.0, 1.2, 1.0),
-    "TopMetal1": (126, 10.0, 5.0, 3.0, 4.9),
-    "TopMetal2": (134, 5.0, 10.0, 3.0, 4.9),
+    "Metal1": (8, [(2.0, 5.0), (2.0, 2.0)], 0.8, 0.6),
+    "Metal2": (10, [(5.0, 2.0), (2.0, 2.0)], 0.8, 0.6),
+    "Metal3": (30, [(2.0, 5.0), (2.0, 2.0)], 0.8, 0.6),
+    "Metal4": (50, [(5.0, 2.0), (2.0, 2.0)], 0.8, 0.6),
+    "Metal5": (67, [(2.0, 5.0), (2.0, 2.0)], 0.8, 0.6),
+    "TopMetal1": (126, [(10.0, 5.0)], 3.0, 4.9),
+    "TopMetal2": (134, [(5.0, 10.0)], 3.0, 4.9),
 }
 fill_inset = float(os.environ.get("GDS_FILL_INSET", "80"))
 if fill_inset > 0:
     dbu = layout.dbu
     die = top.bbox()
     area = pya.Region(die.enlarged(-int(fill_inset / dbu), -int(fill_inset / dbu)))
-    blocked = pya.Region()
+    pads = pya.Region()
+    macros = pya.Region()
     for instance in top.each_inst():
         name = instance.cell.name
-        if name.startswith("RM_IHPSG13") or name.startswith("sg13g2_IOPad") or name.startswith("sg13g2_Corner") \
-                or name.startswith("sg13g2_Filler") or name.startswith("bondpad"):
-            blocked.insert(instance.bbox().enlarged(int(1.0 / dbu), int(1.0 / dbu)))
-    area -= blocked
-    for name, (number, width, height, space, clearance) in fill_rules.items():
+        box = instance.bbox().enlarged(int(1.0 / dbu), int(1.0 / dbu))
+        if name.startswith("RM_IHPSG13"):
+            macros.insert(box)
+        elif name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
+            pads.insert(box)
+    for name, (number, shapes, space, clearance) in fill_rules.items():
         metal = pya.Region(top.begin_shapes_rec(layout.layer(number, 0)))
-        region = area - metal.sized(int(clearance / dbu))
-        fill_cell = layout.create_cell(f"fill_{name}")
-        fill_cell.shapes(layout.layer(number, 22)).insert(pya.Box(0, 0, int(width / dbu), int(height / dbu)))
-        box = pya.Box(0, 0, int((width + space) / dbu), int((height + space) / dbu))
-        before = top.child_instances()
-        top.fill_region(region, fill_cell.cell_index(), box, None)
-        print(f"gds: {name} fill, {top.child_instances() - before} shapes")
+        region = area - pads - metal.sized(int(clearance / dbu))
+        if name != "Metal5":
+            region -= macros
+        count = 0
+        for width, height in shapes:
+            fill_cell = layout.create_cell(f"fill_{name}_{width:g}x{height:g}")
+            fill_cell.shapes(layout.layer(number, 22)).insert(pya.Box(0, 0, int(width / dbu), int(height / dbu)))
+            box = pya.Box(0, 0, int((width + space) / dbu), int((height + space) / dbu))
+            remaining = pya.Region()
+            before = top.child_instances()
+            top.fill_region(region, fill_cell.cell_index(), box, None, remaining, pya.Vector(int(space / dbu), int(space / dbu)))
+            count += top.child_instances() - before
+            region = remaining
+        print(f"gds: {name} fill, {count} shapes", flush=True)
 
 layout.write(out_file)
 print(f"gds: wrote {out_file}, {layout.cells()} cells")
