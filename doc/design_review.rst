@@ -66,7 +66,7 @@ First review
    * - DR-10
      - The west and south SRAM arms met at the southwest corner.
      - medium
-     - A logic band of about 220 um at the corner; the record queue on the east below the keep-out. On the 53% outline the west arm starts 216 um above the core's lower edge and the south arm at x = 1,150 um.
+     - A logic band of about 220 um at the corner; the record queue on the east below the keep-out. On the frozen 53% outline the west arm starts 222 um above the core's lower edge and the south arm at x = 1,163 um.
      - The floorplan check script (``make layout-check``); the placement picture in ``runs/place-53pct/``.
    * - DR-11
      - ``spi_miso`` launched on the falling edge misses its 20 ns budget by about 4 ns.
@@ -83,6 +83,46 @@ First review
      - low
      - Repair only DF11, DF17 and DF18; records say whether repair was attempted and how many bits changed.
      - ``formats`` (DF11, DF17 and DF18 with one and two flipped low-confidence bits, DF20 with flipped bits left alone).
+
+Against the frozen layout
+-------------------------
+
+Each row of the first review was checked again on the frozen layout (run ``freeze``) and on the
+bench at the same commit. Every bench run passes, and the sign-off checks named below pass in
+every mode and corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - ID
+     - Result
+   * - DR-1
+     - ``workload`` and ``overlaps`` pass; the worst re-decode is 374 cycles against 700, and goal ``bench_max_redecode_cycles`` passes.
+   * - DR-2
+     - ``overlaps`` passes, with every record of both replies checked.
+   * - DR-3
+     - ``overlaps`` passes, with one overlap on two and on all four sectors.
+   * - DR-4
+     - ``reset`` and ``spi`` pass; sign-off ``slack`` passes, recovery and removal on ``spi_cs_n`` included.
+   * - DR-5
+     - ``clocks`` and ``timebase`` pass.
+   * - DR-6
+     - ``bist`` passes; sign-off ``slack`` passes in mode ``bist`` at every corner.
+   * - DR-7
+     - ``capture`` passes.
+   * - DR-8
+     - Sign-off ``macros`` and ``grid`` pass on the routed layout, every SRAM supply pin on the grid.
+   * - DR-9
+     - Sign-off ``slack`` passes hold in every mode at every corner, the SRAM input pins included.
+   * - DR-10
+     - ``make layout-check-routed`` passes (macros, channels, keep-out); the west arm starts 222 um above the core's lower edge and the south arm at x = 1,163 um.
+   * - DR-11
+     - ``spi`` passes; sign-off ``sdc`` and ``slack`` pass with the 20 ns budget on ``spi_miso``.
+   * - DR-12
+     - ``workload`` prints ``slot_drops`` 0 with four slots.
+   * - DR-13
+     - ``formats`` passes.
 
 Second review
 -------------

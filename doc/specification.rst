@@ -421,17 +421,18 @@ north side, where only the host and test logic are placed.
 
 The die is the larger of that floor and the outline that 53% utilization gives. Utilization is
 standard-cell area (fill, decap and taps aside) plus macro area, over the core area less the
-keep-out. With the standard-cell area measured after placement, scan swap and repair
-(1.59 mm2) and the 1.502 mm2 of macros, the core is
+keep-out. The outline is frozen on the routed layout of the first full pass at RTL freeze, which
+held 1.640 mm2 of standard cells (the first placement had 1.59 mm2, and the clock tree, hold
+buffers and later repairs added the rest). With the 1.502 mm2 of macros, the core is
 
 .. code-block:: text
 
-   core area = (1.59 + 1.502) / 0.53 + 0.09 = 5.92 mm2, core side = 2.434 mm
-   die side  = 2.434 + 2 x (180 + 70 + 70 + 17) um = 3.108 mm
+   core area = (1.640 + 1.502) / 0.53 + 0.09 = 6.02 mm2, core side = 2.454 mm
+   die side  = 2.454 + 2 x (180 + 70 + 70 + 17) um = 3.128 mm
 
 where 17 um is the space between the pads and the core's power ring. The outline is larger than
-the pad ring's floor, so each side's pads are spread evenly with I/O fillers between them. The
-outline is computed again from the cell area at RTL freeze.
+the pad ring's floor of 2.80 mm and the 2.07 mm core that the macro arms need, so each side's pads
+are spread evenly with I/O fillers between them. The die area is 9,784,384 um2.
 
 .. list-table::
    :header-rows: 1
@@ -443,11 +444,11 @@ outline is computed again from the cell area at RTL freeze.
    * - south
      - channels 2 and 3, the same pairs turned upright (1,025 x 784 um), flush with the south edge
    * - southwest corner
-     - a logic band of about 220 um keeps the arms apart: the west arm, centred on its ADC pads, starts 216 um above the core's lower edge, and the south arm starts at x = 1,150 um
+     - a logic band of about 220 um keeps the arms apart: the west arm, centred on its ADC pads, starts 222 um above the core's lower edge, and the south arm starts at x = 1,163 um
    * - centre
      - decoder slots, slot pool and the resolver's back end
    * - east
-     - the two record-queue strips as a facing pair with the output port between them, flush with the east edge from y = 1,161 um, centred on the record pads and below the keep-out
+     - the two record-queue strips as a facing pair with the output port between them, flush with the east edge from y = 1,172 um, centred on the record pads and below the keep-out
    * - north
      - SPI, registers, BIST controller and the clock entry
    * - northeast
