@@ -127,12 +127,15 @@ export GDS_MAP = $(PLATFORM)/sg13g2.map
 export GDS_CELLS = $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds \
   $(PLATFORM)/gds/bondpad_70x70.gds $(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
   $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
-export GDS_FILL_INSET = 80
+# Fill starts 45 um in from the die edge, past the seal ring's metal, which
+# ends 36.4 um in. Metal2 reached only 34.5% of the die, against the 35% that
+# the density rules ask, with fill kept 80 um in.
+export GDS_FILL_INSET = 45
 
 .PHONY: gds
 gds: $(RESULTS_DIR)/6_final.gds
 final: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.png
-$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/gds.py
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/gds.py flow/flow.mk
 	die=$$(awk '/^DIEAREA/ { print $$7 / 1000; exit }' $(RESULTS_DIR)/6_final.def); \
 	$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
 	  -rd width=$$die -rd height=$$die -rd output=$(RESULTS_DIR)/6_seal.gds

@@ -74,16 +74,18 @@ if seal_file:
 
 # Fill each metal with the kit's fill shapes (datatype 22), kept off the
 # metal of its own layer, the pads and the seal ring. The macros hold no
-# Metal5, so only Metal5 fill runs over them. Large shapes go first and small
-# ones then take the gaps that they leave beside the wires.
+# Metal5, so only Metal5 fill runs over them. On Metal2 to Metal5 the shapes
+# are 1 um strips along the layer's direction, laid from several origins,
+# then shorter ones in the gaps, because a single grid of larger shapes left
+# windows of the core centre under the 25% that the density rules ask.
 fill_rules = {
-    "Metal1": (8, [(2.0, 5.0), (2.0, 2.0)], 0.8, 0.6),
-    "Metal2": (10, [(5.0, 2.0), (2.0, 2.0)], 0.8, 0.6),
-    "Metal3": (30, [(2.0, 5.0), (2.0, 2.0)], 0.8, 0.6),
-    "Metal4": (50, [(5.0, 2.0), (2.0, 2.0)], 0.8, 0.6),
-    "Metal5": (67, [(2.0, 5.0), (2.0, 2.0)], 0.8, 0.6),
-    "TopMetal1": (126, [(10.0, 5.0)], 3.0, 4.9),
-    "TopMetal2": (134, [(5.0, 10.0)], 3.0, 4.9),
+    "Metal1": (8, [(2.0, 5.0), (2.0, 2.0)], 0.8, 0.6, False),
+    "Metal2": (10, [(1.0, 5.0), (1.0, 2.0), (1.0, 1.0)], 0.5, 0.5, True),
+    "Metal3": (30, [(5.0, 1.0), (2.0, 1.0), (1.0, 1.0)], 0.5, 0.5, True),
+    "Metal4": (50, [(1.0, 5.0), (1.0, 2.0), (1.0, 1.0)], 0.5, 0.5, True),
+    "Metal5": (67, [(5.0, 1.0), (2.0, 1.0), (1.0, 1.0)], 0.5, 0.5, True),
+    "TopMetal1": (126, [(10.0, 5.0)], 3.0, 4.9, False),
+    "TopMetal2": (134, [(5.0, 10.0)], 3.0, 4.9, False),
 }
 fill_inset = float(os.environ.get("GDS_FILL_INSET", "80"))
 if fill_inset > 0:
@@ -99,22 +101,29 @@ if fill_inset > 0:
             macros.insert(box)
         elif name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
             pads.insert(box)
-    for name, (number, shapes, space, clearance) in fill_rules.items():
+    for name, (number, shapes, space, clearance, several_origins) in fill_rules.items():
         metal = pya.Region(top.begin_shapes_rec(layout.layer(number, 0)))
         region = area - pads - metal.sized(int(clearance / dbu))
         if name != "Metal5":
             region -= macros
+        margin = pya.Vector(int(space / dbu), int(space / dbu))
         count = 0
         for width, height in shapes:
             fill_cell = layout.create_cell(f"fill_{name}_{width:g}x{height:g}")
-            fill_cell.shapes(layout.layer(number, 22)).insert(pya.Box(0, 0, int(width / dbu), int(height / dbu)))
-            box = pya.Box(0, 0, int((width + space) / dbu), int((height + space) / dbu))
+            shape = pya.Box(0, 0, int(width / dbu), int(height / dbu))
+            fill_cell.shapes(layout.layer(number, 22)).insert(shape)
             remaining = pya.Region()
             before = top.child_instances()
-            top.fill_region(region, fill_cell.cell_index(), box, None, remaining, pya.Vector(int(space / dbu), int(space / dbu)))
+            if several_origins:
+                top.fill_region_multi(region, fill_cell.cell_index(), shape,
+                                      pya.Vector(int((width + space) / dbu), 0), pya.Vector(0, int((height + space) / dbu)),
+                                      margin, remaining)
+            else:
+                box = pya.Box(0, 0, int((width + space) / dbu), int((height + space) / dbu))
+                top.fill_region(region, fill_cell.cell_index(), box, None, remaining, margin)
             count += top.child_instances() - before
             region = remaining
-        print(f"gds: {name} fill, {count} shapes", flush=True)
+        print(f"gds: {name} fill, {count} placements", flush=True)
 
 layout.write(out_file)
 print(f"gds: wrote {out_file}, {layout.cells()} cells")
