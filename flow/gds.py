@@ -87,40 +87,43 @@ fill_rules = {
     "TopMetal1": (126, [(10.0, 5.0)], 3.0, 4.9, False),
     "TopMetal2": (134, [(5.0, 10.0)], 3.0, 4.9, False),
 }
+# Sizes go to database units by rounding, and a single grid is anchored at
+# the origin. Truncated, 2.8 um became 2,799 nm, and a grid centred in its
+# region put the Metal1 fill off the 5 nm drawing grid.
 fill_inset = float(os.environ.get("GDS_FILL_INSET", "80"))
 if fill_inset > 0:
     dbu = layout.dbu
     die = top.bbox()
-    area = pya.Region(die.enlarged(-int(fill_inset / dbu), -int(fill_inset / dbu)))
+    area = pya.Region(die.enlarged(-round(fill_inset / dbu), -round(fill_inset / dbu)))
     pads = pya.Region()
     macros = pya.Region()
     for instance in top.each_inst():
         name = instance.cell.name
-        box = instance.bbox().enlarged(int(1.0 / dbu), int(1.0 / dbu))
+        box = instance.bbox().enlarged(round(1.0 / dbu), round(1.0 / dbu))
         if name.startswith("RM_IHPSG13"):
             macros.insert(box)
         elif name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
             pads.insert(box)
     for name, (number, shapes, space, clearance, several_origins) in fill_rules.items():
         metal = pya.Region(top.begin_shapes_rec(layout.layer(number, 0)))
-        region = area - pads - metal.sized(int(clearance / dbu))
+        region = area - pads - metal.sized(round(clearance / dbu))
         if name != "Metal5":
             region -= macros
-        margin = pya.Vector(int(space / dbu), int(space / dbu))
+        margin = pya.Vector(round(space / dbu), round(space / dbu))
         count = 0
         for width, height in shapes:
             fill_cell = layout.create_cell(f"fill_{name}_{width:g}x{height:g}")
-            shape = pya.Box(0, 0, int(width / dbu), int(height / dbu))
+            shape = pya.Box(0, 0, round(width / dbu), round(height / dbu))
             fill_cell.shapes(layout.layer(number, 22)).insert(shape)
             remaining = pya.Region()
             before = top.child_instances()
             if several_origins:
                 top.fill_region_multi(region, fill_cell.cell_index(), shape,
-                                      pya.Vector(int((width + space) / dbu), 0), pya.Vector(0, int((height + space) / dbu)),
+                                      pya.Vector(round((width + space) / dbu), 0), pya.Vector(0, round((height + space) / dbu)),
                                       margin, remaining)
             else:
-                box = pya.Box(0, 0, int((width + space) / dbu), int((height + space) / dbu))
-                top.fill_region(region, fill_cell.cell_index(), box, None, remaining, margin)
+                box = pya.Box(0, 0, round((width + space) / dbu), round((height + space) / dbu))
+                top.fill_region(region, fill_cell.cell_index(), box, pya.Point(0, 0), remaining, margin)
             count += top.child_instances() - before
             region = remaining
         print(f"gds: {name} fill, {count} placements", flush=True)
