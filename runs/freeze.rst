@@ -79,4 +79,20 @@ layout.
 Third run
 ---------
 
-Pending.
+At commit 52a59c1, on the same DEF and netlist with the fill on the grid, every check passed but
+the mutant check, which stays open on its pending row (``freeze/signoff.txt``)::
+
+    PASS  lvs          25 of 25 items passed, 3085 s
+    PASS  drc          3 of 3 items passed, 3118 s
+    PASS  routing      6 of 6 items passed, 3151 s
+    SIGNOFF OPEN mlat_chip (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``. The kit's extra deck rules were left out, as the
+release run leaves them out above 10,000 cells, and the configuration says so.
+
+Not checked
+-----------
+
+- The clean clone's own sign-off step (see the second run).
+- The kit's extra deck rules.
+- Scan shift with timing; the routed netlist's shift runs on the cell models without delays.

@@ -4,7 +4,9 @@ Runs
 Each row is one run that decided something; its record is the file of the same name. Times are
 at the slow corner with 5% OCV and 250 ps of setup uncertainty. Hold before the clock tree is with
 ideal clocks. Overflow is the global-route estimate. Area is standard-cell area without pads and
-macros, and utilization counts cells and macros over the core less the keep-out.
+macros, and utilization counts cells and macros over the core less the keep-out. ``signoff.csv``
+holds the figures of the last whole sign-off run, written by ``signoff run --record``; later runs
+are held to them.
 
 .. list-table:: Implementation runs
    :header-rows: 1
@@ -99,6 +101,42 @@ macros, and utilization counts cells and macros over the core less the keep-out.
      - 7 tracks on 7 gcell edges
      - 492 (490 on supply pad feeds)
      - not recorded
+   * - ``first-full-pass``
+     - 80e3bef
+     - final GDS (pads lost), whole sign-off stopped at the decks
+     - +2.076
+     - 0
+     - +0.107
+     - none
+     - 0 router markers; GDS not comparable
+     - 1.640 mm2, 53.9% (core 2,434 um)
+   * - ``freeze`` (first run)
+     - 418380d
+     - final GDS, whole sign-off: FAIL (antenna, drc)
+     - +1.602
+     - 0
+     - +0.112
+     - none
+     - 0 router markers; deck: 3 spacing markers, global Metal2 density, 57 density windows
+     - 1.639 mm2, 53.1% (core 2,454 um)
+   * - ``freeze`` (second run)
+     - 3b2857d
+     - final GDS, whole sign-off: FAIL (drc, Metal1 fill off the 5 nm grid)
+     - +1.536
+     - 0
+     - +0.113
+     - none
+     - 0 router markers; deck: 223,288 off-grid fill shapes
+     - 1.647 mm2, 53.2% (core 2,454 um)
+   * - ``freeze``
+     - 52a59c1
+     - final GDS, whole sign-off: OPEN (mutants)
+     - +1.536
+     - 0
+     - +0.113
+     - none
+     - 0 router markers; deck clean
+     - 1.647 mm2, 53.2% (core 2,454 um)
 
 .. list-table:: Verification runs
    :header-rows: 1
