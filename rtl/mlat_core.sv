@@ -92,6 +92,7 @@ module mlat_core #(
   logic [17:0]     seconds_wdata;
   logic [17:0]     seconds;
   logic            datapath_reset;
+  logic            output_hold;
   logic [3:0]      capture_reset;
 
   logic            bist_hold;
@@ -374,6 +375,7 @@ module mlat_core #(
     .clk            (clk),
     .rst_n          (core_rst_n),
     .datapath_reset (datapath_reset),
+    .output_hold    (output_hold),
     .word_valid     (word_valid),
     .word_data      (word_data),
     .word_last      (word_last),
@@ -445,6 +447,7 @@ module mlat_core #(
     .seconds             (seconds),
     .datapath_reset      (datapath_reset),
     .capture_reset       (capture_reset),
+    .output_hold         (output_hold),
     .bist_hold           (bist_hold),
     .bist_start          (bist_start),
     .bist_busy           (bist_busy),

@@ -4,6 +4,7 @@ module output_port (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        datapath_reset,
+  input  logic        output_hold,
 
   input  logic        word_valid,
   input  logic [63:0] word_data,
@@ -36,7 +37,8 @@ module output_port (
   assign launch = !rec_clk;
 
   assign word_done = byte_index == 3'd7;
-  assign take_word = launch && !datapath_reset && word_valid && (sending ? (word_done && !last_word) : 1'b1);
+  // The hold stops a new record from starting; a record being sent finishes
+  assign take_word = launch && !datapath_reset && word_valid && (sending ? (word_done && !last_word) : !output_hold);
   assign word_ready = take_word;
 
   // Send each word MSB byte first, then one idle cycle after the record

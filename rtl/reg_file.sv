@@ -27,6 +27,7 @@ module reg_file (
 
   output logic             datapath_reset,
   output logic [3:0]       capture_reset,
+  output logic             output_hold,
   input  logic             bist_hold,
   output logic             bist_start,
   input  logic             bist_busy,
@@ -105,13 +106,15 @@ module reg_file (
   logic       core_reset;
   logic [3:0] capture_reset_bits;
 
-  // Control and soft resets
+  // Control, soft resets and the output hold, which rst_n sets
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_reset <= 1'b0;
+      output_hold <= 1'b1;
       capture_reset_bits <= 4'd0;
     end else if (write_control) begin
       core_reset <= reg_wdata[0];
+      output_hold <= reg_wdata[1];
       capture_reset_bits <= reg_wdata[7:4];
     end
   end
@@ -238,7 +241,7 @@ module reg_file (
     read_value = 32'd0;
     case (reg_address)
       ADDR_ID: read_value = CHIP_ID;
-      ADDR_CONTROL: read_value = {24'd0, capture_reset_bits, 3'd0, core_reset};
+      ADDR_CONTROL: read_value = {24'd0, capture_reset_bits, 2'd0, output_hold, core_reset};
       ADDR_STATUS: read_value = {20'd0, 1'b0, |bist_fail, bist_done, bist_busy, irq_status[11:8], time_valid};
       ADDR_IRQ_ENABLE: read_value = {20'd0, irq_enable};
       ADDR_IRQ_STATUS: read_value = {20'd0, irq_status};
