@@ -65,6 +65,10 @@ ci-check-bad:
 	@for check in "keep-out empty" "signal pad sides" "macros" "scan chains" "routing layers" "spare groups" "decap coverage"; do \
 	  grep -q "FAIL $$check:" $(BUILD)/check_layout_bad.txt || { echo "ci: the bad layout passed $$check"; exit 1; }; \
 	done
+	@echo "ci: the spare check must reject a group with one input off its tie net"
+	! python3 flow/check_layout.py --routed --def tests/cases/check_layout_spare_untied.def --config flow/flow.mk \
+	  --lef $(TECH_LEF) $(CELL_LEFS) > $(BUILD)/check_layout_spare_untied.txt
+	grep "FAIL spare groups:.*not whole, first spare_0 (spare_0_6/S)" $(BUILD)/check_layout_spare_untied.txt
 
 # Rebuild every result to the GDS, run the project's own layout and scan
 # checks on the routed layout, then every sign-off check. Each step runs

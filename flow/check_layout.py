@@ -66,6 +66,10 @@ def read_lefs(paths):
                 masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
             elif name and words[0] == "SIZE":
                 masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "PIN":
+                pin = words[1]
+            elif name and words[0] == "DIRECTION":
+                masters[name]["pins"][pin] = words[1]
             elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
                 name = None
     return masters
@@ -155,31 +159,85 @@ def centre(box):
     return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
 
 
-def check_spares(components, boxes, masters, settings, report):
-    # Every flop needs a whole spare group within reach
+def check_spares(components, boxes, masters, layout, settings, report, reserve):
+    # Every flop needs a whole spare group within reach. A group is whole while
+    # each of its cells is there and every input but the clock is on a tie net.
     reach = float(settings["SPARE_REACH"])
-    groups = defaultdict(list)
+    tie_master = settings["SPARE_TIE_CELL"]
+    pin_net = {}
+    tied = set()
+    for net, terminals in layout["nets"].items():
+        for inst, pin in terminals:
+            pin_net[(inst, pin)] = net
+            if components.get(inst, {}).get("master") == tie_master:
+                tied.add(net)
+    members = defaultdict(list)
     for name in components:
         match = re.match(r"^spare_(\d+)_\d+$", name)
         if match:
-            groups[match.group(1)].append(centre(boxes[name]))
+            members[match.group(1)].append(name)
     expected = len(settings["SPARE_CELLS"].split())
-    short = [group for group, cells in groups.items() if len(cells) != expected]
-    flops = [name for name, comp in components.items()
-             if SCAN_FLOPS.match(comp["master"]) or PLAIN_FLOPS.match(comp["master"])]
-    flops = [name for name in flops if not name.startswith("spare_")]
-    worst, worst_flop = 0.0, None
-    for name in flops:
-        x, y = centre(boxes[name])
-        distance = min((max(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in cells)
-                        for cells in groups.values()), default=float("inf"))
-        if distance > worst:
-            worst, worst_flop = distance, name
-    far = worst > reach or not groups or short
-    detail = f"{len(groups)} groups of {expected} cells, {len(flops)} flops, farthest {worst:.0f} um ({worst_flop}), reach {reach:.0f} um"
-    if short:
-        detail += f"; {len(short)} groups not whole, first spare_{short[0]}"
-    report.result("spare groups", not far, detail)
+
+    def is_flop(name):
+        master = components[name]["master"]
+        return bool(SCAN_FLOPS.match(master) or PLAIN_FLOPS.match(master))
+
+    def untied(name):
+        pins = masters.get(components[name]["master"], {}).get("pins", {})
+        inputs = [pin for pin, direction in pins.items() if direction == "INPUT" and pin != "CLK"]
+        return [pin for pin in inputs if pin_net.get((name, pin)) not in tied]
+
+    groups, broken = {}, []
+    for group, names in members.items():
+        loose = [f"{name}/{pin}" for name in names for pin in untied(name)]
+        if len(names) == expected and not loose:
+            groups[group] = [centre(boxes[name]) for name in names]
+        else:
+            broken.append((group, loose[0] if loose else f"{len(names)} cells"))
+
+    # A reconnected spare flop counts as a flop
+    flops = [name for name in components if is_flop(name)
+             and (not name.startswith("spare_") or untied(name))]
+    points = {name: centre(boxes[name]) for name in flops}
+
+    def farthest(groups, points):
+        worst, worst_flop = 0.0, None
+        for name, (x, y) in points.items():
+            distance = min((max(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in cells)
+                            for cells in groups.values()), default=float("inf"))
+            if distance > worst:
+                worst, worst_flop = distance, name
+        return worst, worst_flop
+
+    worst, worst_flop = farthest(groups, points)
+    detail = (f"{len(groups)} whole groups of {expected} cells, {len(flops)} flops, "
+              f"farthest {worst:.0f} um ({worst_flop}), reach {reach:.0f} um")
+    if broken:
+        detail += f"; {len(broken)} groups not whole, first spare_{broken[0][0]} ({broken[0][1]})"
+    report.result("spare groups", bool(groups) and worst <= reach, detail)
+
+    # Take, for each module that a change is expected in, the whole group
+    # nearest its flops, put a new flop there, and measure again
+    if not reserve:
+        return
+    left = dict(groups)
+    taken = []
+    for module in reserve:
+        own = [points[name] for name in flops if name.startswith(module + ".")]
+        if not own or not left:
+            report.result("spare reserve", False, f"no flops of {module} or no whole group left")
+            return
+        mx = sum(x for x, _ in own) / len(own)
+        my = sum(y for _, y in own) / len(own)
+        group = min(left, key=lambda g: max(((mx - cx) ** 2 + (my - cy) ** 2) ** 0.5 for cx, cy in left[g]))
+        gx = sum(x for x, _ in left[group]) / len(left[group])
+        gy = sum(y for _, y in left[group]) / len(left[group])
+        points[f"{module} change flop"] = (gx, gy)
+        taken.append(f"spare_{group} for {module}")
+        del left[group]
+    worst, worst_flop = farthest(left, points)
+    report.result("spare reserve", worst <= reach,
+                  f"with {', '.join(taken)} used, farthest {worst:.0f} um ({worst_flop}), reach {reach:.0f} um")
 
 
 def check_decap(components, boxes, masters, layout, settings, report):
@@ -229,6 +287,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--routed", action="store_true")
+    parser.add_argument("--spare-reserve", nargs="*", default=[],
+                        help="modules whose nearest spare group a later change takes")
     args = parser.parse_args()
 
     print(f"check_layout: reading {args.def_file}")
@@ -497,8 +557,8 @@ def main():
     enabled = {inst for inst, pin, master, inverted in ends if pin == "SCE" and not inverted}
     gates = {n for n, c in components.items() if "slgcp" in c["master"]}
     missing = (scan_flops | gates) - enabled
-    widest = max(len(loads_of.get(net, [])) for net in tree)
-    report.result("scan enable", not missing and widest <= 32,
+    widest = max((len(loads_of.get(net, [])) for net in tree), default=0)
+    report.result("scan enable", bool(enabled) and not missing and widest <= 32,
                   f"{len(enabled)} enables over {len(tree)} nets, widest net {widest} loads"
                   + (f", {len(missing)} missing, first {sorted(missing)[0]}" if missing else ""))
 
@@ -512,7 +572,7 @@ def main():
     report.result("routing layers", not wrong, "signals on Metal1 to Metal5" if not wrong else "; ".join(wrong[:6]))
 
     if args.routed:
-        check_spares(components, boxes, masters, settings, report)
+        check_spares(components, boxes, masters, layout, settings, report, args.spare_reserve)
         check_decap(components, boxes, masters, layout, settings, report)
 
     print(f"check_layout: {report.failures} checks failed")

@@ -81,6 +81,9 @@ export SPARE_SPREAD = 25
 export SPARE_PITCH = 250
 export SPARE_CELLS = sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_mux2_2 sg13g2_dfrbpq_1
 export SPARE_TIE_CELL = sg13g2_tielo
+# Modules that the queue-overflow change touches. Each gets a group of its
+# own at its flops, and the check takes the group nearest each first.
+export SPARE_RESERVE = u_core.u_reg_file u_core.u_record_queue
 
 # Clock tree. The kit's fanout limit of 8 binds the clock cells too.
 export CTS_CLUSTER_SIZE = 8
@@ -156,5 +159,5 @@ layout-check: $(RESULTS_DIR)/3_place.def
 
 # Routed layout against the same targets, with spare reach and decap coverage
 layout-check-routed: $(RESULTS_DIR)/6_final.def
-	python3 flow/check_layout.py --routed --def $< --config flow/flow.mk --lef $(TECH_LEF) $(CELL_LEFS) \
+	python3 flow/check_layout.py --routed --spare-reserve $(SPARE_RESERVE) --def $< --config flow/flow.mk --lef $(TECH_LEF) $(CELL_LEFS) \
 	  | tee $(REPORTS_DIR)/6_final_layout_check.txt

@@ -58,6 +58,34 @@ for {set x [expr {[$core xMin] + $spare_pitch / 2}]} {$x < [$core xMax]} {incr x
   }
 }
 
+# Add one group at the flops of each module that a later change is expected
+# in, so that the change can take it and the grid still covers every flop
+foreach module $::env(SPARE_RESERVE) {
+  set module_points {}
+  foreach inst [$block getInsts] {
+    if {[string first "$module." [$inst getName]] != 0} continue
+    if {[[$inst getMaster] findMTerm CLK] == "NULL" || [[$inst getMaster] findMTerm D] == "NULL"} continue
+    lappend module_points [$inst getLocation]
+  }
+  if {![llength $module_points]} {
+    error "spares: no flops of $module"
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach point $module_points {
+    lassign $point x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $module_points]}]
+  set y [expr {$sum_y / [llength $module_points]}]
+  if {[inside_any $x $y $blocked]} {
+    lassign [lindex [nearest $x $y $module_points] 0] x y
+  }
+  lappend sites [list $x $y]
+  puts "spares: reserve group for $module at ([expr {$x / 1000}], [expr {$y / 1000}])"
+}
+
 # Cover the flops left out of reach
 foreach point $flop_points {
   lassign $point x y
