@@ -1,0 +1,327 @@
+Koszalite-MLAT hand-off
+=======================
+
+``mlat_chip`` is a four-channel 1090 MHz multilateration reply processor in IHP SG13G2. It is one
+flat level with its own ring of 88 pads on a square die of 3,128 um, and runs its core at
+117.5 MHz from ``clk``. You receive it as a set of views of the routed, filled and sealed layout,
+listed with their sizes and SHA-256 sums in ``MANIFEST.txt`` beside them. The pins and registers
+are specified in *Koszalite-MLAT interface*, the processing in *Koszalite-MLAT specification*,
+and the board in *Koszalite-MLAT integration notes*.
+
+The design is not signed off. Its sign-off run gives SIGNOFF OPEN, with every check passing but
+the mutant bar of the testbench (see `Known misses and weaknesses`_). Figures below that depend on
+the layout come from the frozen layout, run ``freeze``, and will be taken again on the layout that
+carries the queue-overflow change.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Made from the routed database by
+   * - ``mlat_chip.gds``
+     - the chip GDS with cell layouts, seal ring and metal fill, as the flow's GDS step writes it
+     - a copy of that step's output
+   * - ``mlat_chip.lef``
+     - LEF abstract of the whole die, one pin for each port
+     - ``write_abstract_lef``
+   * - ``mlat_chip.v``
+     - final netlist, without supply pins
+     - ``write_verilog``
+   * - ``mlat_chip_pg.v``
+     - final netlist with the supply pins of every cell
+     - ``write_verilog -include_pwr_gnd``
+   * - ``mlat_chip_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of the chip as one Liberty cell, mode ``func``
+     - ``write_timing_model``, one session for each corner
+   * - ``mlat_chip_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics of every routed net
+     - ``extract_parasitics`` with the kit's RC rules
+   * - ``mlat_chip_func.sdc``, ``_shift.sdc``, ``_capture.sdc``, ``_bist.sdc``
+     - constraints of each mode, for the final netlist
+     - ``write_sdc`` after the project's constraints are read in that mode
+
+The corners are those of the kit's libraries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells and SRAMs
+     - Pads
+     - Wire capacitance
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V core, 3.0 V I/O, 125 C
+     - nominal times 1.12
+   * - typ
+     - 1.20 V, 25 C
+     - 1.2 V core, 3.3 V I/O, 25 C
+     - nominal
+   * - fast
+     - 1.32 V, -40 C (SRAMs -55 C)
+     - 1.32 V core, 3.6 V I/O, -40 C
+     - nominal times 0.88
+
+Making the views
+~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the views into ``build/handoff`` from the routed database in
+``HANDOFF_FROM``, which is the ECO's layout folder unless you name another one. It empties the
+folder first, so that no view of an earlier layout is left over, and it took 42 s with three
+threads on the ``freeze`` layout::
+
+   make handoff HANDOFF_FROM=build/layout-freeze
+
+Every step prints a ``handoff:`` line, and a step that cannot write its view stops the target.
+The last step checks that all 14 views are present and not empty, and only then writes
+``MANIFEST.txt``. ``make handoff-bad`` shows that check refusing a folder with one view missing
+and one empty. The tools that run each step are listed in *Tools*, section "Steps".
+
+Parasitics
+~~~~~~~~~~
+
+The routed nets are extracted once with the kit's OpenRCX rules for IHP SG13G2, the same rules
+file that sign-off reads. Those rules hold a single nominal model, so the slow and fast files are
+the nominal extraction with its capacitance unit set to 1.12 pF and 0.88 pF. These are the corner
+capacitances that sign-off times with. Resistance is the same at every corner. The SPEF carries no
+pin capacitance.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session that loads only its own corner's libraries, because with
+several corners loaded the fast model would take the slow clock-to-output times. The session reads
+that corner's SPEF and the ``func`` constraints of ``mlat_chip_func.sdc`` with every
+``set_driving_cell`` line taken out, because a driving cell on the clock port would be counted
+into every arc of the model. The model holds the port arcs and checks of ``func`` only. Path
+exceptions given with ``-through`` or ``-to`` are left out of the model, so its checks can be
+tighter than those of the full constraints.
+
+Constraints
+~~~~~~~~~~~
+
+Each SDC is the project's constraints as read in one mode on the final netlist, with every clock
+propagated through its built tree. The files are written with the slow libraries loaded, and
+library cells are named without their library (``*/sg13g2_IOPadAnalog``), so that you can read
+them at any corner. They keep the board assumptions of the constraints, a 4 mA pad driving every
+input and 5 pF on every output, and the 5% derates.
+
+Checks
+------
+
+The sign-off run ``freeze`` judged the GDS and the DEF of the same layout. The GDS in the
+hand-off is that file, with the SHA-256 sum
+``80a6d6f3d903569664c06fad95eb4676c3183415568bf69186dc88c489d5c608``. The other views are written
+from the database that the DEF was written from, and were not judged by sign-off themselves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Checks run on it or on its source
+     - Result in run ``freeze``
+   * - GDS
+     - sign-off ``drc`` (the kit's main rules and density, without its extra rules), ``lvs``, and
+       the comparison of the GDS with the database
+     - clean, LVS compared 317,221 instances, 96,057 nets and 68 ports
+   * - DEF of the same layout
+     - sign-off ``placement``, ``macros``, ``grid``, ``routing``, ``antenna``, ``ir``, ``slack``,
+       ``clocks``, ``electrical`` and ``parasitics``, on sign-off's own extraction
+     - every one passed
+   * - Netlist of the same layout
+     - sign-off ``equiv`` (against the synthesized netlist), ``rtl`` (against the RTL) and
+       ``gatesim`` (the testbench on the final netlist), each with ``scan_en`` at 0, and the
+       project's scan shift through all eight chains
+     - passed, with ``rtl`` proving 44,910 of 45,112 compare points and taking the other 202 over
+       random cycles
+   * - Constraints
+     - sign-off ``sdc``, ``constrained`` and ``exceptions`` on the project's constraints in every
+       mode, from which the hand-off SDC are rendered
+     - passed
+   * - Timing models and SPEF
+     - slack of ``func`` in each model session on the hand-off SPEF (no sign-off check)
+     - see below
+   * - LEF
+     - none beyond the manifest
+     -
+   * - Every view
+     - present and not empty (``make handoff``)
+     - passed
+
+The model sessions report the ``func`` slack below. They differ from sign-off in the extraction
+(the hand-off's nominal extraction holds 816 pF of net capacitance, sign-off's typical one 764 pF)
+and in the inputs, which have no driving cell in these sessions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS, hand-off session (ns)
+     - Hold WNS, hand-off session (ns)
+     - Sign-off, run ``freeze`` (ns)
+   * - slow
+     - +1.188
+     - +0.240
+     - setup +1.536
+   * - typ
+     - +3.726
+     - +0.143
+     -
+   * - fast
+     - +3.803
+     - +0.096
+     - hold +0.113
+
+Pads
+----
+
+Each port lies on Metal5 over the centre of its 70 um bond pad, and the bond pad's metal reaches up
+to TopMetal2 there. The table is generated from the routed DEF by ``make handoff-pads`` and must
+not be edited by hand. It lists each side from its lower or left end. Supply pads carry the name
+of their supply (``VDD`` and ``VSS`` 1.2 V core, ``IOVDD`` and ``IOVSS`` 3.3 V ring). The four
+corner cells have no bond pad.
+
+.. include:: handoff_pads.rst
+
+Test modes
+----------
+
+``test_mode`` and ``scan_en`` select the mode. Tie both low on a board that is not a tester. The
+memory BIST needs no test pin, and is started over SPI in normal operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - Constraints
+   * - normal operation
+     - 0
+     - 0
+     - ``clk`` at 117.5 MHz, ``adc0_clk`` to ``adc3_clk`` at 40 MHz, ``spi_sclk`` up to 25 MHz
+     - ``mlat_chip_func.sdc``
+   * - scan shift
+     - 1
+     - 1
+     - ``clk`` alone at 40 ns (25 MHz), with every other domain on ``clk`` through its test clock mux
+     - ``mlat_chip_shift.sdc``
+   * - scan capture
+     - 1
+     - 0
+     - ``clk`` alone, 40 ns, as in shift
+     - ``mlat_chip_capture.sdc``
+   * - memory BIST
+     - 0
+     - 0
+     - as in normal operation, with the BIST enable high at every SRAM
+     - ``mlat_chip_bist.sdc``
+
+With ``test_mode`` high the reset synchronizers are bypassed, so ``rst_n`` reaches every flop
+directly. Hold ``rst_n`` high and still while you shift and capture. The constraints of the two scan modes
+assume that the tester drives its inputs 5 to 10 ns after the rising edge of ``clk`` and strobes
+the outputs 10 ns before the next one. ``scan_en`` also drives the test enable of every clock
+gate, so the gated registers shift with the rest.
+
+Scan chains
+~~~~~~~~~~~
+
+Every flop is a scan flop, 14,065 in all, on eight chains. Chain ``n`` runs from ``scan_in[n]`` to
+``scan_out[n]``. Shift 1,758 cycles to load or unload every chain. A lockup latch sits wherever a
+chain passes from one clock domain to another on the same edge. The lengths below were traced on
+the routed netlist of run ``freeze``, through which the project's scan shift check passed a
+walking and a pseudo-random stream on every chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Shift cycles
+     - Domains along the chain
+   * - 0
+     - 1,759
+     - 1,758
+     - the four ADC clocks (20 flops on their falling edge, 464 on the rising edge), then 1,275 on ``clk``
+   * - 1 to 6
+     - 1,758 each
+     - 1,758
+     - ``clk``
+   * - 7
+     - 1,758
+     - 1,758
+     - 1,655 on ``clk``, then 103 on ``spi_sclk``
+
+Chain 0 holds one flop more than its shift cycles. Its first 20 flops shift on the falling edge,
+so a bit reaches the first of them half a cycle after ``scan_in[0]`` is driven, and passes from
+the last of them to the next flop in another half cycle.
+
+Memory BIST
+-----------
+
+The BIST runs March C- on all ten SRAMs at the speed of ``clk``, in about 45 us. You start it and
+read its result over SPI, with the frame and registers given in *Koszalite-MLAT interface*,
+sections "Host interface (SPI)" and "Registers". While it runs it holds the core datapath and every
+capture side in reset, so traffic stops and resumes cleanly after it. A start while it is busy is
+ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Address
+     - Bits
+   * - ``BIST_CONTROL``
+     - 0x30
+     - [0] write 1 to start, reads 0
+   * - ``BIST_RESULT``
+     - 0x31
+     - [9:0] one failure bit for each SRAM, [16] done, [17] busy
+   * - ``STATUS``
+     - 0x02
+     - [8] busy, [9] done, [10] failed
+   * - ``IRQ_STATUS``
+     - 0x04
+     - [2] BIST done
+
+The failure bits of ``BIST_RESULT`` name the SRAMs in this order from bit 0: channel 0 bank 0,
+channel 0 bank 1, and so on to channel 3 bank 1, then the record queue's low and high halves. As
+48-bit frames, most significant bit first, the start is the write ``0x30_00_00000001``, and the
+result is read with ``0xB1_00`` followed by 32 clocks in which ``spi_miso`` gives the data. The
+memories passed if done is 1 and bits 9 to 0 are all 0.
+
+Known misses and weaknesses
+---------------------------
+
+- The mutant bar of sign-off's testbench checks is missed by one mutant. 25 of 30 mutants are
+  caught (83%, the bar is 85%), and the five survivors change nothing that the ports can show.
+  This keeps the verdict at SIGNOFF OPEN.
+- The sticky queue-overflow status bit, which is to be added as a metal-only change on spare
+  cells, and the release checklist are not done. The views above are those of the frozen layout
+  until that change is made.
+- ``make signoff`` from a clean checkout rebuilt the identical layout, but its own sign-off step
+  was stopped for memory, while run ``freeze`` judged the same layout.
+- Sign-off's ``rtl`` check takes 202 of 45,112 compare points (the ADC capture registers) over
+  random cycles rather than proving them.
+- ``equiv``, ``rtl`` and ``gatesim`` hold ``scan_en`` at 0. The scan path is checked only by the
+  project's scan shift simulation, which runs without timing.
+- The dense-garble workload cannot keep the resolver busy all the time, because each channel holds
+  one job entry, so the power and IR figures are those of a resolver that rests between jobs.
+- An overlapping pulse that covers only part of a chip of the first bit can still mislead the
+  length decision.
+- A PPS that is already high when a channel leaves its capture reset is flagged at the channel's
+  second sample, which no run checks.
+- The timing models leave out path exceptions given with ``-through`` or ``-to``, and come from
+  an extraction that differs from sign-off's (see `Checks`_). Use them for the ports, and the
+  netlist with the SPEF and SDC for full timing.
+- The LEF obstructs every layer over the pads as well as the core, and gives each port on Metal5
+  only, although the bond pad is open on TopMetal2.
+- The board drivers and loads in the constraints (a 4 mA pad on each input, 5 pF on each output)
+  are assumptions, since no board design is available.
+- The netlists hold every physical cell of the layout (fill, decap, antenna diodes and the pad
+  ring), as LVS compared them.

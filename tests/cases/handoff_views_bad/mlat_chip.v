@@ -1,0 +1,2 @@
+module mlat_chip ();
+endmodule

@@ -1,0 +1,2 @@
+library (mlat_chip_slow) {
+}
