@@ -25,8 +25,17 @@ include tools/tools.mk
 # Layout targets (floorplan, place, cts, route, final) from the layout scripts
 -include flow/flow.mk
 
+# Queue-overflow ECO on the routed layout
+-include flow/eco.mk
+
 # Scan shift and reset simulations
 include tools/dft.mk
+
+# Hand-off views of the released layout
+include tools/handoff.mk
+
+# Release checklist and the run record
+include flow/checklist.mk
 
 # Check the constraints of every mode on the synthesized netlist
 early: $(SYNTH_NET)
@@ -56,7 +65,7 @@ ci-early: ci-layout
 ci-dft: ci-layout
 	$(MAKE) -o $(SYNTH_NET) dft dft-bad
 
-ci-check-bad:
+ci-check-bad: checklist-bad handoff-bad
 	@echo "ci: the layout check must reject tests/cases/check_layout_bad.def on each of its checks"
 	@mkdir -p $(BUILD)
 	! python3 flow/check_layout.py --routed --def tests/cases/check_layout_bad.def --config flow/flow.mk \
