@@ -25,6 +25,9 @@ include tools/tools.mk
 # Layout targets (floorplan, place, cts, route, final) from the layout scripts
 -include flow/flow.mk
 
+# Density, clock and worst-path review of a routed layout
+include flow/review.mk
+
 # Queue-overflow ECO on the routed layout
 -include flow/eco.mk
 
@@ -65,7 +68,7 @@ ci-early: ci-layout
 ci-dft: ci-layout
 	$(MAKE) -o $(SYNTH_NET) dft dft-bad
 
-ci-check-bad: checklist-bad handoff-bad
+ci-check-bad: checklist-bad handoff-bad layout-review-bad
 	@echo "ci: the layout check must reject tests/cases/check_layout_bad.def on each of its checks"
 	@mkdir -p $(BUILD)
 	! python3 flow/check_layout.py --routed --def tests/cases/check_layout_bad.def --config flow/flow.mk \

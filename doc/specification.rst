@@ -461,6 +461,19 @@ gap between them and the pad ring is no channel of its own. Scan chains run band
 scan wiring stays short and horizontal. Halos are at least 20 um. Utilization is counted as standard-cell area (fill and decap
 aside) plus macro area, over the core area less the keep-out, and the target at RTL freeze is 53%.
 
+The placer spreads the standard cells to a target density of 0.7 (``PLACE_DENSITY``), although
+they fill only about 40% of the free rows. The logic therefore forms one compact mass round the
+centre, and the rows along the north edge, in the northwest, round the west strips and in the
+southeast stay nearly empty and take decap. The compact mass keeps wires short and out of the
+channel mouths beside the SRAM strips. At a target of 0.6 the placer spread logic into the mouths
+and round the strip ends, and the placement's overflow estimate rose from 109,533 to 148,750
+tracks, with wire length rising from 12.62 to 14.20 m (run ``place-53pct``). On the frozen layout
+the mass covers 61.5% of the free rows at 63.5% cell density and holds 96% of the cell area, and no
+50 um bin exceeds 85.4% (run ``layout-review``). The worst setup paths are deep logic whose wires
+take under 0.01 ns, and the worst static drop lies in bins of 66 to 73%, so neither timing nor IR
+drop asks for a lower density. Where the global route is tight, at the northeast corner of the west
+arm, the remedy is a partial placement blockage there, not a lower density.
+
 Power, test and routing
 -----------------------
 
