@@ -94,15 +94,9 @@
       "tests/cases/timebase.stim.hex",
       "tests/cases/timebase.levels.hex",
       "tests/cases/timebase.records.hex",
-      "tests/cases/reset.stim.hex",
-      "tests/cases/reset.levels.hex",
-      "tests/cases/reset.records.hex",
       "tests/cases/capture.stim.hex",
       "tests/cases/capture.levels.hex",
       "tests/cases/capture.records.hex",
-      "tests/cases/core_reset.stim.hex",
-      "tests/cases/core_reset.levels.hex",
-      "tests/cases/core_reset.records.hex",
       "tests/cases/spi.stim.hex",
       "tests/cases/spi.levels.hex",
       "tests/cases/spi.records.hex",
@@ -114,7 +108,13 @@
       "tests/cases/pool.records.hex",
       "tests/cases/threshold.stim.hex",
       "tests/cases/threshold.levels.hex",
-      "tests/cases/threshold.records.hex"
+      "tests/cases/threshold.records.hex",
+      "tests/cases/queue.stim.hex",
+      "tests/cases/queue.levels.hex",
+      "tests/cases/queue.records.hex",
+      "tests/cases/pps.stim.hex",
+      "tests/cases/pps.levels.hex",
+      "tests/cases/pps.records.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -123,13 +123,13 @@
       "+test=overlaps",
       "+test=clocks",
       "+test=timebase",
-      "+test=reset",
       "+test=capture",
-      "+test=core_reset",
       "+test=spi",
       "+test=bist",
       "+test=pool",
-      "+test=threshold"
+      "+test=threshold",
+      "+test=queue",
+      "+test=pps"
     ]
   },
   "spec": "doc/specification.rst",

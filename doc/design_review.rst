@@ -37,7 +37,7 @@ First review
      - A reset synchronizer on the idle ``spi_sclk`` eats the first bits after reset, and ``spi_cs_n`` high could clear a completed word before ``clk`` takes it.
      - high
      - No synchronizer on ``spi_sclk``; ``spi_cs_n`` high resets only the bit counter; a holding register passes the word to ``clk`` by a toggle handshake.
-     - ``reset`` (a frame 4 ns after ``rst_n`` is released), ``spi`` (every write raises ``spi_cs_n`` at the last falling edge, frames cut short); recovery slack on ``spi_cs_n`` at sign-off.
+     - ``queue`` (a frame 4 ns after ``rst_n`` is released), ``spi`` (every write raises ``spi_cs_n`` at the last falling edge, frames cut short); recovery slack on ``spi_cs_n`` at sign-off.
    * - DR-5
      - A wrap of the sub-second count at exactly 40,000,000 advanced the seconds twice with a fast ADC clock, and a stopped ADC clock kept stale seconds.
      - high
@@ -171,3 +171,45 @@ Second review
      - medium
      - Fixed. At the claim the earlier reply's first bit is decided again by the resolver's classification table from its two chip sums and both reference amplitudes, and that length holds for the job entry, the reply's end, the job and the record. A pulse that covers only part of a chip can still give the wrong length, so random overlaps in the bench keep their preamble pulses off the first bit.
      - ``overlaps`` (second preamble at o+201, and at o+280, o+300, o+320 and o+340 of a long and of a short earlier reply, so that pulse 1, 2 or 3 lies on chip 1 or chip 2 of the first bit; every pair's length is checked, and the o+201 record is checked bit for bit).
+
+Revision at RTL freeze
+----------------------
+
+The revision at RTL freeze (outline, ``capture`` mode, job entries, output hold, the ECO and the IR
+bound) was reviewed in the same way, with the specification at hand. R-1 and R-2 are the faults
+that led to the output hold and to the IR bound, and RV-1 to RV-3 were found in the revision itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - The port drains the record queue about fifteen times faster than four channels at their peak reply rate can fill it, so the rule that drops a record finding too little space can never be reached. The queue-overflow status that the ECO adds could then never be seen set, on a tester or in the bench.
+     - high
+     - An output hold in ``CONTROL[1]``. While it is set the port starts no new record, the queue keeps accepting, and the full rule applies.
+     - ``queue`` (the held queue filled past full with short and long records from all four channels; a long record dropped at 509 words and a short one after it accepted; every accepted record checked in order; ``RECORDS``).
+   * - R-2
+     - The IR judgement used the bench workload, in which each resolver front end is busy about 11% of the time. The requirements' workload keeps the resolver busy all the time, so the drop at its power was never bounded.
+     - high
+     - The project bounds the drop with every front end and the back end switching at their busy activity all the time, at 1.25 times that power, against 2%.
+     - The IR bound record in ``runs/``; sign-off ``ir`` on the workload's own activity.
+   * - RV-1
+     - The ECO's flop was left off the scan chains. A stuck-at-0 on its set input escapes production test, because the bit is set only by filling the queue (128 long records) and scan can neither load nor unload it, so about ten gates of its logic go untested.
+     - medium
+     - The ECO's flop joins a ``clk`` chain through a spare ``mux2`` selected by ``scan_en``, and its next state is built from the group's other gates.
+     - The scan chain check and the scan shift simulation on the ECO's netlist, with that chain one flop longer.
+   * - RV-2
+     - Once the ECO takes a spare group, the flops near it, the ECO's flop included, can lie 220 to 275 um from the next whole group, and a spare check that groups cells by name and skips spare flops still passes.
+     - medium
+     - Spare groups are placed so that every flop keeps a whole unused group within 200 um after the ECO. A group counts as whole only while every input is on its tie, and a reconnected spare flop counts as a flop.
+     - The spare check on the ECO's routed layout, and its bad case with one group input moved off its tie.
+   * - RV-3
+     - A hold that reset to 0 let the first record, about 76 us after reset, leave into a receiver that is not yet ready, so the product case the hold was meant for stayed open.
+     - low
+     - ``rst_n`` sets the hold, and the host clears it when its receiver is ready.
+     - Every run (the testbench fails any record that starts while the hold is set, from ``rst_n`` until the host clears it); ``queue`` (records wait after ``rst_n`` and after a core soft reset, then leave in order).

@@ -152,10 +152,31 @@ least one ``rec_clk`` cycle between records, and ``rec_data`` is 0 while ``rec_v
      - 63:16
      - long replies only: reply bits 65 to 112, with 0 in 15:0
 
-Records leave in the order in which the record queue accepted them. The order between channels,
-and between a reply decoded live and one decoded again by the resolver, is free, so you must match
-records as a set. The queue holds 512 words (128 long records). A record that finds too little space
-is dropped whole. This revision has no counter of such drops.
+Records leave in the order in which the record queue accepted them. The queue accepts a record at
+most 700 core cycles after the last sample of its reply is written into the sample buffer, so the
+records of two replies that end more than 700 cycles apart leave in the order of those ends. Closer
+than that, the order between channels, and between a reply decoded live and one decoded again by
+the resolver, is free, and you must match records as a set.
+
+The queue holds 512 words. A long record takes 4 words and a short one 3, and the word waiting at
+the port counts until the port takes it. A record is accepted only when it fits whole, which is
+while at most 508 words wait for a long record and at most 509 for a short one. A record that finds
+too little space is dropped whole, and a shorter record after it can still be accepted. ``RECORDS``
+counts accepted records only, and this revision has no counter of dropped ones. Because the port
+drains the queue far faster than four channels fill it, the queue fills only while the output hold
+keeps records waiting.
+
+The output hold (``CONTROL[1]``) stops records from leaving. While it is 1 the port starts no new
+record, and a record that has already started is sent whole. The queue keeps accepting records by
+the rule above, and the records that wait leave in order once you clear the hold. A write to
+``CONTROL`` takes effect on the hold within 100 ns of the last rising edge of ``spi_sclk`` in the
+frame, and a record that starts before then is sent whole.
+
+``rst_n`` sets the hold, so no record leaves after power-up until you clear it. Clear the hold
+(write ``CONTROL`` with bit 1 at 0) when your record receiver is ready to take records. Every write
+to ``CONTROL`` sets the hold to bit 1 of the written value, so keep bit 1 at 1 in a write that
+applies or ends a soft reset while records are to wait. The soft resets and the BIST leave the hold
+as it is.
 
 Host interface (SPI)
 --------------------
@@ -210,8 +231,8 @@ change any register.
    * - 0x01
      - ``CONTROL``
      - RW
-     - 0
-     - [0] core soft reset, [7:4] capture reset of channels 3 to 0 (1 holds the unit in reset)
+     - 0x2
+     - [0] core soft reset, [1] output hold (1 starts no new record), [7:4] capture reset of channels 3 to 0 (1 holds the unit in reset)
    * - 0x02
      - ``STATUS``
      - RO
@@ -352,6 +373,12 @@ follows.
      - slots are given in channel order, channel 0 first, each to the lowest free slot
    * - Slot record and resolver record at the back end in one cycle
      - the order is free; both are accepted
+   * - ``CONTROL`` write that sets the output hold in the cycle in which a record starts
+     - the record is sent whole, and the hold stops the next one
+   * - ``CONTROL`` write that clears the output hold in the cycle in which a record is accepted
+     - the record leaves after the records that were waiting
+   * - Record offered to the queue in the cycle in which the port takes a word
+     - the word taken still counts as waiting, so the record is accepted only if it fits without that word
    * - ``BIST_CONTROL`` start while the BIST is busy
      - ignored
    * - BIST against traffic
@@ -387,3 +414,39 @@ one part of the chip alone.
 No port accepts a transfer while the logic behind it is in reset. The first sample after a capture
 reset ends is accepted in the first ADC cycle in which both FIFO sides have left reset. An SPI
 frame may start in the first cycle after ``rst_n`` is released.
+
+The resets treat waiting records, a record being sent and the output hold as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Records waiting in the queue
+     - Record being sent
+     - Output hold
+   * - ``rst_n``
+     - lost
+     - stops at once with ``rec_valid`` low
+     - set to 1
+   * - Core soft reset
+     - lost
+     - stops at once with ``rec_valid`` low
+     - kept (bit 1 of the ``CONTROL`` write that applies the reset)
+   * - BIST
+     - lost, because the BIST applies the core soft reset
+     - stops at once with ``rec_valid`` low
+     - kept
+   * - Capture reset of channel c
+     - kept, and they leave as usual
+     - sent whole
+     - kept (bit 1 of the ``CONTROL`` write)
+   * - SPI reset
+     - kept
+     - sent whole
+     - kept
+
+A channel takes as a PPS edge only a rise of ``pps`` that it samples after it has left reset. When
+``pps`` is already high as a channel leaves its capture reset or ``rst_n``, no sample is flagged
+until ``pps`` falls and rises again. Until that next rise the channel's time-valid bit stays 0 and its
+records carry time valid 0. ``PPS_PERIOD`` reads 0 until the channel has flagged two samples after
+the reset.

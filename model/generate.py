@@ -21,13 +21,17 @@ TOLERANCE = 200
 SECOND_NS = NOMINAL * 25
 
 
-def start_run(run, seconds=0x2A5A0):
+def start_run(run, seconds=0x2A5A0, clear_hold=True):
     run.event(0, sc.OP_RESET_ASSERT)
     run.event(400, sc.OP_RESET_RELEASE)
     run.window("rst", range(4), -1000, 500, 150)
     time_ns = run.read(1000, 0x00, 0x4D4C0001)
     time_ns = run.setup_time(time_ns, NOMINAL, TOLERANCE, seconds)
     first = run.pps_at(time_ns + 1000)
+
+    # Clear the output hold that rst_n sets, long before the first record
+    if clear_hold:
+        run.write(time_ns + 600, sc.CONTROL, 0)
     return first
 
 
@@ -358,26 +362,6 @@ def timebase_run():
     return run
 
 
-def reset_run():
-    run = Scenario("reset", 820, seed=17)
-    first = start_run(run)
-    pps_train(run, first, 3)
-    reset_at = first + 300000
-    release = reset_at + 3000
-    for channel in range(4):
-        traffic_with_breaks(run, channel, first + 5000 + 4000 * channel, first + 740000,
-                            [(reset_at, release + 1000)])
-    run.event(reset_at, sc.OP_RESET_ASSERT)
-    run.read(reset_at + 300, 0x00, 0, 0xFFFFFFFF)
-    run.event(release, sc.OP_RESET_RELEASE)
-    run.window("rst", range(4), reset_at, release + 100, 150)
-    run.read(release + 4, 0x00, 0x4D4C0001)
-    run.setup_time(release + 2000, NOMINAL, TOLERANCE, 0x1234)
-    run.read(release + 20000, 0x02, 0x0000, 0x000F)
-    run.final = {"time": run.duration_ns - 40000, "figures": "redecode", "counts": False}
-    return run
-
-
 def capture_run():
     run = Scenario("capture", 860, seed=19)
     first = start_run(run)
@@ -398,27 +382,6 @@ def capture_run():
                    end + sc.WRITE_SETTLE_NS, 150)
         run.read(end + 3000, 0x02, 0, 1 << channel)
     run.read(first + 790000, 0x02, 0x000F, 0x000F)
-    run.final = {"time": run.duration_ns - 40000, "figures": "redecode", "counts": False}
-    return run
-
-
-def core_reset_run():
-    run = Scenario("core_reset", 700, seed=23)
-    first = start_run(run)
-    pps_train(run, first, 3)
-    start = first + 280000
-    for channel in range(4):
-        traffic_with_breaks(run, channel, first + 5000 + 4000 * channel, first + 640000, [(start, start + 9000)])
-    time_ns = run.write(start, 0x01, 1)
-    run.event(time_ns + 500, sc.OP_QUIET_ON)
-    time_ns = run.read(time_ns + 600, 0x00, 0x4D4C0001)
-    time_ns = run.read(time_ns + 600, 0x20, 0, 0x3FFFFFF)
-    time_ns = run.read(time_ns + 600, 0x1A, round(NOMINAL * 25000 / sc.CLK_PS))
-    end = run.write(time_ns + 600, 0x01, 0)
-    run.event(end, sc.OP_QUIET_OFF)
-    run.window("core", range(4), start + sc.FRAME_NS + sc.WRITE_SETTLE_NS, end + sc.WRITE_SETTLE_NS, 150)
-    run.read(end + 3000, 0x02, 0x0000, 0x000F)
-    run.read(first + 2 * SECOND_NS + 10000, 0x02, 0x000F, 0x000F)
     run.final = {"time": run.duration_ns - 40000, "figures": "redecode", "counts": False}
     return run
 
@@ -639,6 +602,259 @@ def threshold_run():
     return run
 
 
+class Planner:
+    """Place single replies on all four channels so that their ends lie at least gap_ns apart.
+
+    The queue then accepts the records in the order of their ends, whatever the back end's delay.
+    """
+
+    def __init__(self, run, start_ns, gap_ns=10000):
+        self.run = run
+        self.gap_ns = gap_ns
+        self.edges = [run.edge_times(channel) for channel in range(4)]
+        self.free = [sample_of(run, channel, start_ns + 3000 * channel) for channel in range(4)]
+        self.last_end_ns = 0
+        self.blocks = []
+        self.end_blocks = []
+
+    def time_of(self, channel, sample):
+        return int(self.edges[channel][sample + 1]) // 1000
+
+    def block(self, channels, start_ns, end_ns):
+        """Keep every reply of these channels out of the span."""
+        self.blocks.append((tuple(channels), start_ns, end_ns))
+
+    def block_ends(self, start_ns, end_ns):
+        """Let no reply end in the span."""
+        self.end_blocks.append((start_ns, end_ns))
+
+    def restart(self, start_ns):
+        for channel in range(4):
+            self.free[channel] = max(self.free[channel], sample_of(self.run, channel, start_ns + 3000 * channel))
+
+    def fit(self, channel, kind):
+        length = 4799 if kind in LONG_KINDS else 2559
+        sample = self.free[channel]
+        for _ in range(1000):
+            begin_ns = self.time_of(channel, sample)
+            end_ns = self.time_of(channel, sample + length)
+            moved = False
+            if end_ns < self.last_end_ns + self.gap_ns:
+                sample += (self.last_end_ns + self.gap_ns - end_ns) // 25 + 1
+                moved = True
+            for channels, start_ns, stop_ns in self.blocks:
+                if channel in channels and begin_ns < stop_ns and end_ns > start_ns:
+                    sample = sample_of(self.run, channel, stop_ns) + 1
+                    moved = True
+            for start_ns, stop_ns in self.end_blocks:
+                if start_ns <= end_ns <= stop_ns:
+                    sample += (stop_ns - end_ns) // 25 + 2
+                    moved = True
+            if not clear_of_flags(self.run, channel, sample):
+                sample += 150
+                moved = True
+            if not moved:
+                return sample, end_ns
+        raise sc.model.ModelError(f"{self.run.name}: no room for a reply on channel {channel}")
+
+    def add(self, kind):
+        choices = [(self.fit(channel, kind), channel) for channel in range(4)]
+        (sample, end_ns), channel = min(choices, key=lambda item: (item[0][1], item[1]))
+        entry = place(self.run, channel, sample, kind, expect={"kind": "single"},
+                      label=f"{kind} ch{channel} ending {end_ns}")
+        self.free[channel] = last_sample(entry) + int(self.run.rng.integers(450, 600))
+        self.last_end_ns = end_ns
+        return end_ns
+
+    def until(self, stop_ns, long_share=0.35):
+        while True:
+            kind = random_kind(self.run.rng, self.run.rng.random() < long_share)
+            if min(self.fit(channel, kind)[1] for channel in range(4)) > stop_ns:
+                return
+            self.add(kind)
+
+
+def fill_kinds(rng, waiting, target):
+    """Pick record sizes, at random, that bring the queue to exactly target words."""
+    kinds = []
+    reachable = lambda words: words == 0 or words in (3, 4) or words >= 6
+    while waiting < target:
+        if target - waiting > 30:
+            size = 4 if rng.random() < 0.35 else 3
+        else:
+            options = [size for size in (3, 4) if reachable(target - waiting - size)]
+            size = options[int(rng.integers(0, len(options)))]
+        kinds.append(size)
+        waiting += size
+    return kinds
+
+
+def queue_run():
+    run = Scenario("queue", 6000, seed=43)
+    rng = run.rng
+    first = start_run(run, clear_hold=False)
+    pps_train(run, first, 29)
+    run.read(first + 1000, sc.CONTROL, 0x2)
+    hold = 0x2
+
+    # Fill the held queue past full, with a capture reset of channel 1 on the way
+    planner = Planner(run, first + 4000)
+    capture_at = first + 1500000
+    planner.block((1,), capture_at - 60000, capture_at + 40000)
+    place(run, 1, sample_of(run, 1, capture_at - 55000), random_kind(rng, False), expect="none",
+          label="cut by the capture reset")
+    time_ns = run.write(capture_at, sc.CONTROL, hold | 1 << 5)
+    time_ns = run.read(time_ns + 600, 0x21, 0, 0x3FFFFFF)
+    end = run.write(time_ns + 600, sc.CONTROL, hold)
+    run.read(end + 20, sc.CONTROL, hold)
+    run.window("capture", (1,), capture_at + sc.FRAME_NS + sc.WRITE_SETTLE_NS, end + sc.WRITE_SETTLE_NS, 150)
+
+    # Bring the queue to 506 words, then offer a short record that fills it to 509, a long one that
+    # no longer fits, a short one that fills it to 512, and two that find it full
+    sizes = fill_kinds(rng, 0, 506) + [3, 4, 3, 3, 4]
+    for size in sizes:
+        planner.add(random_kind(rng, size == 4))
+    run.fill_sizes = sizes
+    fill_end = planner.last_end_ns + 20000
+
+    # Read the count, then let the records go, holding them once more while they leave
+    run.accepted_read = run.read(fill_end, 0x2A, 0, 0xFFFF) - sc.FRAME_NS
+    run.fill_end = fill_end
+    time_ns = run.read(fill_end + 2600, sc.CONTROL, hold)
+    release = run.write(time_ns + 600, sc.CONTROL, 0)
+    run.write(release + 30000, sc.CONTROL, hold)
+    run.write(release + 60000, sc.CONTROL, 0)
+    planner.restart(release)
+    planner.block_ends(0, release + 40000)
+
+    # Hold the output again and let records wait, then lose them to a core soft reset
+    hold_at = release + 150000
+    planner.block_ends(hold_at - 10000, hold_at + sc.FRAME_NS + 10000)
+    run.write(hold_at, sc.CONTROL, hold)
+    core_at = hold_at + 150000
+    planner.block(range(4), core_at - 60000, core_at + 60000)
+    for channel in range(4):
+        place(run, channel, sample_of(run, channel, core_at - 52000 + 1000 * channel), random_kind(rng, False),
+              expect="none", label=f"cut by the core soft reset ch{channel}")
+    planner.until(core_at - 66000)
+    time_ns = run.write(core_at, sc.CONTROL, hold | 1)
+    run.event(time_ns + 500, sc.OP_QUIET_ON)
+    time_ns = run.read(time_ns + 600, 0x00, 0x4D4C0001)
+    time_ns = run.read(time_ns + 600, 0x20, 0, 0x3FFFFFF)
+    time_ns = run.read(time_ns + 600, 0x1A, round(NOMINAL * 25000 / sc.CLK_PS))
+    end = run.write(time_ns + 600, sc.CONTROL, hold)
+    run.event(end, sc.OP_QUIET_OFF)
+    run.read(end + 20, sc.CONTROL, hold)
+    run.window("core", range(4), core_at + sc.FRAME_NS + sc.WRITE_SETTLE_NS, end + sc.WRITE_SETTLE_NS, 150)
+    run.read(end + 3000, 0x02, 0x0000, 0x000F)
+    run.lost = [(hold_at, core_at)]
+
+    # Records after the core soft reset wait for the hold to clear
+    planner.restart(end + 40000)
+    clear_at = end + 200000
+    planner.block_ends(clear_at - 10000, clear_at + sc.FRAME_NS + 10000)
+    planner.until(clear_at + 100000)
+    run.write(clear_at, sc.CONTROL, 0)
+
+    # Hold again and lose the waiting records to rst_n; rst_n sets the hold itself
+    hold_at = planner.last_end_ns + 30000
+    run.write(hold_at, sc.CONTROL, hold)
+    reset_at = hold_at + 150000
+    for rise in run.pps_rises:
+        if reset_at - 20000 < rise < reset_at + 30000:
+            reset_at = rise + 30000
+    planner.block(range(4), reset_at - 70000, reset_at + 60000)
+    for channel in range(4):
+        place(run, channel, sample_of(run, channel, reset_at - 60000 + 1000 * channel), random_kind(rng, False),
+              expect="none", label=f"cut by rst_n ch{channel}")
+    planner.restart(hold_at + 40000)
+    planner.until(reset_at - 76000)
+    release = reset_at + 3000
+    run.event(reset_at, sc.OP_RESET_ASSERT)
+    run.read(reset_at + 300, 0x00, 0, 0xFFFFFFFF)
+    run.event(release, sc.OP_RESET_RELEASE)
+    run.window("rst", range(4), reset_at, release + 100, 150)
+    run.read(release + 4, 0x00, 0x4D4C0001)
+    time_ns = run.setup_time(release + 2000, NOMINAL, TOLERANCE, 0x1234)
+    run.read(time_ns + 600, sc.CONTROL, hold)
+    run.read(release + 20000, 0x02, 0x0000, 0x000F)
+    run.lost.append((hold_at, reset_at))
+
+    # Records after rst_n wait until the host clears the hold
+    planner.restart(release + 40000)
+    count_at = release + 250000
+    planner.until(count_at - 20000)
+    run.waiting_read = run.read(count_at, 0x2A, 0, 0xFFFF) - sc.FRAME_NS
+    run.waiting_span = (release, count_at)
+    run.write(count_at + 2600, sc.CONTROL, 0)
+    run.post = queue_records
+    run.final = {"time": count_at + 100000, "figures": None, "counts": False}
+    return run
+
+
+def queue_records(run, records):
+    """Keep the records that the queue accepts and sends, and fill in the counts read."""
+    records = sorted(records, key=lambda record: record["end_ns"])
+    for earlier, later in zip(records, records[1:]):
+        if later["end_ns"] - earlier["end_ns"] < 9000:
+            raise sc.model.ModelError(f"{run.name}: records end {earlier['end_ns']} and {later['end_ns']} "
+                                      f"too close for their order to be known")
+    filling = [record for record in records if record["end_ns"] < run.fill_end]
+    sizes = [len(record["words"]) for record in filling]
+    if sizes != run.fill_sizes:
+        raise sc.model.ModelError(f"{run.name}: the fill gave {len(sizes)} records, not the planned {len(run.fill_sizes)}")
+    accepted, waiting = sc.model.queue_accepts(sizes)
+    if waiting != sc.model.QUEUE_WORDS or accepted[-5:] != [True, False, True, False, False]:
+        raise sc.model.ModelError(f"{run.name}: the fill ends at {waiting} words")
+    kept = [record for record, taken in zip(filling, accepted) if taken]
+    for record in records[len(filling):]:
+        if not any(start <= record["end_ns"] < stop for start, stop in run.lost):
+            kept.append(record)
+    for record in kept:
+        record["ordered"] = 1
+    first, last = run.waiting_span
+    waiting_count = sum(1 for record in records if first < record["end_ns"] < last)
+    run.events = [event for event in run.events if event[0] not in (run.accepted_read, run.waiting_read)]
+    run.read(run.accepted_read, 0x2A, sum(accepted), 0xFFFF)
+    run.read(run.waiting_read, 0x2A, waiting_count, 0xFFFF)
+    lost = len(records) - len(filling) - (len(kept) - sum(accepted))
+    run.notes.append(f"{len(filling)} records offered to the held queue, {sum(accepted)} accepted, "
+                     f"{len(filling) - sum(accepted)} dropped, {lost} lost to resets, {waiting_count} waiting after rst_n")
+    return kept
+
+
+def pps_run():
+    run = Scenario("pps", 760, seed=47)
+    first = start_run(run)
+    pps_train(run, first, 3)
+    second = first + SECOND_NS
+    for rise in run.pps_rises:
+        if abs(rise - second) < 100:
+            second = rise
+
+    # Release every capture reset about 1 us into a PPS pulse
+    start = run.write(second - 9000, sc.CONTROL, 0xF0) - sc.FRAME_NS
+    release = clear_release(run, second - 1020)
+    run.write(release, sc.CONTROL, 0)
+    for channel in range(4):
+        sample, end_ns = run.capture_release(channel, release)
+        run.window("capture", (channel,), start + sc.FRAME_NS + sc.WRITE_SETTLE_NS, end_ns, 10)
+        traffic_with_breaks(run, channel, first + 5000 + 4000 * channel, first + 700000,
+                            [(start, end_ns + 1000)])
+
+    # The pulse is no edge, so time stays invalid until the next PPS
+    run.read(second + 8000, 0x02, 0x0000, 0x000F)
+    run.read(second + SECOND_NS + 10000, 0x02, 0x000F, 0x000F)
+    time_ns = second + SECOND_NS + 13000
+    for channel in range(4):
+        time_ns = run.read(time_ns, 0x20 + channel, 0, 0x3FFFFFF) + 600
+    time_ns = second + 2 * SECOND_NS + 10000
+    for channel in range(4):
+        time_ns = run.read(time_ns, 0x20 + channel, run.pps_period(channel, time_ns), 0x3FFFFFF) + 600
+    run.final = {"time": run.duration_ns - 40000, "figures": "redecode", "counts": True}
+    return run
+
+
 NOMINAL_SAMPLES_ADDRESS = 0x18
 BIST_CONTROL_ADDRESS = 0x30
 BIST_CYCLES = 5200
@@ -650,20 +866,48 @@ RUNS = {
     "overlaps": overlaps_run,
     "clocks": clocks_run,
     "timebase": timebase_run,
-    "reset": reset_run,
     "capture": capture_run,
-    "core_reset": core_reset_run,
     "spi": spi_run,
     "bist": bist_run,
     "pool": pool_run,
     "threshold": threshold_run,
+    "queue": queue_run,
+    "pps": pps_run,
+}
+
+
+def hold_bad_run():
+    """The threshold run as a case that the testbench must fail on its hold and order checks."""
+    run = threshold_run()
+    run.name = "hold_bad"
+
+    # Clear the hold with a frame that the testbench does not follow
+    clear = min(event for event in run.events if event[1] == sc.OP_WRITE and event[2] == sc.CONTROL)
+    run.events.remove(clear)
+    run.event(clear[0], sc.OP_ABORT, sc.CONTROL, 0, 48)
+    run.post = reversed_records
+    return run
+
+
+def reversed_records(run, records):
+    # List the records in the reverse of their order and ask for that order
+    for record in records:
+        record["ordered"] = 1
+        record["end_ns"] = -record["end_ns"]
+    return records
+
+
+BAD_CASES = {
+    "hold_bad": hold_bad_run,
 }
 
 
 def generate(name, directory):
-    run = RUNS[name]()
+    run = RUNS[name]() if name in RUNS else BAD_CASES[name]()
     records, info = run.expected()
     run.verify(info)
+    if hasattr(run, "post"):
+        records = run.post(run, records)
     final = run.final
     time_ns = final["time"]
     if final["figures"] and info["overlaps"]:
@@ -690,7 +934,7 @@ def main():
                                                        "tests", "cases"))
     parser.add_argument("--jobs", type=int, default=2)
     arguments = parser.parse_args()
-    names = arguments.runs or list(RUNS)
+    names = arguments.runs or list(RUNS) + list(BAD_CASES)
     print(f"generating {' '.join(names)}", flush=True)
     with multiprocessing.Pool(arguments.jobs) as pool:
         waiting = [pool.apply_async(generate, (name, arguments.out)) for name in names]

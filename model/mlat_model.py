@@ -185,6 +185,20 @@ def record_words(channel, long_reply, overlapped, attempted, changed, time_valid
     return words
 
 
+QUEUE_WORDS = 512
+
+
+def queue_accepts(sizes, waiting=0):
+    """Accept each record, in arrival order, only if it fits whole, while nothing leaves."""
+    accepted = []
+    for size in sizes:
+        fits = waiting + size <= QUEUE_WORDS
+        accepted.append(fits)
+        if fits:
+            waiting += size
+    return accepted, waiting
+
+
 def reply_length(sums, origin):
     return 112 if sums[origin + 339] > sums[origin + 359] else 56
 

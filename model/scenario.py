@@ -360,6 +360,32 @@ class Scenario:
             flags.append(index + 1)
         return flags
 
+    def flags_outside_resets(self, channel, flags, boundaries, write_times):
+        """Drop the flags of PPS edges that a reset window hides from the channel.
+
+        A PPS that rises while the channel is held, and is still high when it leaves reset, gives no
+        flag. A rise that falls near either end of a window cannot be placed, so it is refused.
+        """
+        kept = []
+        for flag in flags:
+            hidden = False
+            for first, last, window in boundaries:
+                margin = window["uncertainty"] // 25 + 8
+                if first - margin <= flag < last + margin:
+                    if flag < first + margin or flag >= last - margin:
+                        raise model.ModelError(f"{self.name}: PPS flag {flag} of channel {channel} too close "
+                                               f"to a reset window")
+                    hidden = True
+            if not hidden:
+                kept.append(flag)
+        for rise in self.pps_rises:
+            for first, last, window in boundaries:
+                start_ps = write_times[min(first, len(write_times) - 1)]
+                end_ps = write_times[min(last, len(write_times) - 1)]
+                if rise * 1000 < start_ps <= (rise + PPS_WIDTH_NS) * 1000 and end_ps < (rise + PPS_WIDTH_NS) * 1000:
+                    raise model.ModelError(f"{self.name}: PPS at {rise} ns spans a whole reset window")
+        return kept
+
     def evaluate(self, variant):
         records = []
         info = {"channels": [], "slot_drops": 0, "overlaps": 0, "ignored": 0}
@@ -402,6 +428,7 @@ class Scenario:
         for sample, period, pre_delay in self.segments[channel]:
             if pre_delay > 150000:
                 clears.append(sample)
+        flags = self.flags_outside_resets(channel, flags, boundaries, write_times)
         for flag in flags:
             if not keep[flag]:
                 raise model.ModelError(f"{self.name}: flagged sample {flag} of channel {channel} not accepted")
@@ -612,7 +639,7 @@ class Scenario:
             handle.write(header)
             for record in sorted(records, key=lambda item: item["end_ns"]):
                 words = record["words"] + [0] * (4 - len(record["words"]))
-                value = 0x80 | record["stamp_ignored"]
+                value = 0x80 | (record.get("ordered", 0) << 1) | record["stamp_ignored"]
                 for word in words:
                     value = (value << 64) | word
                 handle.write(f"{value:066x}\n")

@@ -118,3 +118,74 @@ ports and the bar allows four:
 The gate-level runs were not repeated for the ``threshold`` run. Note that a PPS already high
 when a channel leaves a capture reset is flagged at the channel's second sample, and no run
 checks that case.
+
+Draw after the output hold
+--------------------------
+
+The output hold (``CONTROL[1]``) is the one RTL change after freeze, and it makes the queue's full
+rule reachable. The new ``queue`` run holds the output from ``rst_n``, fills the queue past full
+from all four channels, and checks that every accepted record leaves whole and in order once the
+hold is cleared. It also takes in the former ``reset`` and ``core_reset`` runs, because the bench
+may have at most twelve runs. The queue is brought to 506 words, and then offered a short record
+(accepted, 509 words), a long one (dropped), a short one (accepted, 512 words) and two more
+(dropped). Survivor 2 is now caught:
+
+.. code-block:: text
+
+   2,all,caught,test=queue,"rtl/record_queue.sv:54: u_core.u_record_queue.write_index[0] stuck at 0 in 'write_index != 2'd0', ..."
+
+With the fault, the short record accepted at 509 words stalls at its second word, so the back end
+holds every later record until the hold is cleared, and records that the queue should have dropped
+leave after all.
+
+The new ``pps`` run releases every capture reset about 1 us into a PPS pulse. It fails on the
+frozen RTL, which takes the pulse as an edge, while the interface asks for no flag until ``pps``
+rises again:
+
+.. code-block:: text
+
+   ERROR register 02 read 0000000f, expected 00000000 under mask 0000000f
+   ERROR unexpected record: word0 5159a968400040ec word1 5c68541e00000000 ...
+   ERROR register 20 read 00001f19, expected 00000000 under mask 03ffffff
+
+The channel flags its second sample after the release, sets time valid, and counts its second from
+there, so its stamps are late by the time between the PPS edge and the release (up to the pulse
+width) and are still marked valid. ``PPS_PERIOD`` then reads 7,961 samples after the next PPS. The
+PPS synchronizer resets to 0 while its delayed copy resets to 1, and the copy takes the
+synchronizer's 0 one edge before the 1 arrives. The run stays in as a listed miss. Because coverage and
+mutants run only when every bench run passes, their figures below come from a copy of the design
+file without the ``pps`` run (``build/function-nopps``), which the repository does not keep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (after the length re-decision)
+     - After the output hold
+   * - bench runs
+     - 12 passing, about 17 s of simulation
+     - 11 passing and ``pps`` failing, 24.7 s of simulation
+   * - coverage, lines and branches
+     - 99.3% and 98.3%
+     - 99.3% (1,674 of 1,686) and 98.3% (683 of 695), without ``pps``
+   * - mutants overall, bar 26 of 30
+     - 25
+     - 26, without ``pps``
+   * - mutants in control logic, bar 14 of 20
+     - 16
+     - 16, without ``pps``
+
+The testbench's two new checks were seen to fail once on a bad case, ``hold_bad`` in
+``tests/cases/``, which the generator writes from the ``threshold`` run with the first hold clear
+sent as a frame that the testbench does not follow and the records listed in reverse order. Run
+with ``+test=hold_bad`` it gives, among others:
+
+.. code-block:: text
+
+   [108272 ns] ERROR a record started while the output hold was set
+   [108681 ns] ERROR record 11 left ahead of record 0
+
+That case is not among the bench runs and not yet in CI.
+
+The survivors are those of the table above less survivor 2: 8, 9, 22 and 28 overall, and 97, 99,
+106 and 110 in control logic, for the reasons given there. The gate-level runs were not repeated.

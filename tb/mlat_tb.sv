@@ -99,6 +99,7 @@ module mlat_tb;
   string first_error = "";
   bit quiet = 1'b0;
   bit reset_seen = 1'b0;
+  bit hold = 1'b1;
   int received = 0;
   longint end_ns = 0;
 
@@ -395,6 +396,8 @@ module mlat_tb;
         OP_WRITE: begin
           $display("[%0d ns] spi: write %02x = %08x", time_ns, arg, data);
           spi_write(arg[6:0], data);
+          if (arg[6:0] == 7'h01)
+            track_hold(data[1]);
         end
         OP_READ: begin
           spi_read(arg[6:0], value);
@@ -449,6 +452,7 @@ module mlat_tb;
         OP_RESET_ASSERT: begin
           $display("[%0d ns] control: rst_n low", time_ns);
           rst_n = 1'b0;
+          hold = 1'b1;
         end
         OP_RESET_RELEASE: begin
           $display("[%0d ns] control: rst_n high", time_ns);
@@ -502,6 +506,7 @@ module mlat_tb;
   task automatic close_record();
     logic [255:0] words;
     bit found;
+    int next_ordered;
     words = '0;
     for (int index = 0; index < 32; index++)
       if (index < byte_count)
@@ -511,11 +516,27 @@ module mlat_tb;
       report_error($sformatf("record of %0d bytes", byte_count));
       return;
     end
+    // Records marked in order must match the first one still waiting
+    next_ordered = expected_count;
+    for (int index = expected_count - 1; index >= 0; index--)
+      if (expected[index][257] && !expected_used[index])
+        next_ordered = index;
     found = 1'b0;
     for (int index = 0; index < expected_count && !found; index++) begin
+      if (expected[index][257] && index != next_ordered)
+        continue;
       if (!expected_used[index] && record_matches(index, words, byte_count)) begin
         expected_used[index] = 1'b1;
         found = 1'b1;
+      end
+    end
+    if (!found) begin
+      for (int index = next_ordered + 1; index < expected_count; index++) begin
+        if (expected[index][257] && !expected_used[index] && record_matches(index, words, byte_count)) begin
+          report_error($sformatf("record %0d left ahead of record %0d", index, next_ordered));
+          expected_used[index] = 1'b1;
+          return;
+        end
       end
     end
     if (found)
@@ -524,6 +545,23 @@ module mlat_tb;
     else
       report_error($sformatf("unexpected record: word0 %016x word1 %016x word2 %016x word3 %016x",
                              words[255:192], words[191:128], words[127:64], words[63:0]));
+  endtask
+
+  // Follow the output hold. A set takes effect within 100 ns of the frame's end, and a record that
+  // starts before then is sent whole.
+  task automatic track_hold(input logic value);
+    if (!value) begin
+      hold = 1'b0;
+      return;
+    end
+    fork
+      begin
+        #100000;
+        hold = 1'b1;
+        if (byte_count != 0 || sampled_valid === 1'b1)
+          $display("[%0t ns] bench: output hold set with a record in flight", $time / 1000);
+      end
+    join_none
   endtask
 
   // Take the values held before the rising edge, as a receiver with no hold time would
@@ -537,6 +575,8 @@ module mlat_tb;
   always @(posedge rec_clk) begin
     if (reset_seen && rst_n && loaded) begin
       if (sampled_valid === 1'b1) begin
+        if (byte_count == 0 && hold)
+          report_error("a record started while the output hold was set");
         if (byte_count < 32)
           record_bytes[byte_count] = sampled_data;
         byte_count++;
