@@ -115,6 +115,7 @@ module adc_capture (
   // PPS in the ADC domain
   logic pps_sync;
   logic pps_sync_q;
+  logic pps_armed;
   logic pps_edge;
 
   synchronizer #(.WIDTH(1)) u_pps_sync (
@@ -124,11 +125,21 @@ module adc_capture (
     .q     (pps_sync)
   );
 
-  // Start high so that a PPS already high at release gives no flag
+  // Hold the delayed copy high until the synchronizer passes its first real
+  // sample. The synchronizer reads 0 for two cycles after release, so a PPS
+  // already high at release would otherwise look like an edge.
+  always_ff @(posedge adc_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      pps_armed <= 1'b0;
+    end else begin
+      pps_armed <= primed;
+    end
+  end
+
   always_ff @(posedge adc_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       pps_sync_q <= 1'b1;
-    end else begin
+    end else if (pps_armed) begin
       pps_sync_q <= pps_sync;
     end
   end
