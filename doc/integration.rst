@@ -35,8 +35,11 @@ Bring-up
    reset values suit an ADC whose 10-bit code, shifted right by 2, is the log amplitude.
 4. Set ``NOMINAL_SAMPLES``, ``TOL_SAMPLES``, ``NOMINAL_CYCLES`` and ``TOL_CYCLES`` if your clocks
    are not 40 MHz and 117.5 MHz, and write the time of day to ``SECONDS``.
-5. Enable the interrupts you need in ``IRQ_ENABLE``. Records start to flow once a channel has seen
+5. Enable the interrupts you need in ``IRQ_ENABLE``. Channels start to detect once they have seen
    21 cells (about 10 us) of samples, and their stamps are valid from the first PPS on.
+6. Clear the output hold (``CONTROL[1]``) once your record receiver is ready. ``rst_n`` sets it,
+   so records wait in the queue until then, and the queue drops a record for which it has no space
+   while the hold stays set. Write ``CONTROL`` with bit 1 at 0 and the other bits as you need them.
 
 Normal operation
 ----------------
@@ -57,7 +60,7 @@ Resets and BIST
 ---------------
 
 You can reset one channel's capture side with its bit in ``CONTROL``, or the whole datapath with
-``CONTROL[0]``. Neither changes a register. The memory BIST (``BIST_CONTROL``) runs March C- on all
+``CONTROL[0]``. Neither changes a register, and the output hold stays as it was. The memory BIST (``BIST_CONTROL``) runs March C- on all
 ten SRAMs at speed in about 45 us, holding the datapath in reset while it runs, so traffic stops
 and resumes cleanly afterwards. Read the result from ``BIST_RESULT``.
 

@@ -133,8 +133,10 @@ Capture and companding
 
 A sample is taken into the capture FIFO at the rising edge of ``adcN_clk`` after its falling-edge
 half. ``pps`` is sampled by two flops in each ADC domain, and the sample written in the cycle in
-which the second flop first reads 1 is the channel's PPS-flagged sample. The flag travels with the
-sample through the FIFO, so each channel's stamps are exact in its own samples.
+which the second flop reads 1 after having read 0 is the channel's PPS-flagged sample. The flag
+travels with the sample through the FIFO, so each channel's stamps are exact in its own samples.
+The edge detector ignores the two cycles after a capture reset ends, in which the flops still hold
+their reset value, so a PPS that is already high at the release flags nothing until it rises again.
 
 At most one sample a core cycle leaves the FIFO. Each 10-bit sample x is companded to an 8-bit log
 amplitude y by a table of eight segments (registers ``COMPAND0`` to ``COMPAND7``)::
