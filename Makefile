@@ -37,6 +37,9 @@ include tools/dft.mk
 # Hand-off views of the released layout
 include tools/handoff.mk
 
+# Testbench on its bad case
+include tools/bench.mk
+
 # Release checklist and the run record
 include flow/checklist.mk
 
@@ -68,7 +71,7 @@ ci-early: ci-layout
 ci-dft: ci-layout
 	$(MAKE) -o $(SYNTH_NET) dft dft-bad
 
-ci-check-bad: checklist-bad handoff-bad layout-review-bad
+ci-check-bad: checklist-bad handoff-bad layout-review-bad bench-bad
 	@echo "ci: the layout check must reject tests/cases/check_layout_bad.def on each of its checks"
 	@mkdir -p $(BUILD)
 	! python3 flow/check_layout.py --routed --def tests/cases/check_layout_bad.def --config flow/flow.mk \

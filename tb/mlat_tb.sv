@@ -28,12 +28,12 @@ module mlat_tb;
 
   // Chip pins
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic [3:0] adc_clk = 4'b0;
   logic [4:0] adc_d [4];
   logic pps = 1'b0;
   logic spi_sclk = 1'b0;
-  logic spi_cs_n = 1'b1;
+  logic spi_cs_n = 1'b0;
   logic spi_mosi = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
@@ -72,6 +72,12 @@ module mlat_tb;
     .scan_in   (scan_in),
     .scan_out  (scan_out)
   );
+
+  // Raise spi_cs_n at time 0 so that its asynchronous clear takes effect in
+  // simulation, as its level does in silicon
+  initial begin
+    spi_cs_n = 1'b1;
+  end
 
   // Case data
   string test_name;
