@@ -2,7 +2,8 @@
 
 DFT_DIR      ?= $(BUILD)/dft
 DFT_THREADS  ?= 3
-SIM          := poppy sim --threads $(DFT_THREADS) --build-threads $(DFT_THREADS) --cache $(BUILD)/dft/cache
+DFT_CACHE    ?= $(BUILD)/dft/cache
+SIM          := poppy sim --threads $(DFT_THREADS) --build-threads $(DFT_THREADS) --cache $(DFT_CACHE)
 SCAN_NET     ?= $(RESULTS_DIR)/3_place.v
 SCAN_COUNT   ?= $(or $(SCAN_CHAINS),8)
 CELL_LIB     := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
