@@ -505,9 +505,31 @@ def main():
                 return source[0], falling
         return net, falling
 
-    scan_flops = {n for n, c in components.items() if SCAN_FLOPS.match(c["master"])}
-    plain = [n for n, c in components.items() if PLAIN_FLOPS.match(c["master"]) and not n.startswith("spare_")]
-    report.result("scan flops", not plain and scan_flops, f"{len(scan_flops)} scan flops, {len(plain)} plain flops")
+    # A plain flop whose D comes from a mux2 selected by scan_en (an ECO's
+    # spare flop) is a scan flop with A1 as its scan input. A spare flop whose
+    # D is still tied is no flop of the design.
+    _, scan_en_net = port_pad("scan_en", "p2c")
+    ends, tree = through_buffers(scan_en_net)
+    scan_muxes = {inst for inst, pin, master, inverted in ends
+                  if pin == "S" and not inverted and master.startswith("sg13g2_mux2")}
+    muxed = {}
+    for name, comp in components.items():
+        if PLAIN_FLOPS.match(comp["master"]):
+            source = driver_of.get(net_of.get((name, "D")))
+            if source and source[0] in scan_muxes and source[1] == "X":
+                muxed[source[0]] = name
+    tie_master = settings["SPARE_TIE_CELL"]
+
+    def tied(name):
+        source = driver_of.get(net_of.get((name, "D")))
+        return source is not None and components[source[0]]["master"] == tie_master
+
+    scan_flops = {n for n, c in components.items() if SCAN_FLOPS.match(c["master"])} | set(muxed.values())
+    plain = [n for n, c in components.items() if PLAIN_FLOPS.match(c["master"])
+             and n not in scan_flops and not (n.startswith("spare_") and tied(n))]
+    report.result("scan flops", not plain and scan_flops,
+                  f"{len(scan_flops)} scan flops ({len(muxed)} through a scan mux), {len(plain)} plain flops"
+                  + (f", first {sorted(plain)[0]}" if plain else ""))
 
     chain_count = int(settings["SCAN_CHAINS"])
     chains, faults = [], []
@@ -518,6 +540,7 @@ def main():
         while net is not None:
             ends, _ = through_buffers(net)
             scan_loads = [inst for inst, pin, master, inverted in ends if pin == "SCD" and inst in scan_flops]
+            scan_loads += [muxed[inst] for inst, pin, master, inverted in ends if pin == "A1" and inst in muxed]
             at_out = [inst for inst, pin, master, inverted in ends if inst == out_pad and pin == "c2p"]
             if at_out and not scan_loads:
                 break
@@ -555,6 +578,7 @@ def main():
     _, scan_en_net = port_pad("scan_en", "p2c")
     ends, tree = through_buffers(scan_en_net)
     enabled = {inst for inst, pin, master, inverted in ends if pin == "SCE" and not inverted}
+    enabled |= set(muxed.values())
     gates = {n for n, c in components.items() if "slgcp" in c["master"]}
     missing = (scan_flops | gates) - enabled
     widest = max((len(loads_of.get(net, [])) for net in tree), default=0)

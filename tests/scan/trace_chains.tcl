@@ -77,7 +77,44 @@ foreach name [array names cell_of] {
     set pad_port($name) [pin_net $name pad]
   }
 }
-puts "trace: [llength $flops] scan flops"
+
+# Trace a net back to its pad through buffers and inverters, or to the
+# first other cell
+proc net_source {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 100} {incr depth} {
+    if {![info exists ::driver($net)]} {
+      return [list $net $inverted]
+    }
+    lassign $::driver($net) name pin
+    switch -glob $::cell_of($name) {
+      sg13g2_IOPadIn {return [list [pin_net $name pad] $inverted]}
+      sg13g2_buf_* {set net [pin_net $name A]}
+      sg13g2_inv_* {
+        set net [pin_net $name A]
+        set inverted [expr {!$inverted}]
+      }
+      default {return [list $name $inverted]}
+    }
+  }
+  error "net $net not traced"
+}
+
+# A plain flop fed by a mux2 that scan_en selects (a spare flop taken by an
+# ECO) is a chain member with the mux's A1 as its scan input
+set muxed 0
+foreach name [array names cell_of] {
+  if {![string match sg13g2_dfrbpq* $cell_of($name)]} continue
+  set data [pin_net $name D]
+  if {![info exists driver($data)]} continue
+  set mux [lindex $driver($data) 0]
+  if {![string match sg13g2_mux2_* $cell_of($mux)]} continue
+  if {[net_source [pin_net $mux S]] ne {scan_en 0}} continue
+  set mux_flop($mux) $name
+  lappend flops $name
+  incr muxed
+}
+puts "trace: [llength $flops] scan flops, $muxed of them through a scan mux"
 
 # Trace a clock pin back to its pad, through buffers, inverters, clock gates
 # and muxes. Mux input A0 gives the functional clock and A1 the shift clock.
@@ -116,6 +153,8 @@ proc scan_loads {net inverted latched} {
     set cell $::cell_of($name)
     if {$pin eq "SCD" && [string match $::scan_flop_pattern $cell]} {
       lappend found [list $name $inverted $latched]
+    } elseif {$pin eq "A1" && [info exists ::mux_flop($name)]} {
+      lappend found [list $::mux_flop($name) $inverted $latched]
     } elseif {$pin eq "c2p" && [info exists ::pad_port($name)]} {
       lappend found [list $name $inverted $latched]
     } elseif {[string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell]} {
