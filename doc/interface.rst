@@ -450,3 +450,37 @@ A channel takes as a PPS edge only a rise of ``pps`` that it samples after it ha
 until ``pps`` falls and rises again. Until that next rise the channel's time-valid bit stays 0 and its
 records carry time valid 0. ``PPS_PERIOD`` reads 0 until the channel has flagged two samples after
 the reset.
+
+Queue-overflow status (revision with the ECO)
+---------------------------------------------
+
+The released chip carries one change to the registers above, made as a metal-only ECO on spare
+cells. ``STATUS[11]`` becomes a sticky queue-overflow bit: it is set in the cycle in which the
+record queue drops a record for want of space, and it stays set until ``rst_n`` or until you
+write 1 to it. With it, ``STATUS`` reads as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x02
+     - ``STATUS``
+     - RO, bit 11 W1C
+     - 0
+     - [3:0] time valid of channels 3 to 0, [7:4] missing PPS of channels 3 to 0 (sticky), [8] BIST busy, [9] BIST done, [10] BIST failed, [11] queue overflow (sticky, cleared by writing 1)
+
+A write to ``STATUS`` changes no other bit, and a write of 0 to bit 11 leaves it as it is. The
+core soft reset, the capture resets and the BIST leave the bit as it is, and no record is dropped
+while the core soft reset or the BIST holds the datapath. The bit raises no interrupt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - Write of 1 to ``STATUS[11]`` in the cycle in which the queue drops a record
+     - the bit stays set (the drop wins)
