@@ -52,10 +52,102 @@ Patches
 
 ``queue_overflow.patch`` changes ``rtl/record_queue.sv`` (a ``record_dropped`` output),
 ``rtl/mlat_core.sv`` (its wiring) and ``rtl/reg_file.sv`` (the write decode of ``STATUS``, the
-sticky register and its read). The frozen ``rtl/`` and ``tb/`` are never edited. ``make eco-src``
-copies both to ``build/eco/src``, applies every patch that ``ECO_PATCHES`` in ``flow/eco.mk``
-lists with ``patch -p1``, and writes ``build/eco/src/design.json``, which names the patched copy
-for sign-off.
+sticky register and its read). ``queue_overflow_bench.patch`` changes the bench case generator
+(``model/generate.py`` and ``model/scenario.py``), as described under `Bench`_. The frozen
+``rtl/``, ``tb/``, ``model/`` and ``tests/cases/`` are never edited. ``make eco-src`` copies
+``rtl/``, ``tb/`` and ``model/`` to ``build/eco/src``, applies every patch that ``ECO_PATCHES`` in
+``flow/eco.mk`` lists with ``patch -p1``, generates every bench case again with the patched
+generator into ``build/eco/src/tests/cases``, and writes ``build/eco/src/design.json``, which
+names the patched copy and its cases for sign-off.
+
+Bench
+-----
+
+The testbench is not patched. The patched generator gives every read of ``STATUS``, in
+every run, the expected value of bit 11, so a run in which the queue never drops a record
+expects 0 there. Apart from those read masks, every run but ``queue`` is generated exactly as in
+the base. Because the bench runs from the project's root, ``make eco-src`` points the copy's
+testbench at the copy's cases, and the base cases stay as they are.
+
+The model follows the bit through the run. A drop sets it, a write of 1 to ``STATUS[11]`` clears
+it, and ``rst_n`` clears it. A drop and a clearing write at the same clock edge leave it set.
+Where the run itself states the expected bit 11 of a read, the model must agree, or the generator
+stops. A read during which the bit changes is refused.
+
+The ``queue`` run fills the held queue as in the base, with the last five records of the fill
+spaced 40 us apart to leave room for the checks. Its three drops and the reads around them are
+listed below, in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point in the run
+     - ``STATUS[11]`` read
+   * - after ``rst_n``, before the fill
+     - 0
+   * - 5 us before the first drop, with 509 words waiting
+     - 0
+   * - 0.5 us after the first drop (a long record)
+     - 1
+   * - after a write of 0 to ``STATUS``
+     - 1
+   * - after a write of 0xFFFFF7FF to ``STATUS`` (every other bit)
+     - 1
+   * - after a write of 0x800 to ``IRQ_STATUS``
+     - 1
+   * - after a write of 0x800 to ``STATUS``
+     - 0
+   * - after the second drop (a short record), cleared by a write that takes effect one cycle
+       after it
+     - 0
+   * - after the third drop (a long record), cleared by a write that takes effect in its cycle
+     - 1
+   * - before the core soft reset, with records waiting
+     - 1
+   * - after the core soft reset
+     - 1
+   * - before ``rst_n``
+     - 1
+   * - after ``rst_n``
+     - 0
+
+To meet a drop to the cycle, the model predicts the clock edge at which the queue takes or drops
+each record, and places the write so that its data reaches the register at that edge. A slot
+offers its record once 64 samples have passed its last chip, and an idle back end then needs 18
+cycles for a short record and 25 for a long one, counted from the first ``clk`` edge after that
+sample is written into the channel's FIFO. A register takes the data of a write frame at the
+third ``clk`` edge after the frame's last rising ``spi_sclk``. The generator refuses any of these
+points that falls within 1 ns of a ``clk`` edge. The second drop checks the placement. Its write,
+placed one cycle after the drop, leaves the bit clear only if it does not land a cycle early,
+and the third drop's write leaves it set only if it does not land late and the drop wins. The two
+reads pass together only when the writes meet the drops to the cycle and the drop wins.
+
+The bench must fail when the bit is missing. ``make eco-bench-bad`` runs the patched testbench's
+``queue`` run in the simulator on the base RTL, which reads ``STATUS[11]`` as 0, and passes only
+when the run ends in ``BENCH FAIL`` with the read just after the first drop as its first error.
+
+The function checks of sign-off were run on the patched copy with ``--only
+lock,design,bench,coverage,mutants``. Gate-level simulation was not run with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench, 12 runs on the patched RTL
+     - pass (20 of 20 items)
+   * - coverage
+     - pass (3 of 3 items)
+   * - mutants, all modules
+     - 25 of 30 caught (83.3%), below the bar of 85%
+   * - mutants, control logic
+     - 16 of 20 caught (80%), bar 70%
+   * - ``eco-bench-bad``
+     - ``BENCH FAIL`` with 8 errors, one for each read that expects bit 11 set
+
+The mutant draw and its nine survivors are those of the base design's own function run, and none
+of them lies in the logic of the new bit. The overall bar is therefore missed by the base bench,
+not by the ECO.
 
 Layout
 ------
@@ -106,7 +198,10 @@ Make targets
    * - Target
      - Result
    * - ``make eco-src``
-     - the patched RTL and bench in ``build/eco/src``
+     - the patched RTL, bench and generator, and the regenerated cases, in ``build/eco/src``
+   * - ``make eco-bench-bad``
+     - the patched testbench seen to fail its ``queue`` run on the base RTL
+       (``build/eco-bench-bad/queue.log``)
    * - ``make eco``
      - the plan, the routed ECO database, DEF, netlists with and without supply pins, SDC and
        GDS in ``build/eco``

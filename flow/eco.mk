@@ -3,25 +3,36 @@
 ECO_BASE    ?= $(RESULTS_DIR)
 ECO_DIR     ?= $(BUILD)/eco
 ECO_SRC     := $(ECO_DIR)/src
-ECO_PATCHES := eco/queue_overflow.patch
+ECO_PATCHES := eco/queue_overflow.patch eco/queue_overflow_bench.patch
+ECO_CASES   := $(ECO_SRC)/tests/cases
 ECO_SIGNOFF := signoff/$(TOP)_eco.toml
 export ECO_BASE
 export ECO_PLAN = $(ECO_DIR)/eco_plan.tcl
 
-.PHONY: eco-src eco-plan eco-synth eco-timing eco eco-gds eco-check eco-dft eco-check-bad eco-dft-bad eco-signoff-partial eco-signoff
+.PHONY: eco-src eco-bench-bad eco-plan eco-synth eco-timing eco eco-gds eco-check eco-dft eco-check-bad eco-dft-bad eco-signoff-partial eco-signoff
 
-# Copy the RTL and the bench, apply the patches, and describe the copy for
-# sign-off, with the same files, clocks and runs as the base
+# Copy the RTL, the bench and the model, apply the patches, generate the
+# bench cases again with the patched model, and describe the copy for
+# sign-off, with the same files, clocks and runs as the base. The bench runs
+# from the project's root, so the copy's bench is pointed at the copy's cases.
 eco-src: $(ECO_SRC)/design.json
-$(ECO_SRC)/design.json: design.json $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv)
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
+$(ECO_SRC)/design.json: design.json $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_CASES)
+	cp -r rtl tb model $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 < $$patch || exit 1; done
+	sed -i 's|"tests/cases/"|"$(ECO_CASES)/"|' $(ECO_SRC)/tb/mlat_tb.sv
+	grep -q '"$(ECO_CASES)/"' $(ECO_SRC)/tb/mlat_tb.sv
+	python3 $(ECO_SRC)/model/generate.py --out $(ECO_CASES) --jobs 3
 	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(RTL_LIST) > $(ECO_SRC)/files.f
 	python3 -c 'import json, sys; design = json.load(open("design.json")); \
 	  design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
 	  design["bench"]["files"] = [sys.argv[1] + "/" + name for name in design["bench"]["files"]]; \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
+	  design["bench"]["data"] = [name.replace("tests/cases/", sys.argv[2] + "/") for name in design["bench"]["data"]]; \
+	  design["model"] = sys.argv[1] + "/" + design["model"]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC) $(ECO_CASES) $@
+
+# Patched bench on the base RTL
+include tools/eco_bench.mk
 
 # Find the nets, spare groups and scan position for the change
 eco-plan: $(ECO_PLAN)
@@ -66,6 +77,7 @@ eco-dft-bad: $(ECO_DIR)/6_final.odb
 # checks. Each step of the whole run goes on when one before it fails, and
 # any failure fails the target.
 ECO_SIGNOFF_VARS := -D eco=$(ECO_DIR) -D base=$(ECO_BASE)
+ECO_SIGNOFF_JOBS ?= 4
 
 eco-signoff-partial: $(ECO_SRC)/design.json $(ECO_SYNTH_NET) $(ECO_DIR)/6_final.odb
 	signoff validate $(ECO_SIGNOFF)
@@ -75,5 +87,5 @@ eco-signoff: $(ECO_SRC)/design.json $(ECO_SYNTH_NET) eco-gds
 	status=0; \
 	$(MAKE) eco-check || status=1; \
 	$(MAKE) eco-dft || status=1; \
-	signoff run $(ECO_SIGNOFF) $(ECO_SIGNOFF_VARS) --release -j 4 || status=1; \
+	signoff run $(ECO_SIGNOFF) $(ECO_SIGNOFF_VARS) --release -j $(ECO_SIGNOFF_JOBS) || status=1; \
 	exit $$status
