@@ -185,7 +185,38 @@ with ``+test=hold_bad`` it gives, among others:
    [108272 ns] ERROR a record started while the output hold was set
    [108681 ns] ERROR record 11 left ahead of record 0
 
-That case is not among the bench runs and not yet in CI.
+That case is not among the bench runs. CI runs it in the simulator (``make bench-bad``) and
+requires both errors.
 
 The survivors are those of the table above less survivor 2: 8, 9, 22 and 28 overall, and 97, 99,
 106 and 110 in control logic, for the reasons given there. The gate-level runs were not repeated.
+
+Draw after the PPS fix
+----------------------
+
+The ``pps`` run was answered in the RTL: one flop, ``pps_armed``, now holds the delayed PPS copy
+high until the synchronizer passes its first sample after the release, and ``pps`` passes. That is
+the second RTL change after freeze, and its reason is the failing run. The change moved the draw
+(``build/function-closure``, the closure's own run):
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1062 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+
+Survivor 2 is gone from the draw, and a new one stands in it:
+
+.. code-block:: text
+
+   6,all,survived,,rtl/adc_capture.sv:131: u_core.g_channel[2].u_channel.u_capture.pps_armed is never reset
+
+No input can reach it. The capture reset and ``rst_n`` reach the ADC side through a reset
+synchronizer, which asserts at once and releases at the second ``adcN_clk`` edge after the
+request ends. During those two edges ``primed`` is still held at 0 by the reset, so a
+``pps_armed`` without its own reset loads 0 from it, and leaves reset exactly as the design's does.
+A stopped ADC clock changes nothing, since the release itself waits for those edges.
+
+The other survivors are 8, 9, 22 and 28 overall and 97, 99, 106 and 110 in control logic, for the
+reasons in the tables above. The overall figure is 25 of 30 against a bar of 26, so the check stays
+in ``signoff/pending``; control logic passes at 16 of 20 against 14. Coverage is 99.3% of lines and
+98.3% of branches with all twelve runs.
