@@ -469,12 +469,14 @@ centre, and the rows along the north edge, in the northwest, round the west stri
 southeast stay nearly empty and take decap. The compact mass keeps wires short and out of the
 channel mouths beside the SRAM strips. At a target of 0.6 the placer spread logic into the mouths
 and round the strip ends, and the placement's overflow estimate rose from 109,533 to 148,750
-tracks, with wire length rising from 12.62 to 14.20 m (run ``place-53pct``). On the frozen layout
-the mass covers 61.5% of the free rows at 63.5% cell density and holds 96% of the cell area, and no
-50 um bin exceeds 85.4% (run ``layout-review``). The worst setup paths are deep logic whose wires
-take under 0.01 ns, and the worst static drop lies in bins of 66 to 73%, so neither timing nor IR
-drop asks for a lower density. Where the global route is tight, at the northeast corner of the west
-arm, the remedy is a partial placement blockage there, not a lower density.
+tracks, with wire length rising from 12.62 to 14.20 m (run ``place-53pct``). On the routed layout
+of run ``closure`` the mass covers 62.4% of the free rows at 63.2% cell density and holds 97% of
+the cell area, and no 50 um bin exceeds 88.7% (``runs/layout-review.rst``). The worst setup paths
+are SRAM enable and deep logic paths whose wires take little of the period, and the worst static
+drop lies in bins of 60 to 78%, so neither timing nor IR drop asks for a lower density. The global
+route ends 6 tracks over on 6 gcell edges, all with free tracks beside them, and the detailed route
+with no marker. Where it is tight, the remedy is a partial placement blockage there, not a lower
+density.
 
 Power, test and routing
 -----------------------

@@ -1,20 +1,74 @@
-Layout review of the frozen pass
-================================
+Layout review of the closure pass
+=================================
 
-The picture of the frozen layout shows the standard cells in one mass around the centre, with
-empty rows along the north edge, in the northwest, around the west SRAM strips and in the
-southeast. This review measures that mass, the clock trees and the worst paths, so that you can
-judge the placement density from figures and not from the picture. It read the routed layout of
-run ``freeze`` (``build/layout-freeze``, the DEF and netlist that sign-off judged) and the whole
-sign-off run of that layout (``build/signoff-freeze/mlat_chip``)::
+The picture of the layout shows the standard cells in one mass around the centre, with empty
+rows along the north edge, in the northwest, around the west SRAM strips and in the southeast.
+This review measures that mass, the clock trees and the worst paths, so that you can judge the
+placement density from figures and not from the picture. It read the routed layout of run
+``closure`` (``build/layout``, rebuilt after the output-hold and PPS changes from the RTL of
+commit 26141fe; its DEF is the one that sign-off judged) and the sign-off run of that layout
+(``build/signoff-closure2``, with its ``report.json``)::
 
-    make layout-review RESULTS_DIR=build/layout-freeze SIGNOFF_DIR=build/signoff-freeze/mlat_chip
+    make layout-review SIGNOFF_DIR=build/signoff-closure2
 
 By default the target reads ``build/layout`` and ``build/signoff/mlat_chip``. It writes its
 reports to ``build/layout-review`` in about a minute, with up to three timing sessions side by side
 under ``make -j3``. Every report is made again on each call, and the target never starts a layout
 step. ``make layout-review-bad`` shows the path summary stopping on a timing report whose path has
 lost its slack line (``tests/cases/review_path_no_slack.rpt``).
+
+Against the frozen pass
+-----------------------
+
+The ``freeze`` figures are those of the earlier review of run ``freeze`` (``build/layout-freeze``,
+sign-off run ``build/signoff-freeze/mlat_chip``). The ``closure`` figures are explained in the
+sections below.
+
+.. list-table:: ``freeze`` and ``closure``
+   :header-rows: 1
+
+   * - Figure
+     - ``freeze``
+     - ``closure``
+   * - Standard cells over the free rows
+     - 1.634 mm2 (40.5%)
+     - 1.637 mm2 (40.6%)
+   * - Peak bin, median bin
+     - 85.4%, 51.1%
+     - 88.7%, 50.9%
+   * - Bins over 70%, 80%, 90%
+     - 403, 14, 0
+     - 395, 14, 0
+   * - Central mass, share of the free rows
+     - 1,052 bins, 61.5%
+     - 1,064 bins, 62.4%
+   * - Central mass, cell density and share of the cell area
+     - 63.5%, 96.3%
+     - 63.2%, 97.2%
+   * - Pin peak, per 100 um2
+     - 35.6
+     - 29.5
+   * - Bins over 20 and 25 pins per 100 um2
+     - 101 and 18
+     - 103 and 24
+   * - ``clk`` flop skew, slow, typ, fast (ns)
+     - 0.466, 0.266, 0.149
+     - 0.371, 0.212, 0.133
+   * - Worst setup slack, ``func`` and ``bist`` (ns)
+     - 1.536
+     - 1.850
+   * - Worst setup slack, ``shift`` and ``capture`` (ns)
+     - 3.203
+     - 3.085
+   * - Worst hold slack (ns)
+     - 0.113
+     - 0.108
+   * - Global route, tracks over, on gcell edges
+     - 11, on 11
+     - 6, on 6
+   * - Worst static drop, VDD and VSS
+     - 1.05% and 1.10%
+     - 1.04% and 1.10%
 
 Cell density
 ------------
@@ -27,33 +81,33 @@ standard cell but fill, decap and spare cells (the kit has no tap cell). Pins ar
 output pins of those cells that are on a net, each counted in the bin of its cell's centre. The
 central mass is the set of judged bins whose cell density is above 30%.
 
-.. list-table:: Density of the routed layout of ``freeze``
+.. list-table:: Density of the routed layout of ``closure``
    :header-rows: 1
 
    * - Figure
      - Value
    * - Standard cells counted, over the free rows
-     - 1.634 mm2 over 4.032 mm2 (40.5%)
+     - 1.637 mm2 over 4.032 mm2 (40.6%)
    * - Left out
-     - decap 2.296 mm2, fill 0.089 mm2, spare cells 0.013 mm2
+     - decap 2.296 mm2, fill 0.089 mm2, spare cells 0.010 mm2
    * - Judged bins
      - 1,681
    * - Peak bin
-     - 85.4%, at (1137, 2340) um
+     - 88.7%, at (1087, 740) um, a bin with 765 um2 of free rows
    * - Median bin
-     - 51.1%
+     - 50.9%
    * - Bins over 70%, 80%, 90%
-     - 403, 14, 0
+     - 395, 14, 0
    * - Central mass
-     - 1,052 bins, 2.480 mm2 of free rows (61.5%), holding 96.3% of the cell area at 63.5%
+     - 1,064 bins, 2.517 mm2 of free rows (62.4%), holding 97.2% of the cell area at 63.2%
    * - Outside the mass
-     - 629 bins, 1.538 mm2 of free rows at 3.7%
+     - 617 bins, 1.501 mm2 of free rows at 2.9%
    * - Pin peak
-     - 35.6 per 100 um2, at (2187, 2390) um, in a bin at 80.2%
+     - 29.5 per 100 um2, at (1437, 2190) um, in a bin at 74.5%
    * - Pins, mass and whole core
-     - 13.3 and 8.4 per 100 um2
+     - 13.2 and 8.4 per 100 um2
    * - Bins over 20 and 25 pins per 100 um2
-     - 101 and 18
+     - 103 and 24
 
 .. figure:: layout-review/density.png
    :width: 420
@@ -62,11 +116,10 @@ central mass is the set of judged bins whose cell density is above 30%.
    light grey ones less than a quarter.
 
 The empty bands are rows that the logic does not need. Four judged bins in five hold either 50 to
-80% (841 bins) or less than 10% (526), and only 103 lie between 10 and 30%. No bin exceeds 90%, and
-the 14 bins over 80% are scattered from x = 387 to 2,387 um and y = 490 to 2,390 um, one of them in
-the channel between the west strips. Cell and pin density go together (correlation 0.91 over the
-judged bins), and the pin peaks are bins of small gates (the peak bin holds mostly ``a21oi_1``,
-``o21ai_1`` and ``nand2_1``).
+80% (844 bins) or less than 10% (537), and only 80 lie between 10 and 30%. No bin exceeds 90%, and
+the 14 bins over 80% are scattered from x = 837 to 2,487 um and y = 640 to 2,290 um. Cell and pin
+density go together (correlation 0.91 over the judged bins), and the pin peak is a bin of small
+gates (its most common cells are ``a22oi_1``, ``inv_1`` and ``nand2_1``).
 
 Clocks
 ------
@@ -89,72 +142,73 @@ of a group.
      - typ 1.20 V 25 C
      - fast 1.32 V -40 C
    * - ``clk``, flops
-     - 13,574
-     - 2.67 to 3.14, 0.466
-     - 1.69 to 1.96, 0.266
-     - 1.15 to 1.30, 0.149
+     - 13,555
+     - 2.51 to 2.88, 0.371
+     - 1.58 to 1.79, 0.212
+     - 1.07 to 1.20, 0.133
    * - ``clk``, SRAM clock pins
      - 12
-     - 1.49 to 1.73, 0.245
-     - 0.95 to 1.10, 0.147
-     - 0.65 to 0.74, 0.089
+     - 1.37 to 1.54, 0.171
+     - 0.88 to 0.98, 0.097
+     - 0.61 to 0.67, 0.060
    * - ``adc0_clk``, rising
-     - 116
-     - 1.37 to 1.45, 0.086
-     - 0.84 to 0.90, 0.054
-     - 0.55 to 0.58, 0.033
+     - 117
+     - 1.36 to 1.45, 0.084
+     - 0.84 to 0.89, 0.050
+     - 0.55 to 0.58, 0.027
    * - ``adc0_clk``, falling
      - 5
-     - 2.05 to 2.15, 0.100
-     - 1.31 to 1.36, 0.058
-     - 0.85 to 0.89, 0.033
+     - 2.04, 0.001
+     - 1.30, 0.001
+     - 0.84 to 0.85, 0.001
    * - ``adc1_clk``, rising
-     - 116
-     - 1.38 to 1.44, 0.064
-     - 0.86 to 0.90, 0.042
-     - 0.57 to 0.59, 0.027
+     - 117
+     - 1.78 to 1.95, 0.172
+     - 1.10 to 1.21, 0.102
+     - 0.72 to 0.79, 0.064
    * - ``adc1_clk``, falling
      - 5
-     - 2.11, 0.000
-     - 1.35, 0.000
-     - 0.89, 0.000
+     - 2.52, 0.001
+     - 1.60, 0.003
+     - 1.04 to 1.05, 0.004
    * - ``adc2_clk``, rising
-     - 116
-     - 1.21 to 1.30, 0.098
-     - 0.76 to 0.81, 0.054
-     - 0.50 to 0.53, 0.030
+     - 117
+     - 1.40 to 1.49, 0.090
+     - 0.87 to 0.93, 0.058
+     - 0.57 to 0.61, 0.038
    * - ``adc2_clk``, falling
      - 5
-     - 1.91, 0.000
-     - 1.22, 0.000
-     - 0.80, 0.000
+     - 2.12, 0.001
+     - 1.36, 0.001
+     - 0.89, 0.001
    * - ``adc3_clk``, rising
-     - 116
-     - 1.37 to 1.38, 0.011
-     - 0.86 to 0.87, 0.007
-     - 0.57 to 0.58, 0.005
+     - 117
+     - 1.51 to 1.54, 0.036
+     - 0.94 to 0.97, 0.029
+     - 0.63 to 0.65, 0.023
    * - ``adc3_clk``, falling
      - 5
-     - 2.06, 0.006
-     - 1.32 to 1.33, 0.004
-     - 0.87, 0.003
+     - 2.25, 0.006
+     - 1.45, 0.003
+     - 0.95, 0.003
    * - ``spi_sclk``
      - 103
-     - 1.37 to 1.39, 0.028
-     - 0.86 to 0.88, 0.017
-     - 0.57 to 0.58, 0.011
+     - 1.44 to 1.47, 0.026
+     - 0.90 to 0.92, 0.020
+     - 0.59 to 0.61, 0.015
    * - ``rec_clk``, at its port
      - none
-     - 6.88
-     - 4.21
-     - 2.90
+     - 6.76
+     - 4.15
+     - 2.86
 
-At every corner the earliest ``clk`` flop is one of the record queue's read-data registers and the
-latest one is in the register file. Every SRAM clock pin arrives at least 0.94 ns (slow) and 0.41 ns (fast) before the
-earliest flop of ``clk``. The timer's own ``report_clock_skew`` gave 0.87 ns for ``clk`` at the
-fast corner, because it takes an SRAM clock pin as the capture and adds the 0.25 ns uncertainty,
-and 0.53 to 0.57 ns for the ADC clocks, because it pairs the falling-edge flops with the rising
-ones. Those figures are not skews of the trees.
+Each ADC domain has 117 rising-edge flops, against 116 in ``freeze``, and ``clk`` has 13,555 flops,
+against 13,574. At the slow and typical corners the earliest ``clk`` flop is the ``started``
+register of the garble resolver's second front end and the latest one is in the sample buffer of
+channel 1; at the fast corner the earliest is in the preamble detector of channel 2 and the latest
+in the CFAR window of channel 3. Every SRAM clock pin arrives at least 0.96 ns (slow) and 0.40 ns
+(fast) before the earliest flop of ``clk``. The tree of ``adc1_clk`` is now the latest and widest of
+the four ADC trees: 1.78 to 1.95 ns at the slow corner, against 1.38 to 1.44 ns in ``freeze``.
 
 Worst paths
 -----------
@@ -172,28 +226,28 @@ delays and check times are in ns.
      - From, to
      - Main stages
    * - ``func``, ``bist``
-     - 1.536
-     - ``u_slot_pool.detect_origin[18]`` to ``u_slot_pool.class_claim[1]``
-     - launch ``clk`` 3.16; 32 cells in 6.21, the largest an ``inv_1`` of 0.36; heaviest net 53 fF; capture ``clk`` 2.85; setup 0.34
+     - 1.850
+     - ``u_record_queue.read_pointer[0]`` to the SRAM ``u_record_queue.u_bank_high.u_macro``
+     - launch ``clk`` 2.84; 23 cells in 4.47, the largest the launching ``sdfrbpq_1`` of 0.48 and a ``nand3b_1`` of 0.36; heaviest net 62 fF; capture ``clk`` at the SRAM clock pin 1.31; setup 0.56
    * - ``func``, ``bist``
-     - 1.540
-     - ``u_slot_pool.detect_origin[18]`` to ``u_slot_pool.class_lost[1]``
-     - as above, 6.20
+     - 1.851
+     - ``u_record_queue.read_pointer[0]`` to the SRAM ``u_record_queue.u_bank_low.u_macro``
+     - as above
    * - ``func``, ``bist``
-     - 1.717
-     - ``g_channel[3]...u_buffer.committed_sn[4]`` to ``u_slot_pool.record_selected``
-     - launch ``clk`` 3.17; 29 cells in 5.79, the largest a ``buf_1`` of 0.54; heaviest net 84 fF; capture ``clk`` 2.63; setup 0.34
+     - 1.950
+     - ``u_slot_pool.detect_origin[49]`` to ``u_slot_pool.class_lost[3]``
+     - launch ``clk`` 2.73; 30 cells in 5.85, the largest a ``sdfrbpq_1`` of 0.37 and an ``a221oi_1`` of 0.36; heaviest net 37 fF; capture ``clk`` 2.48; setup 0.34
    * - ``shift``, ``capture``
-     - 3.203
-     - ``u_reg_file.irq`` to port ``irq``
-     - bounded to 8.5 ns without clock latency; flop 0.81, output pad into 5 pF 3.84
+     - 3.085
+     - port ``rst_n`` to ``g_channel[3]...u_buffer.packed_lanes[33]``, reset pin
+     - bounded to 8.5 ns without clock latency; 29 cells in 5.09, the largest a ``buf_1`` of 0.40; heaviest net 124 fF; recovery 0.32
    * - ``shift``, ``capture``
-     - 3.766
-     - port ``rst_n`` to ``g_channel[0]...u_buffer.bank1_q[26]``, reset pin
-     - bounded to 8.5 ns; 20 cells of the reset tree in 4.46, the largest a ``buf_1`` of 0.43; recovery 0.27
+     - 3.086
+     - port ``rst_n`` to ``g_channel[3]...u_buffer.packed_lanes[38]``, reset pin
+     - as above
    * - ``shift``, ``capture``
-     - 3.766
-     - port ``rst_n`` to ``g_channel[0]...u_buffer.bank1_q[27]``, reset pin
+     - 3.086
+     - port ``rst_n`` to ``g_channel[3]...u_buffer.write_data[36]``, reset pin
      - as above
 
 .. list-table:: Worst hold paths, fast corner, the same in all four modes
@@ -202,22 +256,26 @@ delays and check times are in ns.
    * - Slack
      - From, to
      - Main stages
-   * - 0.113
-     - ``u_slot_pool.g_channel[2].u_entry.second_stamp[14]`` to ``u_slot_pool.g_channel[0].u_entry.first_stamp[15]``, scan input
-     - launch ``clk`` 1.14; clock to output 0.15; capture ``clk`` 1.30; hold -0.10
-   * - 0.114
-     - ``u_reg_file.compand_base[44]`` to ``u_reg_file.compand_slope[32]``, scan input
-     - launch ``clk`` 1.16; clock to output 0.14; capture ``clk`` 1.33; hold -0.09
-   * - 0.114
-     - ``g_channel[1]...u_cfar.history[44]`` to ``g_channel[0]...u_cfar.window[123]``, scan input
-     - launch ``clk`` 1.12; clock to output 0.13; capture ``clk`` 1.26; hold -0.09
+   * - 0.108
+     - ``g_channel[0]...u_cfar.window[126]`` to ``g_channel[0]...u_buffer.rd_rvalid``, scan input
+     - launch ``clk`` 1.05; clock to output 0.14; capture ``clk`` 1.19; hold -0.09
+   * - 0.112
+     - ``g_channel[0]...u_cfar.window[39]`` to ``u_garble_resolver.g_front_end[0].u_front_end.receive_row[6]``, scan input
+     - launch ``clk`` 1.06; clock to output 0.14; capture ``clk`` 1.19; hold -0.09
+   * - 0.115
+     - ``g_channel[0]...u_cfar.window[58]`` to ``u_garble_resolver.g_front_end[0].u_front_end.receive_row[7]``, scan input
+     - launch ``clk`` 1.06; clock to output 0.14; capture ``clk`` 1.19; hold -0.09
 
 Instance names are shortened by their common ``u_core.`` prefix and, where marked, the channel's
 ``u_channel`` level. The ``func`` and ``bist`` lists are the same, and so are those of ``shift``
-and ``capture``, whose ``clk`` paths have at least 7.99 ns. Every hold path is a scan connection
-from one flop's output to the next flop's scan input, met by the 0.1 ns hold margin of the route
-stage. Wire delay is under 0.01 ns on every path above. The worst setup paths are deep logic in the
-slot pool with short nets, so they would gain nothing from a different spread of the cells.
+and ``capture``, whose ``clk`` paths have at least 7.71 ns. The path from ``u_reg_file.irq`` to
+port ``irq``, which led the ``shift`` and ``capture`` list of ``freeze`` at 3.203 ns, is no longer
+among the three worst. Every hold path is a scan connection from one flop's output to the next
+flop's scan input, met by the 0.1 ns hold margin of the route stage. Wire delay is under 0.01 ns
+on every path above. The two worst setup paths are deep logic from the record queue's read pointer
+to the enable pin of its SRAMs, captured at an SRAM clock pin that arrives 1.53 ns before the
+launch; the third is deep logic in the slot pool. All have short nets, so they would gain nothing
+from a different spread of the cells.
 
 Placement density
 -----------------
@@ -225,23 +283,25 @@ Placement density
 ``PLACE_DENSITY`` is 0.7, chosen over 0.5 and 0.6 in run ``place-53pct``.
 These results give no reason to change it:
 
-- Congestion. The global route of this layout ended with 11 tracks over on 11 gcell edges, all
-  with free tracks, and Metal2 27% used. Its tightest area, (1224, 1483) to (1253, 1512) um at the
-  northeast corner of the west arm, spans four bins of 69 to 80% cells and 18 to 22 pins per
-  100 um2, above the mass's 63.5% and 13.3. There the wires round the arm meet the arm's own
-  channel logic. A lower density spreads the whole mass, and at 0.6 the placer pushed logic into
-  the channel mouths, which raised the placement's overflow estimate from 109,533 to 148,750
-  tracks. Should a new layout overflow there, a partial blockage at the arm's corner is the
-  remedy, not a lower density.
-- Timing. The worst setup slack is +1.536 ns on logic depth, not on wires.
-- IR drop. The worst static drop, 1.05% on VDD at (2005, 1962) um and 1.10% on VSS at (2082,
-  1950) um, lies in bins of 73% and 66%, against a limit of 1.6% at the workload's power.
+- Congestion. The global route of this layout ended with 6 tracks over on 6 gcell edges, all
+  with free tracks, and Metal2 27% used. Its tightest area, (2174, 2376) to (2203, 2405) um,
+  spans four bins of 60 to 75% cells and 19 to 27 pins per 100 um2, against the mass's 63.2% and
+  13.2. A lower density spreads the whole mass, and at 0.6 the placer pushed logic into the
+  channel mouths, which raised the placement's overflow estimate from 109,533 to 148,750 tracks.
+  Should a new layout overflow in one place, a partial blockage there is the remedy, not a lower
+  density.
+- Timing. The worst setup slack is +1.850 ns on logic depth, not on wires.
+- IR drop. The worst static drop, 1.04% on VDD at (1924, 1962) um and 1.10% on VSS at (2079,
+  1951) um, lies in bins of 60% and 78%, against a limit of 1.6% at the workload's power.
 
 Not checked
 -----------
 
 - The clock table is of mode ``func`` only. In ``shift`` and ``capture`` every domain is switched
   to ``clk``, and those trees were not measured apart.
+- The timer's own ``report_clock_skew`` was not run on this layout. On ``freeze`` its figures were
+  not skews of the trees, because it takes an SRAM clock pin as the capture, adds the 0.25 ns
+  uncertainty and pairs the falling-edge ADC flops with the rising ones.
 - The pin density counts each pin at its cell's centre, so a bin edge can move a pin by one bin.
 - The routing congestion was read from the route log and report of the layout run and not
   measured again on the routed wires.
