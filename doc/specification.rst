@@ -474,8 +474,7 @@ of run ``closure`` the mass covers 62.4% of the free rows at 63.2% cell density 
 the cell area, and no 50 um bin exceeds 88.7% (``runs/layout-review.rst``). The worst setup paths
 are SRAM enable and deep logic paths whose wires take little of the period, and the worst static
 drop lies in bins of 60 to 78%, so neither timing nor IR drop asks for a lower density. The global
-route ends 6 tracks over on 6 gcell edges, all with free tracks beside them, and the detailed route
-with no marker. Where it is tight, the remedy is a partial placement blockage there, not a lower
+route ends 6 tracks over on 6 gcell edges, and the detailed route with no marker. Where it is tight, the remedy is a partial placement blockage there, not a lower
 density.
 
 Power, test and routing
