@@ -28,6 +28,9 @@ include tools/tools.mk
 # Density, clock and worst-path review of a routed layout
 include flow/review.mk
 
+# Static drop at full resolver duty
+include flow/ir.mk
+
 # Queue-overflow ECO on the routed layout
 -include flow/eco.mk
 
