@@ -376,9 +376,11 @@ Throughput
 The dense-garble workload of the bench runs all four channels at their peak reply rate with
 overlapping pairs back to back. A resolver front end cannot be busy all the time, because each
 channel holds one job entry, every reply lasts at least 64 us and a long reply is re-read in
-about 300 cycles. In that workload each front end is busy about 11% of the time, and the back end
-takes every record. The power that the workload gives is therefore below that of a resolver that
-never rests.
+about 300 cycles, so a front end can be busy at most about 11% of the time. In the bench's
+workload the front ends are busy 1.8 to 2.4% of the time and the back end 0.7%, as the monitor of
+the IR bound counts them on the routed netlist (``runs/ir-full-duty.rst``). The power that the
+workload gives is therefore below that of a resolver that never rests, and the static drop is also
+bounded with every front end, its sample buffer's reads and the back end busy all the time.
 
 Memories
 --------
