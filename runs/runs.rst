@@ -137,6 +137,15 @@ are held to them.
      - none
      - 0 router markers; deck clean
      - 1.647 mm2, 53.2% (core 2,454 um)
+   * - ``closure``
+     - d874303
+     - final GDS after the output hold and the PPS fix, whole sign-off: FAIL (mutants, now listed; record, renewed)
+     - +1.850
+     - 0
+     - +0.108
+     - none
+     - 0 router markers; deck clean
+     - 1.647 mm2, 53.2% (core 2,454 um)
 
 .. list-table:: Verification runs
    :header-rows: 1
@@ -160,4 +169,14 @@ are held to them.
      - 1114661
      - 12 of 12 runs pass
      - 99.2%, 98.0%
+     - 83%, 80% (25 of 30, 16 of 20)
+   * - ``function-survivors`` (output hold)
+     - e5de64a
+     - 11 of 12 runs pass (``pps`` fails)
+     - 99.3%, 98.3% (without ``pps``)
+     - 87%, 80% (26 of 30, 16 of 20, without ``pps``)
+   * - ``closure``
+     - 26141fe
+     - 12 of 12 runs pass
+     - 99.3%, 98.3%
      - 83%, 80% (25 of 30, 16 of 20)
