@@ -45,9 +45,11 @@ $(ECO_PLAN): $(ECO_BASE)/6_final.def flow/eco_plan.py
 # Layout stage and netlist of the patched RTL
 include tools/eco.mk
 
-# GDS through the base's own step
+# GDS through the base's own step. The database is marked old so that make
+# does not route it again, so a GDS older than the database is removed first.
 eco: eco-gds
 eco-gds: $(ECO_DIR)/6_final.odb
+	test $(ECO_DIR)/6_final.gds -nt $(ECO_DIR)/6_final.odb || rm -f $(ECO_DIR)/6_final.gds
 	$(MAKE) -o $(ECO_DIR)/6_final.odb RESULTS_DIR=$(ECO_DIR) $(ECO_DIR)/6_final.gds
 
 # Routed checks and the scan shift on the ECO's layout. The spare check
