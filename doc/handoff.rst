@@ -3,15 +3,19 @@ Koszalite-MLAT hand-off
 
 ``mlat_chip`` is a four-channel 1090 MHz multilateration reply processor in IHP SG13G2. It is one
 flat level with its own ring of 88 pads on a square die of 3,128 um, and runs its core at
-117.5 MHz from ``clk``. You receive it as a set of views of the routed, filled and sealed layout,
-listed with their sizes and SHA-256 sums in ``MANIFEST.txt`` beside them. The pins and registers
-are specified in *Koszalite-MLAT interface*, the processing in *Koszalite-MLAT specification*,
-and the board in *Koszalite-MLAT integration notes*.
+117.5 MHz from ``clk``. You receive it as a set of views of the routed, filled and sealed layout
+with the queue-overflow change, a metal-only ECO on spare cells that adds the sticky status bit
+``STATUS[11]``. The views are listed with their sizes and SHA-256 sums in ``MANIFEST.txt`` beside
+them. The pins and registers are specified in *Koszalite-MLAT interface* (the bit in its section
+"Queue-overflow status (revision with the ECO)"), the processing in *Koszalite-MLAT
+specification*, and the board in *Koszalite-MLAT integration notes*.
 
-The design is not signed off. Its sign-off run gives SIGNOFF OPEN, with every check passing but
-the mutant bar of the testbench (see `Known misses and weaknesses`_). Figures below that depend on
-the layout come from the frozen layout, run ``freeze``, and will be taken again on the layout that
-carries the queue-overflow change.
+**The chip is not signed off.** The whole sign-off of the base layout, run ``closure``, passed 27
+checks and gave SIGNOFF FAIL on two: the mutant bar of the testbench, which is missed by one
+mutant and now stands in ``signoff/pending``, and the record of figures, which was taken again
+from that layout. The whole sign-off of the released layout, run ``eco``, is pending. See `Known
+misses and weaknesses`_. Figures below come from run ``eco`` where they were measured on the
+released layout, and from run ``closure`` for the base layout that the ECO changes.
 
 Views
 -----
@@ -71,10 +75,10 @@ Making the views
 
 ``make handoff`` writes the views into ``build/handoff`` from the routed database in
 ``HANDOFF_FROM``, which is the ECO's layout folder unless you name another one. It empties the
-folder first, so that no view of an earlier layout is left over, and it took 42 s with three
-threads on the ``freeze`` layout::
+folder first, so that no view of an earlier layout is left over. On the ECO's layout of run
+``eco`` it took about 47 s with three threads, by the times of the files that it wrote::
 
-   make handoff HANDOFF_FROM=build/layout-freeze
+   make handoff
 
 Every step prints a ``handoff:`` line, and a step that cannot write its view stops the target.
 The last step checks that all 14 views are present and not empty, and only then writes
@@ -113,48 +117,64 @@ input and 5 pF on every output, and the 5% derates.
 Checks
 ------
 
-The sign-off run ``freeze`` judged the GDS and the DEF of the same layout. The GDS in the
-hand-off is that file, with the SHA-256 sum
-``80a6d6f3d903569664c06fad95eb4676c3183415568bf69186dc88c489d5c608``. The other views are written
-from the database that the DEF was written from, and were not judged by sign-off themselves.
+The GDS in the hand-off is the ECO's GDS, ``build/eco/6_final.gds`` of run ``eco``, with the
+SHA-256 sum ``7c2f258d5b840be69a6a4645e2d1462d34e4a1694e35d2e245081db2e3a9f1f3``. No sign-off
+check has judged it yet: its whole sign-off is pending. The whole sign-off of run ``closure``
+judged the GDS, DEF and netlist of the base layout, which the ECO changes by reconnecting 10 spare
+cells of the groups ``spare_68`` and ``spare_69`` with new metal, with 0 cells added, removed or
+moved. The ECO's own checks judged the changed layout. The other views are written from the ECO's
+routed database, from which its DEF was written, and were not judged by sign-off themselves.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Checks run on it or on its source
-     - Result in run ``freeze``
+     - Result on the base, run ``closure``
+     - Result on the released layout, run ``eco``
    * - GDS
      - sign-off ``drc`` (the kit's main rules and density, without its extra rules), ``lvs``, and
        the comparison of the GDS with the database
-     - clean, LVS compared 317,221 instances, 96,057 nets and 68 ports
+     - clean, LVS compared 317,263 instances, 96,121 nets and 68 ports
+     - whole sign-off pending
    * - DEF of the same layout
      - sign-off ``placement``, ``macros``, ``grid``, ``routing``, ``antenna``, ``ir``, ``slack``,
-       ``clocks``, ``electrical`` and ``parasitics``, on sign-off's own extraction
+       ``clocks``, ``electrical`` and ``parasitics``, on sign-off's own extraction; for the ECO
+       also its stage's router and antenna reports, its layout check (``make eco-check``) and
+       the timing of every path through a new net on its own extraction (``make eco-timing``)
      - every one passed
+     - whole sign-off pending; 0 router markers and no antenna violation after the stage, layout
+       check passed (0 checks failed), new paths +3.273 ns setup and +0.142 ns hold at worst
    * - Netlist of the same layout
      - sign-off ``equiv`` (against the synthesized netlist), ``rtl`` (against the RTL) and
        ``gatesim`` (the testbench on the final netlist), each with ``scan_en`` at 0, and the
        project's scan shift through all eight chains
-     - passed, with ``rtl`` proving 44,910 of 45,112 compare points and taking the other 202 over
+     - passed, with ``rtl`` proving all but 206 of 45,127 compare points and taking those over
        random cycles
+     - scan shift passed through all eight chains; sign-off's checks against the patched RTL:
+       whole sign-off pending
    * - Constraints
      - sign-off ``sdc``, ``constrained`` and ``exceptions`` on the project's constraints in every
        mode, from which the hand-off SDC are rendered
      - passed
+     - whole sign-off pending
    * - Timing models and SPEF
      - slack of ``func`` in each model session on the hand-off SPEF (no sign-off check)
+     -
      - see below
    * - LEF
      - none beyond the manifest
      -
+     -
    * - Every view
      - present and not empty (``make handoff``)
-     - passed
+     -
+     - passed, 14 views
 
-The model sessions report the ``func`` slack below. They differ from sign-off in the extraction
-(the hand-off's nominal extraction holds 816 pF of net capacitance, sign-off's typical one 764 pF)
-and in the inputs, which have no driving cell in these sessions.
+The model sessions on the ECO's layout report the ``func`` slack below. They differ from sign-off
+in the extraction (the hand-off's nominal extraction holds 814 pF of net capacitance, sign-off's
+typical one of the base layout 760 pF) and in the inputs, which have no driving cell in these
+sessions. The sign-off figures are those of the base layout; the released layout's are pending.
 
 .. list-table::
    :header-rows: 1
@@ -162,19 +182,19 @@ and in the inputs, which have no driving cell in these sessions.
    * - Corner
      - Setup WNS, hand-off session (ns)
      - Hold WNS, hand-off session (ns)
-     - Sign-off, run ``freeze`` (ns)
+     - Sign-off, run ``closure`` (ns)
    * - slow
-     - +1.188
-     - +0.240
-     - setup +1.536
+     - +1.548
+     - +0.234
+     - setup +1.850
    * - typ
-     - +3.726
-     - +0.143
+     - +3.302
+     - +0.146
      -
    * - fast
-     - +3.803
-     - +0.096
-     - hold +0.113
+     - +3.529
+     - +0.085
+     - hold +0.108
 
 Pads
 ----
@@ -231,11 +251,15 @@ gate, so the gated registers shift with the rest.
 Scan chains
 ~~~~~~~~~~~
 
-Every flop is a scan flop, 14,065 in all, on eight chains. Chain ``n`` runs from ``scan_in[n]`` to
-``scan_out[n]``. Shift 1,758 cycles to load or unload every chain. A lockup latch sits wherever a
-chain passes from one clock domain to another on the same edge. The lengths below were traced on
-the routed netlist of run ``freeze``, through which the project's scan shift check passed a
-walking and a pseudo-random stream on every chain.
+Every flop is on a scan chain, 14,071 in all, on eight chains. 14,070 are scan flops. The
+queue-overflow register that the ECO made from a spare flop is a plain flop behind a scan
+multiplexer that ``scan_en`` selects, and sits in chain 6 between ``rec_bits[108]`` and
+``rec_syndrome[11]`` of the garble resolver's back end, which made chain 6 grow from 1,758 to
+1,759 flops. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Shift 1,759 cycles to load
+or unload every chain. A lockup latch sits wherever a chain passes from one clock domain to
+another on the same edge. The lengths below were traced on the routed netlist of run ``eco``,
+through which the project's scan shift check passed a walking and a pseudo-random stream on every
+chain.
 
 .. list-table::
    :header-rows: 1
@@ -247,11 +271,15 @@ walking and a pseudo-random stream on every chain.
    * - 0
      - 1,759
      - 1,758
-     - the four ADC clocks (20 flops on their falling edge, 464 on the rising edge), then 1,275 on ``clk``
-   * - 1 to 6
-     - 1,758 each
-     - 1,758
+     - the four ADC clocks (20 flops on their falling edge, 468 on the rising edge), then 1,271 on ``clk``
+   * - 1 to 5
+     - 1,759 each
+     - 1,759
      - ``clk``
+   * - 6
+     - 1,759
+     - 1,759
+     - ``clk``, the queue-overflow register among them
    * - 7
      - 1,758
      - 1,758
@@ -289,6 +317,9 @@ ignored.
      - 0x04
      - [2] BIST done
 
+``STATUS[11]`` is the queue-overflow bit of the ECO and not part of the BIST. The BIST leaves it
+as it is, and no record is dropped while the BIST holds the datapath.
+
 The failure bits of ``BIST_RESULT`` name the SRAMs in this order from bit 0: channel 0 bank 0,
 channel 0 bank 1, and so on to channel 3 bank 1, then the record queue's low and high halves. As
 48-bit frames, most significant bit first, the start is the write ``0x30_00_00000001``, and the
@@ -298,27 +329,37 @@ memories passed if done is 1 and bits 9 to 0 are all 0.
 Known misses and weaknesses
 ---------------------------
 
-- The mutant bar of sign-off's testbench checks is missed by one mutant. 25 of 30 mutants are
-  caught (83%, the bar is 85%), and the five survivors change nothing that the ports can show.
-  This keeps the verdict at SIGNOFF OPEN.
-- The sticky queue-overflow status bit, which is to be added as a metal-only change on spare
-  cells, and the release checklist are not done. The views above are those of the frozen layout
-  until that change is made.
-- ``make signoff`` from a clean checkout rebuilt the identical layout, but its own sign-off step
-  was stopped for memory, while run ``freeze`` judged the same layout.
-- Sign-off's ``rtl`` check takes 202 of 45,112 compare points (the ADC capture registers) over
-  random cycles rather than proving them.
+- The chip is not signed off. The mutant bar of sign-off's testbench checks is missed by one
+  mutant, for the base and for the ECO: 25 of 30 mutants are caught (83%, the bar is 85%). The
+  five survivors change nothing that the ports can show, and neither the design nor the draw may
+  be changed to remove one. The miss stands in ``signoff/pending`` for both configurations, so the
+  ECO's run with the release bars, which allow nothing open, cannot give SIGNOFF PASS.
+- The whole sign-off of the released layout, run ``eco``, is pending: DRC, LVS, antenna and IR
+  drop of its GDS and DEF, the timing of the paths through the base nets that the ECO tapped,
+  equivalence with the patched RTL and the check that only spare cells and metal changed. The
+  figures above for those checks are those of the base layout, run ``closure``.
+- The static drop with the resolver and its buffer reads busy all the time, at 1.25 times that
+  case's 133.5 mW, is 1.78% on VDD and 2.00% on VSS against 2% (run ``ir-full-duty``, on the base
+  layout). It passes with no margin on VSS. Wider core straps and core ring would give margin;
+  they were not made.
+- The kit's extra DRC rules were not run (``decks.extra_rules = false``), as the kit's release run
+  leaves them out above 10,000 cells.
+- ``make signoff`` has not been run from a clean checkout with the ECO. A clean clone of run
+  ``freeze`` rebuilt the identical layout, but its own sign-off step was stopped for memory.
+- Sign-off's ``rtl`` check takes 206 of 45,127 compare points (the ADC capture registers) over
+  random cycles rather than proving them (run ``closure``).
 - ``equiv``, ``rtl`` and ``gatesim`` hold ``scan_en`` at 0. The scan path is checked only by the
   project's scan shift simulation, which runs without timing.
-- The dense-garble workload cannot keep the resolver busy all the time, because each channel holds
-  one job entry, so the power and IR figures are those of a resolver that rests between jobs.
+- The dense-garble workload keeps each front end of the resolver busy about 2% of the time, so
+  sign-off's power and IR figures are those of a resolver that rests between jobs. The bound above
+  covers a resolver that never rests.
 - An overlapping pulse that covers only part of a chip of the first bit can still mislead the
-  length decision.
-- A PPS that is already high when a channel leaves its capture reset is flagged at the channel's
-  second sample, which no run checks.
+  length decision (DR-20).
 - The timing models leave out path exceptions given with ``-through`` or ``-to``, and come from
   an extraction that differs from sign-off's (see `Checks`_). Use them for the ports, and the
   netlist with the SPEF and SDC for full timing.
+- The hand-off SPEF is the project's own extraction with the kit's OpenRCX rules, whose single
+  nominal model gives the slow and fast files by scaling (see `Parasitics`_).
 - The LEF obstructs every layer over the pads as well as the core, and gives each port on Metal5
   only, although the bond pad is open on TopMetal2.
 - The board drivers and loads in the constraints (a 4 mA pad on each input, 5 pF on each output)

@@ -20,6 +20,7 @@ check on ``6_final.v``):
    check_layout: PASS spare groups: 76 whole groups of 8 cells, 14070 flops, farthest 183 um
    check_layout: PASS spare reserve: with spare_68 for u_core.u_reg_file, spare_69 for u_core.u_record_queue used, farthest 183 um
    check_layout: PASS decap coverage: decap 2.296 mm2 (96.3% of filler area), plain fill 0.089 mm2
+   PASS scan chain trace: 8 chains hold all 14070 scan flops
    PASS scan shift: 8 chains
    PASS reset: every control output known for 400 cycles after reset
 

@@ -25,3 +25,11 @@ freeze,check,base,2026-12-20,unrecorded,3b2857d,build/layout/6_final.def,e7cfca0
 freeze,signoff,base,2026-12-20,unrecorded,3b2857d,build/layout/6_final.def,e7cfca03590a982b5f5ad2308e3bbfc78e1576f310b76402bedf484d34f44457,SIGNOFF FAIL on drc; a clean clone rebuilt the same DEF dates aside
 freeze,fill,base,2026-12-20,unrecorded,52a59c1,build/layout/6_final.gds,unrecorded,GDS written again with the Metal1 fill on the grid; DEF unchanged
 freeze,signoff,base,2026-12-20,unrecorded,52a59c1,build/layout/6_final.def,e7cfca03590a982b5f5ad2308e3bbfc78e1576f310b76402bedf484d34f44457,SIGNOFF OPEN on mutants
+closure,route,base,2026-12-20,2026-12-20T18:57:55Z,7c3909e-dirty,build/layout/6_final.def,11f4830ab61cffddb6b266fc28309e05593e22a939b40ed4542ddd1efa880674,rebuilt base after the output hold and the PPS fix (RTL 26141fe); DEF written 17:23 UTC and recorded later
+eco,eco-route,eco,2026-12-20,2026-12-20T18:57:56Z,7c3909e-dirty,build/eco/6_final.def,bd852b2c660225c7820a18d6a24608ecad3746efa734bd2a6bb701d1f5b80f79,"queue-overflow ECO on the closure base: 10 spare cells, 0 cells added, removed or moved; DEF written 18:24 UTC and recorded later"
+closure,signoff,base,2026-12-20,2026-12-20T18:57:56Z,7c3909e-dirty,build/layout/6_final.def,11f4830ab61cffddb6b266fc28309e05593e22a939b40ed4542ddd1efa880674,"SIGNOFF FAIL: mutants (listed), record (renewed); build/signoff-closure2 from a clone at d874303, ended 18:27 UTC"
+layout-review,check,base,2026-12-20,2026-12-20T18:57:56Z,7c3909e-dirty,build/layout/6_final.def,11f4830ab61cffddb6b266fc28309e05593e22a939b40ed4542ddd1efa880674,"make layout-review on the closure layout with build/signoff-closure2, ended 18:29 UTC"
+ir-full-duty,check,base,2026-12-20,2026-12-20T18:57:57Z,7c3909e-dirty,build/layout/6_final.def,11f4830ab61cffddb6b266fc28309e05593e22a939b40ed4542ddd1efa880674,"make ir-bound on the closure layout: VDD 1.78%, VSS 2.00% at 1.25 times, limit 2%; ended 18:32 UTC"
+closure,signoff-partial,base,2026-12-20,2026-12-20T18:57:57Z,7c3909e-dirty,build/layout/6_final.def,11f4830ab61cffddb6b266fc28309e05593e22a939b40ed4542ddd1efa880674,"figures recorded again with --only parasitics,slack,exceptions,record --record (build/signoff-record), ended 18:39 UTC"
+eco,check,eco,2026-12-20,2026-12-20T18:57:57Z,7c3909e-dirty,build/eco/6_final.def,bd852b2c660225c7820a18d6a24608ecad3746efa734bd2a6bb701d1f5b80f79,"make eco-check eco-dft: layout check 0 failed, scan shift 8 chains; ended 18:39 UTC"
+eco,extraction,eco,2026-12-20,2026-12-20T18:57:58Z,7c3909e-dirty,build/eco/6_final.def,bd852b2c660225c7820a18d6a24608ecad3746efa734bd2a6bb701d1f5b80f79,make eco-timing: OpenRCX extraction of 95451 nets and timing of the new paths; ended 18:42 UTC; whole sign-off pending
