@@ -145,9 +145,9 @@ lock,design,bench,coverage,mutants``. Gate-level simulation was not run with the
    * - ``eco-bench-bad``
      - ``BENCH FAIL`` with 8 errors, one for each read that expects bit 11 set
 
-The mutant draw and its nine survivors are those of the base design's own function run, and none
-of them lies in the logic of the new bit. The overall bar is therefore missed by the base bench,
-not by the ECO.
+The mutant draws and their survivors (five overall, four in control logic) are those of the base
+design's own function run, and none of them lies in the logic of the new bit. No input can reach
+any of the five, so the overall bar stays missed for the base and for the ECO alike.
 
 Layout
 ------
@@ -166,7 +166,8 @@ picks the reserved groups and the place in a scan chain, and ``flow/eco.tcl`` ma
      - Cells
      - Function
    * - record queue
-     - ``nand2``, ``inv`` (or ``nor2``, ``inv``, by the base's polarity)
+     - ``nand2``, with an ``inv`` for an input of the other polarity (or ``nor2``, ``inv``), by
+       the base's polarity
      - dropped record, the offered record (``state == OFFER`` outside a datapath reset) and the
        queue's write enable low
    * - register file
