@@ -141,10 +141,10 @@ minimum RC), with 5% OCV, on the routed and extracted layout.
    T49, RTL match of the final netlist, "proof, and at least 20,000 random cycles where it is incomplete", verification, 2026-12-20, closure, listed, "206 of 45,127 compare points (the ADC capture registers) rest on 64 random runs of 20,000 cycles, not on proof"
    T50, Each reset alone in mid-traffic and an access in the first cycle after it, every run passes, verification, 2026-12-20, closure, closed, bench 20 of 20
    T51, Memory BIST at speed over SPI, "every run passes, bist mode timed", verification, 2026-12-20, closure, closed, "bench bist run passes, bist mode met at every corner"
-   T52, Sticky queue-overflow status bit, "ECO on spare cells and metal only", design, 2026-12-20, eco, open, "10 spare cells of spare_68 and spare_69 reconnected, 0 cells added, removed or moved, STATUS[11] in scan chain 6; whole sign-off pending (frozen and equiv checks)"
-   T53, The ECO's GDS, passes every line above, physical design, 2026-12-20, eco, open, "whole sign-off pending; new paths +3.273 ns setup and +0.142 ns hold, ECO layout check and scan shift pass"
-   T54, Release checklist, "every line with owner, date, run and state; extraction and antenna newer than the last routing edit", design, 2026-12-20, eco, open, "every line has its owner, date, run and state; the ECO layout's antenna run is its whole sign-off, pending"
-   T55, "Hand-off of the final GDS, netlist and checklist", complete, physical design, 2026-12-20, eco, open, "14 views built from build/eco by make handoff; whole sign-off pending"
+   T52, Sticky queue-overflow status bit, "ECO on spare cells and metal only", design, 2026-12-20, eco, closed, "10 spare cells of spare_68 and spare_69 reconnected, 0 cells added, removed, resized or moved, STATUS[11] in scan chain 6; frozen 11 of 11 and equiv 6 of 6 in the whole sign-off"
+   T53, The ECO's GDS, passes every line above, physical design, 2026-12-20, eco, listed, "whole sign-off SIGNOFF OPEN: 29 checks pass, the mutant bar (25 of 30 against 26) stands in signoff/pending; new paths +3.273 ns setup and +0.142 ns hold"
+   T54, Release checklist, "every line with owner, date, run and state; extraction and antenna newer than the last routing edit", design, 2026-12-20, eco, closed, "every line has its owner, date, run and state; the ECO's whole sign-off (extraction and antenna) follows its route in the run record; make checklist passes"
+   T55, "Hand-off of the final GDS, netlist and checklist", complete, physical design, 2026-12-20, eco, closed, "14 views built from build/eco by make handoff, manifest passes; the chip is not signed off (T53)"
 
 Sign-off checks
 ---------------
@@ -238,9 +238,9 @@ Release work
    R1, Closure rebuild of the base layout, "routed, then signed off again with extraction and antenna after its route", physical design, 2026-12-20, closure, closed, "routed with 0 router markers; whole sign-off after the route passed 27 checks, parasitics and antenna among them, and failed mutants (listed, T47) and record (renewed, S-record)"
    R2, "Output hold in ``CONTROL``, set by ``rst_n``", every run passes with the hold, design, 2026-12-20, closure, closed, "bench 12 of 12 runs, 20 of 20 items, with the hold"
    R3, "ECO patch in eco/, RTL and bench", applied to a copy by make, design, 2026-12-20, eco, closed, "make eco-src patches a copy in build/eco/src; the bench passes 20 of 20 items on it, and the patched bench fails on the base RTL as it must"
-   R4, ECO layout stage on the signed-off database, spare cells and new metal only, physical design, 2026-12-20, eco, open, "10 spare cells reconnected, 0 cells added, removed or moved, 0 router markers; the base is closure, whose sign-off fails only on mutants (listed) and record (renewed); whole sign-off pending"
-   R5, "ECO sign-off configuration, with the same limits, [frozen] and its own targets", SIGNOFF PASS on the ECO's GDS, physical design, 2026-12-20, eco, open, "whole sign-off pending; the mutant row in signoff/pending keeps it from SIGNOFF PASS with the release bars"
-   R6, Extraction and antenna of the ECO layout, newer than its last routing edit, physical design, 2026-12-20, eco, open, "make eco-timing extracted the ECO layout after its route; antenna: whole sign-off pending"
+   R4, ECO layout stage on the signed-off database, spare cells and new metal only, physical design, 2026-12-20, eco, closed, "10 spare cells reconnected, 0 cells added, removed or moved, 0 router markers, 31 nets rerouted; the base is closure, whose sign-off is open only on the mutant bar (listed)"
+   R5, "ECO sign-off configuration, with the same limits, [frozen] and its own targets", SIGNOFF PASS on the ECO's GDS, physical design, 2026-12-20, eco, listed, "SIGNOFF OPEN with 29 checks passed and goals 6 of 6; the mutant row in signoff/pending keeps it from SIGNOFF PASS with the release bars"
+   R6, Extraction and antenna of the ECO layout, newer than its last routing edit, physical design, 2026-12-20, eco, closed, "the ECO's whole sign-off (parasitics, antenna) ran after its route, as the run record shows"
    R7, "make signoff from a clean checkout, ECO included", the same result as the run it repeats, physical design, 2026-12-20, freeze, open, "the clean clone rebuilt the same layout, but its own sign-off step was stopped for memory; not run again with the ECO"
    R8, "Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC", built by make, physical design, 2026-12-20, eco, closed, "14 views written from build/eco by make handoff, each present and not empty"
    R9, Release 1.0, every line closed or listed, design, 2026-12-20, eco, open, "whole sign-off pending, and open lines remain"

@@ -146,6 +146,15 @@ are held to them.
      - none
      - 0 router markers; deck clean
      - 1.647 mm2, 53.2% (core 2,454 um)
+   * - ``eco``
+     - 2f32097
+     - queue-overflow ECO on the closure base, GDS, whole ECO sign-off: OPEN (mutants)
+     - +1.820
+     - 0
+     - +0.108
+     - none
+     - 0 router markers; deck clean
+     - 1.647 mm2, 53.2%, 0 cells added or moved
 
 .. list-table:: Verification runs
    :header-rows: 1
