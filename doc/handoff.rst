@@ -13,7 +13,8 @@ specification*, and the board in *Koszalite-MLAT integration notes*.
 **The chip is not signed off.** The whole sign-off of the base layout, run ``closure``, passed 27
 checks and gave SIGNOFF FAIL on two: the mutant bar of the testbench, which is missed by one
 mutant and now stands in ``signoff/pending``, and the record of figures, which was taken again
-from that layout. The whole sign-off of the released layout, run ``eco``, is pending. See `Known
+from that layout. The whole sign-off of the released layout, run ``eco``, passed 29 checks, the
+``[frozen]`` comparison with the base among them, and gives SIGNOFF OPEN on the same mutant bar. See `Known
 misses and weaknesses`_. Figures below come from run ``eco`` where they were measured on the
 released layout, and from run ``closure`` for the base layout that the ECO changes.
 
@@ -118,8 +119,8 @@ Checks
 ------
 
 The GDS in the hand-off is the ECO's GDS, ``build/eco/6_final.gds`` of run ``eco``, with the
-SHA-256 sum ``7c2f258d5b840be69a6a4645e2d1462d34e4a1694e35d2e245081db2e3a9f1f3``. No sign-off
-check has judged it yet: its whole sign-off is pending. The whole sign-off of run ``closure``
+SHA-256 sum ``7c2f258d5b840be69a6a4645e2d1462d34e4a1694e35d2e245081db2e3a9f1f3``, which the
+ECO's whole sign-off (run ``eco``) read and judged. The whole sign-off of run ``closure``
 judged the GDS, DEF and netlist of the base layout, which the ECO changes by reconnecting 10 spare
 cells of the groups ``spare_68`` and ``spare_69`` with new metal, with 0 cells added, removed or
 moved. The ECO's own checks judged the changed layout. The other views are written from the ECO's
@@ -136,28 +137,30 @@ routed database, from which its DEF was written, and were not judged by sign-off
      - sign-off ``drc`` (the kit's main rules and density, without its extra rules), ``lvs``, and
        the comparison of the GDS with the database
      - clean, LVS compared 317,263 instances, 96,121 nets and 68 ports
-     - whole sign-off pending
+     - clean, LVS compared 317,263 instances, 96,121 nets and 68 ports
    * - DEF of the same layout
      - sign-off ``placement``, ``macros``, ``grid``, ``routing``, ``antenna``, ``ir``, ``slack``,
        ``clocks``, ``electrical`` and ``parasitics``, on sign-off's own extraction; for the ECO
        also its stage's router and antenna reports, its layout check (``make eco-check``) and
        the timing of every path through a new net on its own extraction (``make eco-timing``)
      - every one passed
-     - whole sign-off pending; 0 router markers and no antenna violation after the stage, layout
-       check passed (0 checks failed), new paths +3.273 ns setup and +0.142 ns hold at worst
+     - every one passed (setup +1.820 ns, hold +0.108 ns at worst); 0 router markers and no
+       antenna violation after the stage, layout check passed (0 checks failed), new paths
+       +3.273 ns setup and +0.142 ns hold at worst
    * - Netlist of the same layout
      - sign-off ``equiv`` (against the synthesized netlist), ``rtl`` (against the RTL) and
        ``gatesim`` (the testbench on the final netlist), each with ``scan_en`` at 0, and the
        project's scan shift through all eight chains
      - passed, with ``rtl`` proving all but 206 of 45,127 compare points and taking those over
        random cycles
-     - scan shift passed through all eight chains; sign-off's checks against the patched RTL:
-       whole sign-off pending
+     - scan shift passed through all eight chains; ``equiv``, ``rtl`` and ``gatesim`` against the
+       patched RTL and bench passed, and ``frozen`` found 0 cells added, removed, resized or
+       moved
    * - Constraints
      - sign-off ``sdc``, ``constrained`` and ``exceptions`` on the project's constraints in every
        mode, from which the hand-off SDC are rendered
      - passed
-     - whole sign-off pending
+     - passed
    * - Timing models and SPEF
      - slack of ``func`` in each model session on the hand-off SPEF (no sign-off check)
      -
@@ -174,7 +177,8 @@ routed database, from which its DEF was written, and were not judged by sign-off
 The model sessions on the ECO's layout report the ``func`` slack below. They differ from sign-off
 in the extraction (the hand-off's nominal extraction holds 814 pF of net capacitance, sign-off's
 typical one of the base layout 760 pF) and in the inputs, which have no driving cell in these
-sessions. The sign-off figures are those of the base layout; the released layout's are pending.
+sessions. Sign-off's own figures for the released layout are +1.820 ns setup at the slow corner
+and +0.108 ns hold at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -334,10 +338,6 @@ Known misses and weaknesses
   five survivors change nothing that the ports can show, and neither the design nor the draw may
   be changed to remove one. The miss stands in ``signoff/pending`` for both configurations, so the
   ECO's run with the release bars, which allow nothing open, cannot give SIGNOFF PASS.
-- The whole sign-off of the released layout, run ``eco``, is pending: DRC, LVS, antenna and IR
-  drop of its GDS and DEF, the timing of the paths through the base nets that the ECO tapped,
-  equivalence with the patched RTL and the check that only spare cells and metal changed. The
-  figures above for those checks are those of the base layout, run ``closure``.
 - The static drop with the resolver and its buffer reads busy all the time, at 1.25 times that
   case's 133.5 mW, is 1.78% on VDD and 2.00% on VSS against 2% (run ``ir-full-duty``, on the base
   layout). It passes with no margin on VSS. Wider core straps and core ring would give margin;
