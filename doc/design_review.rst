@@ -194,10 +194,10 @@ that led to the output hold and to the IR bound, and RV-1 to RV-3 were found in 
      - An output hold in ``CONTROL[1]``. While it is set the port starts no new record, the queue keeps accepting, and the full rule applies.
      - ``queue`` (the held queue filled past full with short and long records from all four channels; a long record dropped at 509 words and a short one after it accepted; every accepted record checked in order; ``RECORDS``).
    * - R-2
-     - The IR judgement used the bench workload, in which each resolver front end is busy about 11% of the time. The requirements' workload keeps the resolver busy all the time, so the drop at its power was never bounded.
+     - The IR judgement used the bench workload, in which each resolver front end can be busy at most about 11% of the time (1.8 to 2.4% measured). The requirements' workload keeps the resolver busy all the time, so the drop at its power was never bounded.
      - high
-     - The project bounds the drop with every front end and the back end switching at their busy activity all the time, at 1.25 times that power, against 2%.
-     - The IR bound record in ``runs/``; sign-off ``ir`` on the workload's own activity.
+     - The project bounds the drop with every front end, its sample buffer's reads and the back end switching at their activity inside jobs all the time, at 1.25 times that power, against 2%.
+     - ``make ir-bound`` (``runs/ir-full-duty.rst``: VDD 1.78%, VSS 2.00% at 1.25 times 133.5 mW, no margin); sign-off ``ir`` on the workload's own activity.
    * - RV-1
      - The ECO's flop was left off the scan chains. A stuck-at-0 on its set input escapes production test, because the bit is set only by filling the queue (128 long records) and scan can neither load nor unload it, so about ten gates of its logic go untested.
      - medium
