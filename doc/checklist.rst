@@ -241,9 +241,9 @@ Release work
    R4, ECO layout stage on the signed-off database, spare cells and new metal only, physical design, 2026-12-20, eco, closed, "10 spare cells reconnected, 0 cells added, removed or moved, 0 router markers, 31 nets rerouted; the base is closure, whose sign-off is open only on the mutant bar (listed)"
    R5, "ECO sign-off configuration, with the same limits, [frozen] and its own targets", SIGNOFF PASS on the ECO's GDS, physical design, 2026-12-20, eco, listed, "SIGNOFF OPEN with 29 checks passed and goals 6 of 6; the mutant row in signoff/pending keeps it from SIGNOFF PASS with the release bars"
    R6, Extraction and antenna of the ECO layout, newer than its last routing edit, physical design, 2026-12-20, eco, closed, "the ECO's whole sign-off (parasitics, antenna) ran after its route, as the run record shows"
-   R7, "make signoff from a clean checkout, ECO included", the same result as the run it repeats, physical design, 2026-12-20, freeze, open, "the clean clone rebuilt the same layout, but its own sign-off step was stopped for memory; not run again with the ECO"
+   R7, "make signoff from a clean checkout, ECO included", the same result as the run it repeats, physical design, 2026-12-20, release, closed, "the clean clone rebuilt the base and ECO DEFs with the same SHA-256 as runs closure and eco; base SIGNOFF OPEN, ECO with the release bars SIGNOFF FAIL on the mutant bar alone; project checks, hand-off and checklist pass"
    R8, "Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC", built by make, physical design, 2026-12-20, eco, closed, "14 views written from build/eco by make handoff, each present and not empty"
-   R9, Release 1.0, every line closed or listed, design, 2026-12-20, eco, open, "whole sign-off pending, and open lines remain"
+   R9, Release 1.0, every line closed or listed, design, 2026-12-20, release, listed, "released from the ECO's routed database, not signed off: the mutant bar (25 of 30 against 26) stands in signoff/pending, so the release run gives SIGNOFF FAIL"
    R10, Resolver duty in the dense-garble workload, the resolver busy all the time, design, 2026-12-20, ir-full-duty, listed, "each front end is busy 1.8% to 2.4% of the workload and the back end 0.7%, so the workload's power is below a resolver that never rests (P24 bounds it)"
    R11, Length decision of an overlapped reply, no wrong length, design, 2026-12-20, freeze, listed, "an overlapping pulse that covers only part of a chip of the first bit can still mislead the length decision (DR-20)"
    R12, PPS already high when a channel leaves a capture reset, a run that checks it, verification, 2026-12-20, closure, closed, "the bench's pps run passes (12 of 12 runs), with the armed PPS edge detector of commit 26141fe"

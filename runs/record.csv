@@ -34,3 +34,5 @@ closure,signoff-partial,base,2026-12-20,2026-12-20T18:57:57Z,7c3909e-dirty,build
 eco,check,eco,2026-12-20,2026-12-20T18:57:57Z,7c3909e-dirty,build/eco/6_final.def,bd852b2c660225c7820a18d6a24608ecad3746efa734bd2a6bb701d1f5b80f79,"make eco-check eco-dft: layout check 0 failed, scan shift 8 chains; ended 18:39 UTC"
 eco,extraction,eco,2026-12-20,2026-12-20T18:57:58Z,7c3909e-dirty,build/eco/6_final.def,bd852b2c660225c7820a18d6a24608ecad3746efa734bd2a6bb701d1f5b80f79,make eco-timing: OpenRCX extraction of 95451 nets and timing of the new paths; ended 18:42 UTC; whole sign-off pending
 eco,signoff,eco,2026-12-20,2026-12-20T19:52:14Z,5c7ed8c-dirty,build/eco/6_final.def,bd852b2c660225c7820a18d6a24608ecad3746efa734bd2a6bb701d1f5b80f79,"SIGNOFF OPEN (mutants listed), 29 passed; build/signoff-eco2, ended 19:51 UTC"
+release,signoff,base,2026-12-20,2026-12-20T21:47:40Z,6fdab4b,/var/cache/mlat/release/build/layout/6_final.def,11f4830ab61cffddb6b266fc28309e05593e22a939b40ed4542ddd1efa880674,"make signoff on a clean clone: base SIGNOFF OPEN (mutants listed), 28 passed; ended 20:40 UTC"
+release,signoff,eco,2026-12-20,2026-12-20T21:47:40Z,6fdab4b-dirty,/var/cache/mlat/release/build/eco/6_final.def,bd852b2c660225c7820a18d6a24608ecad3746efa734bd2a6bb701d1f5b80f79,"make signoff on a clean clone: ECO with release bars SIGNOFF FAIL (mutants), 29 passed; ended 21:45 UTC"

@@ -155,6 +155,15 @@ are held to them.
      - none
      - 0 router markers; deck clean
      - 1.647 mm2, 53.2%, 0 cells added or moved
+   * - ``release``
+     - 2f32097, 6e7035f
+     - ``make signoff`` on a clean clone: base OPEN (mutants), ECO with the release bars FAIL (mutants)
+     - +1.850, +1.820
+     - 0
+     - +0.108
+     - none
+     - 0 router markers; deck clean
+     - the layouts of ``closure`` and ``eco``
 
 .. list-table:: Verification runs
    :header-rows: 1
