@@ -487,7 +487,96 @@ SRAMs' supply pins are Metal4 bars across the macro. On flat strips they run nor
 crossed by horizontal Metal5 straps. On upright strips they run east to west, parallel to Metal5,
 so those macros get a grid of their own in which vertical TopMetal1 straps reach the bars by stacked
 vias. The grid is fed only from the 6 VDD and 6 VSS pads. Static IR drop is limited to 2% per rail
-at 1.25 times the power of the dense-garble workload, which is 1.6% at the workload's own power.
+at 1.25 times the power of the dense-garble workload with the resolver continuously busy.
+
+Power grid
+~~~~~~~~~~
+
+The grid is sized for the bound at full resolver duty. With every front end, its sample buffer's
+reads and the back end busy all the time, the core takes 133.5 mW at the typical corner
+(``runs/ir-full-duty.rst``), so 1.25 times that power draws 139 mA through each rail. Six pads
+carry each rail, two on each of the west, south and east sides. None stands on the north side, so
+the current of the north-east quarter crosses the whole core. A pad carries 23 mA on average.
+
+The budget is 2% of 1.2 V, which is 24 mV. A tenth of it is held for what the static solve leaves
+out, the pads' own current and the slow and fast corners, so the solved drop at 1.25 times the
+full-duty power must stay within 1.8% (21.6 mV) on each rail. ``make ir-bound`` judges that
+figure.
+
+The kit gives these sheet resistances and DC current limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Resistance
+     - Current limit
+   * - Metal5, 0.45 um
+     - 0.103 ohm per square
+     - 2 mA per um
+   * - TopMetal1, 2 um
+     - 0.021 ohm per square
+     - 15 mA per um
+   * - TopMetal2, 3 um
+     - 0.0145 ohm per square
+     - 16 mA per um
+   * - TopVia1
+     - 4 ohm per cut
+     - 1.4 mA per cut
+   * - TopVia2
+     - 2.2 ohm per cut
+     - 10 mA per cut
+
+A feed that carries one pad's 23 mA needs 1.5 um of TopMetal1 or TopMetal2, 12 um of Metal5, 17
+TopVia1 cuts or 3 TopVia2 cuts, so current density does not size the grid and the drop does.
+Straps of width w at pitch p for each net act as a sheet of resistance R x p / w along their
+direction. With 2.2 um straps at 75.6 um on both top layers, the first grid had 0.72 ohm per
+square on TopMetal1 and 0.50 on TopMetal2 and solved to 24.0 mV on VSS at the bound. Halving the
+top layers' resistance took that to 16.6 mV, so about 15 mV of it lay in the straps and ring and 9
+mV in the feeds, vias and rails. For a real margin the mesh's share must fall to about 3 mV, which
+asks for a fifth of its resistance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - First grid
+     - Grid
+     - Reason
+   * - TopMetal1 straps (vertical)
+     - 2.2 um at 75.6 um, 0.72 ohm per square
+     - 10 um at 75.6 um, 0.16 ohm per square
+     - TopMetal1 has no wide-metal spacing rule below the 30 um slit width
+   * - TopMetal2 straps (horizontal)
+     - 2.2 um at 75.6 um, 0.50 ohm per square
+     - 4.8 um at 37.8 um, 0.11 ohm per square
+     - TopMetal2 wider than 5 um needs 5 um of spacing along runs over 50 um, so the pitch is halved instead
+   * - ring, TopMetal1 west and east, TopMetal2 south and north
+     - 4 um, 2 um apart
+     - 4.8 um, 2 um apart
+     - 17 um lie between the core and the pads, and the ring with its 2 um offset takes 13.6 um
+   * - VSS feeds
+     - Metal5, via stacks to the ring
+     - Metal5 and a top-metal feed
+     - see below
+   * - rail stacks to TopMetal1
+     - 5 via columns
+     - 5 via columns
+     - the stacks carry microamperes, so they keep the narrow strap's track blockage
+
+The ring adds about as much conductance as two straps, so it matters only where a feed meets it. A
+VDD pad reaches the outer ring by its own TopMetal2 port. A VSS pad has no TopMetal2 port, and its
+feed left on Metal5, which has seven times TopMetal2's resistance, and climbed to the inner ring by
+TopVia1 and TopVia2 arrays between the straps. That cost VSS 2 to 3 mV more than VDD. Each VSS
+pad now also feeds the ring on a top metal: on the south and north sides TopMetal1 leaves the pad's
+own TopMetal1 bus and passes under the VDD ring, and on the west and east sides TopMetal2 passes
+over the VDD ring and joins the bus and the ring by TopVia2 arrays.
+
+The rail stacks stand only under the TopMetal1 straps, whose number is unchanged, and keep the five
+via columns of a 2.2 um strap, so the wider straps block no more Metal2 to Metal5 tracks than the
+first grid. TopMetal2 reaches the signal layers nowhere. Capping the stacks costs 0.6 mV at the
+bound, against stacks across the whole strap. ``runs/power-grid.rst`` has the trials and the
+solved drop.
 
 Every flop is a scan flop, on 8 chains of balanced length ordered by clock domain, and no chain ends
 on a synchronizer's first stage. The scan ports are declared in the RTL. Clock gates are

@@ -55,6 +55,21 @@ export MACRO_PLACE_HALO = 20
 export CHANNEL_MAX_WIDTH = 150
 export CHANNEL_DENSITY = 40
 
+# Power grid, derived in the specification's power section. The ring takes
+# TopMetal1 on the west and east sides and TopMetal2 on the south and north.
+# TopMetal2 shapes stay below 5 um, past which the kit asks 5 um of spacing
+# along runs over 50 um. Straps are given as width, pitch and offset in um.
+export PDN_RING_WIDTH ?= 4.8
+export PDN_RING_SPACING ?= 2.0
+export PDN_RING_OFFSET ?= 2.0
+export PDN_TM1_STRAPS ?= 10.0 75.6 13.6
+export PDN_TM2_STRAPS ?= 4.8 37.8 13.6
+# Rail-to-TopMetal1 stacks keep the five via columns of a 2.2 um strap, so
+# the wider straps block no more Metal2 to Metal5 tracks (0 spans the strap)
+export PDN_STACK_COLUMNS ?= 5
+# VSS feeds on TopMetal1 or TopMetal2 beside their Metal5 straps
+export PDN_VSS_TOP_FEED ?= 1
+
 # Routing
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5

@@ -7,9 +7,12 @@ IR_DEF = $(IR_LAYOUT)/6_final.def
 IR_NETLIST = $(IR_LAYOUT)/6_final.v
 IR_THREADS ?= 3
 IR_SUPPLY = 1.2
-IR_LIMIT_PCT = 2.0
+# The specification's 2% less a tenth held for the pads' own current and the
+# corners other than typical
+IR_LIMIT_PCT = 1.8
 IR_SCALE = 1.25
 IR_LAYER_SCALE ?=
+IR_REGRID ?= 0
 IR_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
@@ -33,7 +36,7 @@ $(IR_DIR)/activity.tsv $(IR_DIR)/activity.txt &: $(IR_DIR)/counts.txt flow/ir_bo
 
 # Power and the static drop on VDD and VSS at full resolver duty
 IR_SOLVE = IR_DIR=$(1) IR_DEF=$(IR_DEF) IR_ACTIVITY=$(IR_DIR)/activity.tsv IR_CELLS=$(IR_DIR)/unit_cells.tsv \
-  IR_LIBS="$(IR_LIBS)" IR_SUPPLY=$(IR_SUPPLY) IR_SOURCES=$(2) IR_LAYER_SCALE="$(IR_LAYER_SCALE)" \
+  IR_LIBS="$(IR_LIBS)" IR_SUPPLY=$(IR_SUPPLY) IR_SOURCES=$(2) IR_LAYER_SCALE="$(IR_LAYER_SCALE)" IR_REGRID=$(IR_REGRID) \
   openroad -threads $(IR_THREADS) -no_splash -no_init -exit flow/ir_bound.tcl > $(1)/solve.log 2>&1
 
 $(IR_DIR)/power.txt: $(IR_DIR)/activity.tsv $(IR_DEF) flow/ir_bound.tcl
@@ -45,7 +48,8 @@ $(IR_DIR)/power.txt: $(IR_DIR)/activity.tsv $(IR_DEF) flow/ir_bound.tcl
 # that a failed bound fails again.
 IR_REPORT = python3 flow/ir_bound.py report --power $(1)/power.txt --activity $(IR_DIR)/activity.txt \
   --log $(1)/solve.log --voltages $(1) --layout $(IR_LAYOUT) --supply $(IR_SUPPLY) \
-  --limit-pct $(IR_LIMIT_PCT) --scale $(IR_SCALE) --out $(1)/ir_bound.txt --png $(1)/ir_bound.png
+  --limit-pct $(IR_LIMIT_PCT) --scale $(IR_SCALE) --out $(1)/ir_bound.txt --png $(1)/ir_bound.png \
+  --shapes $(1)/grid_shapes.tsv --tech-lef $(TECH_LEF)
 
 ir-bound: $(IR_DIR)/power.txt
 	$(call IR_REPORT,$(IR_DIR))
@@ -64,4 +68,20 @@ ir-bound-bad: $(IR_DIR)/power.txt
 	cp $(IR_DIR)/power.txt $(IR_DIR)/solve.log $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/no_result/
 	! $(call IR_REPORT,$(IR_DIR)/no_result) > $(IR_DIR)/no_result/report.txt
 	grep 'FAIL ir-bound: cannot read .*VSS.voltage.csv' $(IR_DIR)/no_result/report.txt
-	@echo "PASS ir-bound-bad: both bad inputs were rejected"
+	@echo "ir-bound-bad: current limits a hundred times lower must fail"
+	@rm -rf $(IR_DIR)/low_limits && mkdir -p $(IR_DIR)/low_limits
+	! $(subst --tech-lef $(TECH_LEF),--tech-lef tests/cases/ir_bound_low_limits.lef,$(call IR_REPORT,$(IR_DIR))) \
+	  --out $(IR_DIR)/low_limits/ir_bound.txt --png $(IR_DIR)/low_limits/ir_bound.png > $(IR_DIR)/low_limits/report.txt
+	grep 'FAIL ir-bound: .*TopMetal.* above its current limit' $(IR_DIR)/low_limits/report.txt
+	@echo "PASS ir-bound-bad: all three bad inputs were rejected"
+
+# Try a grid design on a routed layout before rebuilding it: the grid is
+# built again from the PDN_* settings given on the command line, and solved
+# with the activity that make ir-bound wrote for that layout
+IR_TRIAL ?= trial
+.PHONY: ir-grid-trial
+ir-grid-trial: IR_REGRID = 1
+ir-grid-trial:
+	@rm -rf $(IR_DIR)/$(IR_TRIAL) && mkdir -p $(IR_DIR)/$(IR_TRIAL)
+	$(call IR_SOLVE,$(IR_DIR)/$(IR_TRIAL),) || { grep -h 'FAIL\|ERROR\|Error' $(IR_DIR)/$(IR_TRIAL)/solve.log; exit 1; }
+	$(call IR_REPORT,$(IR_DIR)/$(IR_TRIAL))

@@ -360,7 +360,7 @@ def read_solver_log(path):
     except OSError:
         fail(f"missing solver log {path}")
     drops = {}
-    for net, drop in re.findall(r"Net\s*:\s*(\S+).*?Worstcase IR drop\s*:\s*(\S+)", text, re.S):
+    for net, drop in re.findall(r"IR report #+\s*Net\s*:\s*(\S+)[^#]*?Worstcase IR drop\s*:\s*(\S+)", text):
         drops[net] = float(drop)
     return drops
 
@@ -462,6 +462,110 @@ def write_png(path, maps, extent, limit_v, scale):
         png.write(chunk(b"IEND", b""))
 
 
+# Current limits per layer from the technology LEF, in mA per um or per cut
+def read_current_limits(path):
+    limits = {}
+    layer = None
+    try:
+        with open(path) as lef:
+            for line in lef:
+                words = line.replace(";", " ").split()
+                if len(words) >= 2 and words[0] == "LAYER":
+                    layer = words[1]
+                elif words[:2] == ["DCCURRENTDENSITY", "AVERAGE"] and layer:
+                    limits[layer] = float(words[2])
+    except (OSError, ValueError, IndexError) as error:
+        fail(f"cannot read current limits from {path}: {error}")
+    return limits
+
+
+TOP_LAYERS = ("Metal5", "TopMetal1", "TopMetal2")
+CUT_LAYERS = {("Metal5", "TopMetal1"): "TopVia1", ("TopMetal1", "TopMetal2"): "TopVia2"}
+
+
+# Worst current density of the grid's top shapes at the bound's power. A
+# wire's current is taken over the width of the widest shape that holds the
+# segment, and a via's over the cuts of the array that holds it.
+def current_densities(shapes_path, em_dir, limits, scale):
+    shapes = collections.defaultdict(list)
+    bucket = 50.0
+    try:
+        with open(shapes_path) as table:
+            for line in table:
+                net, kind, layer, x1, y1, x2, y2, cuts = line.split("\t")
+                box = tuple(int(value) / 1000 for value in (x1, y1, x2, y2))
+                entry = (kind, box, int(cuts))
+                for bx in range(int(box[0] // bucket), int(box[2] // bucket) + 1):
+                    for by in range(int(box[1] // bucket), int(box[3] // bucket) + 1):
+                        shapes[(net, layer, bx, by)].append(entry)
+    except (OSError, ValueError) as error:
+        fail(f"cannot read {shapes_path}: {error}")
+    worst = {}
+    for net in ("VDD", "VSS"):
+        path = f"{em_dir}/{net}.em.csv"
+        try:
+            table = open(path)
+        except OSError as error:
+            fail(f"cannot read {path}: {error}")
+        with table:
+            for row in csv.reader(table):
+                if row[0] == "Node0 Layer":
+                    continue
+                layer0, x0, y0, layer1, x1, y1, current = row
+                if layer0 not in TOP_LAYERS and layer1 not in TOP_LAYERS:
+                    continue
+                x0, y0, x1, y1 = float(x0), float(y0), float(x1), float(y1)
+                amps = abs(float(current)) * scale
+                if layer0 == layer1:
+                    layer = layer0
+                    xm, ym = (x0 + x1) / 2, (y0 + y1) / 2
+                    horizontal = abs(y1 - y0) < abs(x1 - x0)
+                else:
+                    if layer0 not in TOP_LAYERS or layer1 not in TOP_LAYERS:
+                        continue
+                    layer = CUT_LAYERS.get(tuple(sorted((layer0, layer1), key=TOP_LAYERS.index)))
+                    if layer is None:
+                        continue
+                    xm, ym = x0, y0
+                top = "TopMetal2" if layer == "TopVia2" else "TopMetal1" if layer == "TopVia1" else layer
+                found = None
+                for kind, box, cuts in shapes.get((net, top, int(xm // bucket), int(ym // bucket)), ()):
+                    if not (box[0] <= xm <= box[2] and box[1] <= ym <= box[3]):
+                        continue
+                    if layer.startswith("TopVia"):
+                        if kind == "via" and cuts > 0 and (found is None or cuts > found[1]):
+                            found = (kind, cuts)
+                    elif kind != "via":
+                        width = box[3] - box[1] if horizontal else box[2] - box[0]
+                        if found is None or width > found[1]:
+                            found = (kind, width)
+                if found is None:
+                    continue
+                kind, size = found
+                density = 1000 * amps / size
+                group = "ring and feeds" if kind in ("ring", "feed", "via") else "straps"
+                key = (layer, group)
+                if key not in worst or density > worst[key][0]:
+                    worst[key] = (density, net, xm, ym, kind)
+    lines = [f"{'Current density at the bound':28s} {'worst':>10s} {'limit':>10s}  where"]
+    failed = []
+    for layer in ("Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"):
+        unit = "mA/cut" if layer.startswith("TopVia") else "mA/um"
+        for group in ("ring and feeds", "straps"):
+            if (layer, group) not in worst:
+                continue
+            density, net, x, y, kind = worst[(layer, group)]
+            limit = limits.get(layer)
+            if limit is None:
+                fail(f"no current limit for {layer}")
+            lines.append(f"{'  ' + layer + ', ' + group:28s} {density:10.2f} {limit:10.2f}  {unit}, {net} {kind} at ({x:.0f}, {y:.0f}) um")
+            if density > limit:
+                failed.append(f"{layer} {group}")
+    if not any(group == "ring and feeds" for _, group in worst):
+        fail("no current found in the ring and feeds")
+    return lines, failed
+
+
 # Judge the drop at the bound's power against the limit
 def cmd_report(args):
     power = read_pairs(args.power)
@@ -510,16 +614,22 @@ def cmd_report(args):
         lines.append(f"{'  ' + net + ' (% of ' + str(args.supply) + ' V)':28s} {100 * drop / args.supply:10.3f} "
                      f"{100 * bound / args.supply:10.3f} {args.limit_pct:10.3f}")
         if bound > limit_v:
-            failed.append(net)
+            failed.append(f"{net} above {args.limit_pct}%")
     lines.append("")
+    if args.shapes:
+        density_lines, density_failed = current_densities(args.shapes, args.voltages,
+                                                          read_current_limits(args.tech_lef), args.scale)
+        lines += density_lines + [""]
+        failed += [f"{name} above its current limit" for name in density_failed]
     extent = [min(min(x, y) for _, points, _ in maps for x, y, _ in points),
               max(max(x, y) for _, points, _ in maps for x, y, _ in points)]
     write_png(args.png, maps, extent, limit_v, args.scale)
     lines.append(f"Drop map: {args.png} (VDD left, VSS right, blue 0 to red at the limit, white above it)")
     if failed:
-        lines.append(f"FAIL ir-bound: {' and '.join(failed)} above {args.limit_pct}% at {args.scale} times the full-duty power")
+        lines.append(f"FAIL ir-bound: {' and '.join(failed)} at {args.scale} times the full-duty power")
     else:
-        lines.append(f"PASS ir-bound: both nets within {args.limit_pct}% at {args.scale} times the full-duty power")
+        lines.append(f"PASS ir-bound: both nets within {args.limit_pct}% at {args.scale} times the full-duty power"
+                     + (", and the top shapes within the current limits" if args.shapes else ""))
     with open(args.out, "w") as report:
         report.write("\n".join(lines) + "\n")
     print("\n".join(lines))
@@ -558,6 +668,8 @@ def main():
     report.add_argument("--scale", type=float, default=1.25)
     report.add_argument("--out", required=True)
     report.add_argument("--png", required=True)
+    report.add_argument("--shapes", help="grid shapes written by the solve, to judge current density")
+    report.add_argument("--tech-lef", help="technology LEF with the layers' current limits")
     report.set_defaults(run=cmd_report)
 
     args = parser.parse_args()

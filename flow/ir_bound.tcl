@@ -194,6 +194,19 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# Build the grid again from the PDN_* settings, to try a grid design on the
+# routed placement before the layout is rebuilt with it
+if {[info exists ::env(IR_REGRID)] && $::env(IR_REGRID) eq "1"} {
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+  }
+  set reports $out
+  source [file dirname [file normalize [info script]]]/pdn_grid.tcl
+  puts "ir-bound: grid built again with ring $::env(PDN_RING_WIDTH) um, TopMetal1 straps $::env(PDN_TM1_STRAPS), TopMetal2 straps $::env(PDN_TM2_STRAPS), stacks of $::env(PDN_STACK_COLUMNS) columns"
+}
+
 # Scale the resistance of named layers, to try a wider grid before it is
 # built. The solver takes each layer's resistance from the technology.
 if {[info exists ::env(IR_LAYER_SCALE)]} {
@@ -208,7 +221,44 @@ if {[info exists ::env(IR_LAYER_SCALE)]} {
 set_pdnsim_net_voltage -net VDD -voltage $::env(IR_SUPPLY)
 set_pdnsim_net_voltage -net VSS -voltage 0
 foreach net_name {VDD VSS} {
-  analyze_power_grid -net $net_name -voltage_file $out/$net_name.voltage.csv
+  analyze_power_grid -net $net_name -voltage_file $out/$net_name.voltage.csv \
+    -enable_em -em_outfile $out/$net_name.em.csv
 }
+
+# Write the grid's shapes on Metal5 and above, so that the currents of the
+# solve can be turned into current densities
+set core [$block getCoreArea]
+set table [open $out/grid_shapes.tsv w]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via == "NULL"} { set via [$box getBlockVia] }
+        if {[[$via getTopLayer] getName] ni {TopMetal1 TopMetal2}} continue
+        set cuts 0
+        foreach shape [$via getBoxes] {
+          if {[[$shape getTechLayer] getType] == "CUT"} { incr cuts }
+        }
+        set layer [[$via getTopLayer] getName]
+        set kind via
+      } else {
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni {Metal5 TopMetal1 TopMetal2}} continue
+        set cuts 0
+        if {[$box getWireShapeType] == "RING"} {
+          set kind ring
+        } elseif {[$box xMax] <= [$core xMin] || [$box xMin] >= [$core xMax] ||
+                  [$box yMax] <= [$core yMin] || [$box yMin] >= [$core yMax]} {
+          set kind feed
+        } else {
+          set kind strap
+        }
+      }
+      puts $table [join [list $net_name $kind $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] $cuts] \t]
+    }
+  }
+}
+close $table
 file rename -force $out/power.part $out/power.txt
 puts "ir-bound: solved VDD and VSS"
