@@ -17,7 +17,7 @@ $(RESULTS_DIR)/1_floorplan.odb: $(NETLIST) $(SDC_FILE) flow/flow.mk flow/setup.t
 	@mkdir -p $(LOG_DIR)
 	$(PNR_RUN) -log $(LOG_DIR)/1_floorplan.log flow/floorplan.tcl
 
-$(RESULTS_DIR)/2_pdn.odb: $(RESULTS_DIR)/1_floorplan.odb flow/pdn.tcl
+$(RESULTS_DIR)/2_pdn.odb: $(RESULTS_DIR)/1_floorplan.odb flow/pdn.tcl flow/pdn_grid.tcl
 	$(PNR_RUN) -log $(LOG_DIR)/2_pdn.log flow/pdn.tcl
 
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_pdn.odb flow/place.tcl
