@@ -5,7 +5,7 @@
 HANDOFF_FROM     ?= $(BUILD)/eco
 HANDOFF_DIR      ?= $(BUILD)/handoff
 HANDOFF_WORK      = $(HANDOFF_DIR)/work
-HANDOFF_RUN_NAME ?= eco
+HANDOFF_RUN_NAME ?= grid-eco
 HANDOFF_THREADS  ?= 3
 HANDOFF_PNR       = $(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit
 HANDOFF_MODES     = func shift capture bist
