@@ -36,3 +36,8 @@ eco,extraction,eco,2026-12-20,2026-12-20T18:57:58Z,7c3909e-dirty,build/eco/6_fin
 eco,signoff,eco,2026-12-20,2026-12-20T19:52:14Z,5c7ed8c-dirty,build/eco/6_final.def,bd852b2c660225c7820a18d6a24608ecad3746efa734bd2a6bb701d1f5b80f79,"SIGNOFF OPEN (mutants listed), 29 passed; build/signoff-eco2, ended 19:51 UTC"
 release,signoff,base,2026-12-20,2026-12-20T21:47:40Z,6fdab4b,/var/cache/mlat/release/build/layout/6_final.def,11f4830ab61cffddb6b266fc28309e05593e22a939b40ed4542ddd1efa880674,"make signoff on a clean clone: base SIGNOFF OPEN (mutants listed), 28 passed; ended 20:40 UTC"
 release,signoff,eco,2026-12-20,2026-12-20T21:47:40Z,6fdab4b-dirty,/var/cache/mlat/release/build/eco/6_final.def,bd852b2c660225c7820a18d6a24608ecad3746efa734bd2a6bb701d1f5b80f79,"make signoff on a clean clone: ECO with release bars SIGNOFF FAIL (mutants), 29 passed; ended 21:45 UTC"
+grid,route,base,2026-12-21,2026-12-21T01:47:05Z,8ebefff,build/layout/6_final.def,6639b5d3eb1b196c04b81903310276d3575e0220bbf1f07bb8a54fdb4cfe3663,"make gds with the wider grid: global route without overflow, 0 router markers; ended 01:46 UTC"
+grid-eco,eco-route,eco,2026-12-21,2026-12-21T01:47:07Z,8ebefff-dirty,build/eco/6_final.def,870ac070eaf68134aaf466bb403fb38ccee70680d86c72b115637b5f785edd29,"make eco-gds on the grid base: 10 spare cells reconnected, 23 nets routed again, 0 markers"
+grid-eco,check,eco,2026-12-21,2026-12-21T01:54:26Z,8ebefff-dirty,build/eco/6_final.def,870ac070eaf68134aaf466bb403fb38ccee70680d86c72b115637b5f785edd29,"make eco-check eco-dft: layout check 0 failed, scan shift 8 chains"
+grid-eco,extraction,eco,2026-12-21,2026-12-21T01:54:27Z,8ebefff-dirty,build/eco/6_final.def,870ac070eaf68134aaf466bb403fb38ccee70680d86c72b115637b5f785edd29,"make eco-timing: OpenRCX extraction and timing of the new paths, setup +3.380 ns, hold +0.130 ns; whole sign-off pending"
+grid,signoff,base,2026-12-21,2026-12-21T03:02:59Z,8ebefff-dirty,build/layout/6_final.def,6639b5d3eb1b196c04b81903310276d3575e0220bbf1f07bb8a54fdb4cfe3663,"SIGNOFF OPEN (mutants listed), 28 passed; build/signoff-grid, ended 03:02 UTC"
