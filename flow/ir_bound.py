@@ -485,22 +485,26 @@ CUT_LAYERS = {("Metal5", "TopMetal1"): "TopVia1", ("TopMetal1", "TopMetal2"): "T
 
 # Worst current density of the grid's top shapes at the bound's power. A
 # wire's current is taken over the width of the widest shape that holds the
-# segment, and a via's over the cuts of the array that holds it.
+# segment. The solver splits a via array into several resistors, so each
+# resistor gets its share of the array's cuts.
 def current_densities(shapes_path, em_dir, limits, scale):
     shapes = collections.defaultdict(list)
     bucket = 50.0
     try:
         with open(shapes_path) as table:
-            for line in table:
+            for number, line in enumerate(table):
                 net, kind, layer, x1, y1, x2, y2, cuts = line.split("\t")
                 box = tuple(int(value) / 1000 for value in (x1, y1, x2, y2))
-                entry = (kind, box, int(cuts))
+                entry = (kind, box, int(cuts), number)
                 for bx in range(int(box[0] // bucket), int(box[2] // bucket) + 1):
                     for by in range(int(box[1] // bucket), int(box[3] // bucket) + 1):
                         shapes[(net, layer, bx, by)].append(entry)
     except (OSError, ValueError) as error:
         fail(f"cannot read {shapes_path}: {error}")
-    worst = {}
+
+    # Find the shape of each resistor of the top layers and vias
+    found = []
+    resistors = collections.Counter()
     for net in ("VDD", "VSS"):
         path = f"{em_dir}/{net}.em.csv"
         try:
@@ -512,7 +516,7 @@ def current_densities(shapes_path, em_dir, limits, scale):
                 if row[0] == "Node0 Layer":
                     continue
                 layer0, x0, y0, layer1, x1, y1, current = row
-                if layer0 not in TOP_LAYERS and layer1 not in TOP_LAYERS:
+                if layer0 not in TOP_LAYERS or layer1 not in TOP_LAYERS:
                     continue
                 x0, y0, x1, y1 = float(x0), float(y0), float(x1), float(y1)
                 amps = abs(float(current)) * scale
@@ -521,32 +525,37 @@ def current_densities(shapes_path, em_dir, limits, scale):
                     xm, ym = (x0 + x1) / 2, (y0 + y1) / 2
                     horizontal = abs(y1 - y0) < abs(x1 - x0)
                 else:
-                    if layer0 not in TOP_LAYERS or layer1 not in TOP_LAYERS:
-                        continue
                     layer = CUT_LAYERS.get(tuple(sorted((layer0, layer1), key=TOP_LAYERS.index)))
                     if layer is None:
                         continue
                     xm, ym = x0, y0
                 top = "TopMetal2" if layer == "TopVia2" else "TopMetal1" if layer == "TopVia1" else layer
-                found = None
-                for kind, box, cuts in shapes.get((net, top, int(xm // bucket), int(ym // bucket)), ()):
+                best = None
+                for kind, box, cuts, number in shapes.get((net, top, int(xm // bucket), int(ym // bucket)), ()):
                     if not (box[0] <= xm <= box[2] and box[1] <= ym <= box[3]):
                         continue
                     if layer.startswith("TopVia"):
-                        if kind == "via" and cuts > 0 and (found is None or cuts > found[1]):
-                            found = (kind, cuts)
+                        if kind == "via" and cuts > 0 and (best is None or cuts > best[1]):
+                            best = (kind, cuts, number)
                     elif kind != "via":
                         width = box[3] - box[1] if horizontal else box[2] - box[0]
-                        if found is None or width > found[1]:
-                            found = (kind, width)
-                if found is None:
+                        if best is None or width > best[1]:
+                            best = (kind, width, number)
+                if best is None:
                     continue
-                kind, size = found
-                density = 1000 * amps / size
-                group = "ring and feeds" if kind in ("ring", "feed", "via") else "straps"
-                key = (layer, group)
-                if key not in worst or density > worst[key][0]:
-                    worst[key] = (density, net, xm, ym, kind)
+                if layer.startswith("TopVia"):
+                    resistors[best[2]] += 1
+                found.append((layer, net, xm, ym, amps, best))
+
+    worst = {}
+    for layer, net, x, y, amps, (kind, size, number) in found:
+        if layer.startswith("TopVia"):
+            size = size / resistors[number]
+        density = 1000 * amps / size
+        group = "ring and feeds" if kind in ("ring", "feed", "via") else "straps"
+        key = (layer, group)
+        if key not in worst or density > worst[key][0]:
+            worst[key] = (density, net, x, y, kind)
     lines = [f"{'Current density at the bound':28s} {'worst':>10s} {'limit':>10s}  where"]
     failed = []
     for layer in ("Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"):
