@@ -196,8 +196,8 @@ that led to the output hold and to the IR bound, and RV-1 to RV-3 were found in 
    * - R-2
      - The IR judgement used the bench workload, in which each resolver front end can be busy at most about 11% of the time (1.8 to 2.4% measured). The requirements' workload keeps the resolver busy all the time, so the drop at its power was never bounded.
      - high
-     - The project bounds the drop with every front end, its sample buffer's reads and the back end switching at their activity inside jobs all the time, at 1.25 times that power, against 2%.
-     - ``make ir-bound`` (``runs/ir-full-duty.rst``: VDD 1.78%, VSS 2.00% at 1.25 times 133.5 mW, no margin); sign-off ``ir`` on the workload's own activity.
+     - The project bounds the drop with every front end, its sample buffer's reads and the back end switching at their activity inside jobs all the time, at 1.25 times that power. Release 1.0's grid met 2% with no margin, so the grid was sized again for 1.8%, a tenth of the budget being held for the pads' current and the other corners.
+     - ``make ir-bound`` (``runs/power-grid.rst``: VDD 0.74%, VSS 0.60% at 1.25 times 133.4 mW against 1.8%; release 1.0's grid gave 1.78% and 2.00%, ``runs/ir-full-duty.rst``); sign-off ``ir`` on the workload's own activity.
    * - RV-1
      - The ECO's flop was left off the scan chains. A stuck-at-0 on its set input escapes production test, because the bit is set only by filling the queue (128 long records) and scan can neither load nor unload it, so about ten gates of its logic go untested.
      - medium

@@ -151,7 +151,9 @@ of that and the solver's own rounded figure (1.92e-02 V)::
       VSS (mV)                        19.20      24.00      24.00
     PASS ir-bound: both nets within 2.0% at 1.25 times the full-duty power
 
-With no margin left on VSS, the grid change above is needed on this layout too.
+With no margin left on VSS, the grid change above is needed on this layout too. It was made in
+release 1.1, with wider straps, a wider ring and VSS feeds on a top metal
+(``runs/power-grid.rst``).
 
 Bad inputs
 ----------
