@@ -145,6 +145,8 @@ minimum RC), with 5% OCV, on the routed and extracted layout.
    T53, The ECO's GDS, passes every line above, physical design, 2026-12-21, grid-eco, open, "whole sign-off with the release bars is due in the release run; new paths +3.380 ns setup and +0.130 ns hold"
    T54, Release checklist, "every line with owner, date, run and state; extraction and antenna newer than the last routing edit", design, 2026-12-21, grid-eco, closed, "every line has its owner, date, run and state; the ECO's extraction (make eco-timing) and antenna check (partial sign-off) follow its route in the run record; make checklist passes"
    T55, "Hand-off of the final GDS, netlist and checklist", complete, physical design, 2026-12-21, grid-eco, open, "the hand-off views are built from build/eco by make handoff in the release run"
+   T56, Slits in metal wider than 30 um (the kit's Slt.c), a slit in every wider shape, physical design, 2026-12-21, grid, listed, "not met and not run: the pad feeds on Metal5, TopMetal1 and TopMetal2 are up to 70 um wide (design review PG-1); Slt.c is one of the kit's extra rules, which sign-off leaves out (T32)"
+   T57, TopMetal2 density in 200 um windows, "25%, the technology LEF's window minimum", physical design, 2026-12-21, grid, listed, "110 of 484 windows over the core hold 24.0%, since fill does not fit the 14.1 um gaps between TopMetal2 straps (design review PG-3); the kit's global rule passes at 34.2%"
 
 Sign-off checks
 ---------------
@@ -249,3 +251,4 @@ Release work
    R12, PPS already high when a channel leaves a capture reset, a run that checks it, verification, 2026-12-21, grid, closed, "the bench's pps run passes (12 of 12 runs), with the armed PPS edge detector of commit 26141fe"
    R13, Power grid sized for the full-duty bound, "derived in the specification, with a tenth of the budget held", physical design, 2026-12-21, grid, closed, "TopMetal1 straps 10 um and TopMetal2 straps 4.8 um at 75.6 and 37.8 um, a 4.8 um ring, VSS feeds on a top metal; rail stacks kept at five via columns, so Metal2 to Metal4 keep their tracks and Metal5 loses 1.1%"
    R14, Pads of release 1.0 kept, "88 pads, their order, sides and signals unchanged", physical design, 2026-12-21, grid-eco, closed, "make handoff-pads on the ECO layout gives the same pad table as release 1.0, apart from the run name"
+   R15, Review of the release 1.1 power grid, every finding entered with its cover, design, 2026-12-21, grid, closed, "no fault in feed current, strap spacing, ring fit, VSS feed clearance, rail stacks or SRAM sub-grids; PG-1 to PG-3 entered in doc/design_review.rst, PG-1 and PG-3 listed (T56, T57)"

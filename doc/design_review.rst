@@ -213,3 +213,36 @@ that led to the output hold and to the IR bound, and RV-1 to RV-3 were found in 
      - low
      - ``rst_n`` sets the hold, and the host clears it when its receiver is ready.
      - Every run (the testbench fails any record that starts while the hold is set, from ``rst_n`` until the host clears it); ``queue`` (records wait after ``rst_n`` and after a core soft reset, then leave in order).
+
+Power grid of release 1.1
+-------------------------
+
+The power grid sized again for the full-duty bound (specification, Power grid) was reviewed in
+the same way, on the routed layout of run ``grid``. The review found no fault in the current per
+feed, the strap spacing, the ring's fit between core and pads, the VSS feeds' clearance to the
+pads' pins and to VDD, the capped rail stacks or the SRAM sub-grids. It found these three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PG-1
+     - The kit asks a slit in metal wider than 30 um (Slt.c, one of the extra rules). The new south VSS TopMetal1 feed pieces are up to 53.7 x 38.2 um, and feeds kept from release 1.0 are as wide: the west and east VDD TopMetal2 feeds (47.1 x 65 um) and the VSS Metal5 feeds (70 x 38.2 um south and north, 35.4 x 70 um west and east). Sign-off's deck leaves the extra rules out, so nothing catches it.
+     - medium
+     - None in release 1.1, whose layout was in its release run when this was found. The feeds should be drawn as fingers of at most 25 um with gaps of at least 2.8 um, as the south and north VDD feeds already are, and the kit's Slt.c rules run on the final GDS.
+     - Listed (``signoff/pending``, ``feed-slits``); not checked by any run.
+   * - PG-2
+     - The 1.8% criterion holds a tenth of the budget for the pads' current and the other corners, but at 125 C the kit's parasitic resistance model (TC1 of 3.53e-3 per K) raises the grid's resistance by 35%, and the current at 1.08 V is about 0.9 times the typical. A grid exactly at 1.8% would drop about 2.2% there.
+     - medium
+     - None needed for this grid: its 0.74% on VDD scales to about 0.91% (10.9 mV) at 125 C, within 2%. The criterion is the one this release was asked to meet. A later grid should be judged at the hot corner.
+     - ``runs/power-grid.rst`` (the estimate scales the static solve, which is exact for resistance and approximate for current).
+   * - PG-3
+     - The TopMetal2 straps at 37.8 um leave 14.1 um gaps, in which the 10 um fill shape does not fit with its clearance, so 110 of 484 windows of 200 um over the core hold 24.0% TopMetal2 against the 25% minimum of the technology LEF's window. The kit's density rule (TM2.c) is global, 34.2%, and passes.
+     - low
+     - None in release 1.1. Fill shapes 5 um across at the kit's 3 um fill spacing would fit the gaps.
+     - Sign-off ``drc`` (global density); the window figure is not checked by any run.

@@ -487,7 +487,8 @@ SRAMs' supply pins are Metal4 bars across the macro. On flat strips they run nor
 crossed by horizontal Metal5 straps. On upright strips they run east to west, parallel to Metal5,
 so those macros get a grid of their own in which vertical TopMetal1 straps reach the bars by stacked
 vias. The grid is fed only from the 6 VDD and 6 VSS pads. Static IR drop is limited to 2% per rail
-at 1.25 times the power of the dense-garble workload with the resolver continuously busy.
+at 1.25 times the power of the dense-garble workload with the resolver continuously busy, which is
+1.6% at that power itself.
 
 Power grid
 ~~~~~~~~~~
@@ -554,7 +555,7 @@ asks for a fifth of its resistance:
    * - ring, TopMetal1 west and east, TopMetal2 south and north
      - 4 um, 2 um apart
      - 4.8 um, 2 um apart
-     - 17 um lie between the core and the pads, and the ring with its 2 um offset takes 13.6 um
+     - 17 um lie between the core and the pads, and the ring with its 2 um offset takes 13.6 um; it keeps below 5 um for the same reason as TopMetal2
    * - VSS feeds
      - Metal5, via stacks to the ring
      - Metal5 and a top-metal feed
@@ -564,19 +565,23 @@ asks for a fifth of its resistance:
      - 5 via columns
      - the stacks carry microamperes, so they keep the narrow strap's track blockage
 
-The ring adds about as much conductance as two straps, so it matters only where a feed meets it. A
+The ring is narrower than one TopMetal1 strap, so it matters only where a feed meets it. A
 VDD pad reaches the outer ring by its own TopMetal2 port. A VSS pad has no TopMetal2 port, and its
 feed left on Metal5, which has seven times TopMetal2's resistance, and climbed to the inner ring by
 TopVia1 and TopVia2 arrays between the straps. That cost VSS 2 to 3 mV more than VDD. Each VSS
 pad now also feeds the ring on a top metal: on the south and north sides TopMetal1 leaves the pad's
 own TopMetal1 bus and passes under the VDD ring, and on the west and east sides TopMetal2 passes
-over the VDD ring and joins the bus and the ring by TopVia2 arrays.
+over the VDD ring and joins the bus and the ring by TopVia2 arrays. The feeds are as wide as the
+pad's bus, up to 70 um, and so break the kit's rule that metal wider than 30 um has slits. They
+should be drawn as fingers of at most 25 um, as the south and north VDD feeds already are.
 
 The rail stacks stand only under the TopMetal1 straps, whose number is unchanged, and keep the five
-via columns of a 2.2 um strap, so the wider straps block no more Metal2 to Metal5 tracks than the
-first grid. TopMetal2 reaches the signal layers nowhere. Capping the stacks costs 0.6 mV at the
-bound, against stacks across the whole strap. ``runs/power-grid.rst`` has the trials and the
-solved drop.
+via columns of a 2.2 um strap, so the wider straps block no more Metal2 to Metal4 tracks than the
+first grid. On Metal5 the five TopVia1 columns need a 4.2 um landing, which takes 1.1% of that
+layer's tracks. TopMetal2 reaches the signal layers nowhere. Capping the stacks costs 0.6 to 0.7
+mV at the bound, against stacks across the whole strap. ``runs/power-grid.rst`` has the trials
+and the solved drop, 0.74% on VDD and 0.60% on VSS at the bound, and the current densities, all
+below a seventh of the kit's limits.
 
 Every flop is a scan flop, on 8 chains of balanced length ordered by clock domain, and no chain ends
 on a synchronizer's first stage. The scan ports are declared in the RTL. Clock gates are
