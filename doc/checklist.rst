@@ -145,7 +145,7 @@ minimum RC), with 5% OCV, on the routed and extracted layout.
    T53, The ECO's GDS, passes every line above, physical design, 2026-12-21, grid-eco, open, "whole sign-off with the release bars is due in the release run; new paths +3.380 ns setup and +0.130 ns hold"
    T54, Release checklist, "every line with owner, date, run and state; extraction and antenna newer than the last routing edit", design, 2026-12-21, grid-eco, closed, "every line has its owner, date, run and state; the ECO's extraction (make eco-timing) and antenna check (partial sign-off) follow its route in the run record; make checklist passes"
    T55, "Hand-off of the final GDS, netlist and checklist", complete, physical design, 2026-12-21, grid-eco, open, "the hand-off views are built from build/eco by make handoff in the release run"
-   T56, Slits in metal wider than 30 um (the kit's Slt.c), a slit in every wider shape, physical design, 2026-12-21, grid, listed, "not met and not run: the pad feeds on Metal5, TopMetal1 and TopMetal2 are up to 70 um wide (design review PG-1); Slt.c is one of the kit's extra rules, which sign-off leaves out (T32)"
+   T56, Slits in metal wider than 30 um (the kit's Slt.c), a slit in every wider shape, physical design, 2026-12-21, grid, listed, "not met: 12 pad feeds on Metal5, TopMetal1 and TopMetal2 are 31 to 47 um wide (P27, design review PG-1); Slt.c is one of the kit's extra rules, which sign-off leaves out (T32)"
    T57, TopMetal2 density in 200 um windows, "25%, the technology LEF's window minimum", physical design, 2026-12-21, grid, listed, "110 of 484 windows over the core hold 24.0%, since fill does not fit the 14.1 um gaps between TopMetal2 straps (design review PG-3); the kit's global rule passes at 34.2%"
 
 Sign-off checks
@@ -229,6 +229,7 @@ and reset checks with ``make dft``. Each was seen to fail on its bad input in ``
    P24, "IR bound at full resolver duty, every front end and the back end busy all the time", "1.8% per rail at 1.25 times that power (2% less a tenth held), and the DC current limits in the ring and feeds", physical design, 2026-12-21, grid, closed, "VDD 0.74%, VSS 0.60% at 1.25 times 133.4 mW; worst current density in the ring and feeds 2.1 mA/um on TopMetal1 (limit 15) and 1.1 mA per TopVia2 cut (limit 10); release 1.0's grid gave 1.78% and 2.00%"
    P25, Layout review report, every finding with its cover, design, 2026-12-20, layout-review, closed, "density, clocks and worst paths of the closure layout reviewed; no finding calls for a change of PLACE_DENSITY"
    P26, Hand-off manifest, "every hand-off file with its hash", physical design, 2026-12-21, grid-eco, open, "the manifest is written by make handoff in the release run"
+   P27, Layout check: supply slits, "no supply wire wider than 30 um without a slit (the kit's Slt.c)", physical design, 2026-12-21, grid, listed, "12 of 101,689 supply wires are wider, widest 47.1 um (the west VDD TopMetal2 feeds), also after the ECO (run grid-eco); release 1.0's layout has 10 (design review PG-1, T56)"
 
 Release work
 ------------

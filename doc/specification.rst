@@ -571,8 +571,9 @@ feed left on Metal5, which has seven times TopMetal2's resistance, and climbed t
 TopVia1 and TopVia2 arrays between the straps. That cost VSS 2 to 3 mV more than VDD. Each VSS
 pad now also feeds the ring on a top metal: on the south and north sides TopMetal1 leaves the pad's
 own TopMetal1 bus and passes under the VDD ring, and on the west and east sides TopMetal2 passes
-over the VDD ring and joins the bus and the ring by TopVia2 arrays. The feeds are as wide as the
-pad's bus, up to 70 um, and so break the kit's rule that metal wider than 30 um has slits. They
+over the VDD ring and joins the bus and the ring by TopVia2 arrays. The feeds span the pad's bus,
+and twelve of them are 31 to 47 um wide, so they break the kit's rule that metal wider than 30 um
+has slits. They
 should be drawn as fingers of at most 25 um, as the south and north VDD feeds already are.
 
 The rail stacks stand only under the TopMetal1 straps, whose number is unchanged, and keep the five

@@ -261,10 +261,11 @@ The new grid was reviewed on this layout (``doc/design_review.rst``, Power grid 
 Three findings stand:
 
 - PG-1: the kit asks a slit in metal wider than 30 um (Slt.c, one of its extra rules). The new
-  south VSS TopMetal1 feed pieces are up to 53.7 um wide, and feeds kept from release 1.0 are as
-  wide (Metal5 VSS feeds 70 um, west and east VDD TopMetal2 feeds 47.1 um). Sign-off leaves the
-  extra rules out. The feeds should be drawn as fingers of at most 25 um. Listed
-  (``signoff/pending``, ``feed-slits``).
+  south VSS TopMetal1 feed pieces are up to 38.2 um wide (53.7 by 38.2 um), and feeds kept from
+  release 1.0 are as wide (Metal5 VSS feeds 35.3 to 38.2 um, west and east VDD TopMetal2 feeds
+  47.1 um). Sign-off leaves the extra rules out. The routed layout check now judges every supply
+  wire against 30 um and fails on 12 of them (10 on release 1.0's layout). The feeds should be
+  drawn as fingers of at most 25 um. Listed (``signoff/pending``, ``feed-slits``).
 - PG-2: the tenth of the budget held by the 1.8% criterion does not by itself cover the hot
   corner. At 125 C the kit's parasitic resistance model (TC1 3.53e-3 per K) raises the grid's
   resistance by 35%, and the current at 1.08 V is about 0.9 times the typical, so the bound of

@@ -43,3 +43,5 @@ grid-eco,extraction,eco,2026-12-21,2026-12-21T01:54:27Z,8ebefff-dirty,build/eco/
 grid,signoff,base,2026-12-21,2026-12-21T03:02:59Z,8ebefff-dirty,build/layout/6_final.def,6639b5d3eb1b196c04b81903310276d3575e0220bbf1f07bb8a54fdb4cfe3663,"SIGNOFF OPEN (mutants listed), 28 passed; build/signoff-grid, ended 03:02 UTC"
 grid-eco,signoff-partial,eco,2026-12-21,2026-12-21T03:13:25Z,f6e8e62-dirty,build/eco/6_final.def,870ac070eaf68134aaf466bb403fb38ccee70680d86c72b115637b5f785edd29,"signoff --only lock,design,frozen,equiv,placement,antenna,grid,parasitics,slack,corners,electrical,clocks,sdc,constrained,exceptions,power,goals,record --record: 16 passed, goals not judged without the bench; build/signoff-grid-eco-partial, ended 03:13 UTC"
 grid-eco,antenna,eco,2026-12-21,2026-12-21T03:13:25Z,f6e8e62-dirty,build/eco/6_final.def,870ac070eaf68134aaf466bb403fb38ccee70680d86c72b115637b5f785edd29,"the antenna check of that partial sign-off, 1 of 1"
+grid,check,base,2026-12-21,2026-12-21T03:30:28Z,6442b45-dirty,build/layout/6_final.def,6639b5d3eb1b196c04b81903310276d3575e0220bbf1f07bb8a54fdb4cfe3663,"make layout-check-routed with the supply slit check: FAIL supply slits, 12 of 101689 supply wires wider than 30 um (listed, feed-slits)"
+grid-eco,check,eco,2026-12-21,2026-12-21T03:30:29Z,6442b45-dirty,build/eco/6_final.def,870ac070eaf68134aaf466bb403fb38ccee70680d86c72b115637b5f785edd29,"the routed layout check with the supply slit check: FAIL supply slits, the same 12 wires (listed, feed-slits)"
