@@ -142,9 +142,9 @@ minimum RC), with 5% OCV, on the routed and extracted layout.
    T50, Each reset alone in mid-traffic and an access in the first cycle after it, every run passes, verification, 2026-12-21, grid, closed, bench 20 of 20
    T51, Memory BIST at speed over SPI, "every run passes, bist mode timed", verification, 2026-12-21, grid, closed, "bench bist run passes, bist mode met at every corner"
    T52, Sticky queue-overflow status bit, "ECO on spare cells and metal only", design, 2026-12-21, grid-eco, closed, "10 spare cells of spare_68 and spare_69 reconnected, 0 cells added, removed, resized or moved, STATUS[11] in scan chain 6; frozen and equiv in the ECO's partial sign-off"
-   T53, The ECO's GDS, passes every line above, physical design, 2026-12-21, grid-eco, open, "whole sign-off with the release bars is due in the release run; new paths +3.380 ns setup and +0.130 ns hold"
-   T54, Release checklist, "every line with owner, date, run and state; extraction and antenna newer than the last routing edit", design, 2026-12-21, grid-eco, closed, "every line has its owner, date, run and state; the ECO's extraction (make eco-timing) and antenna check (partial sign-off) follow its route in the run record; make checklist passes"
-   T55, "Hand-off of the final GDS, netlist and checklist", complete, physical design, 2026-12-21, grid-eco, open, "the hand-off views are built from build/eco by make handoff in the release run"
+   T53, The ECO's GDS, passes every line above, physical design, 2026-12-21, release-1-1, listed, "whole sign-off with the release bars SIGNOFF FAIL: 29 checks pass, the mutant bar (25 of 30 against 26) stands in signoff/pending; new paths +3.380 ns setup and +0.130 ns hold"
+   T54, Release checklist, "every line with owner, date, run and state; extraction and antenna newer than the last routing edit", design, 2026-12-21, release-1-1, closed, "every line has its owner, date, run and state; in the release run each layout's whole sign-off (extraction and antenna) follows its route in the run record, and make checklist passes"
+   T55, "Hand-off of the final GDS, netlist and checklist", complete, physical design, 2026-12-21, release-1-1, closed, "14 views built from build/eco by make handoff, manifest passes; the chip is not signed off (T53)"
    T56, Slits in metal wider than 30 um (the kit's Slt.c), a slit in every wider shape, physical design, 2026-12-21, grid, listed, "not met: 12 pad feeds on Metal5, TopMetal1 and TopMetal2 are 31 to 47 um wide (P27, design review PG-1); Slt.c is one of the kit's extra rules, which sign-off leaves out (T32)"
    T57, TopMetal2 density in 200 um windows, "25%, the technology LEF's window minimum", physical design, 2026-12-21, grid, listed, "110 of 484 windows over the core hold 24.0%, since fill does not fit the 14.1 um gaps between TopMetal2 straps (design review PG-3); the kit's global rule passes at 34.2%"
 
@@ -227,8 +227,8 @@ and reset checks with ``make dft``. Each was seen to fail on its bad input in ``
    P22, Early constraint check on the placed layout in CI, passes, design, 2026-12-20, place-ci, closed, passes
    P23, Flat timing across levels, every path timed flat, physical design, 2026-12-21, grid, closed, "one flat level, so sign-off's timing is flat"
    P24, "IR bound at full resolver duty, every front end and the back end busy all the time", "1.8% per rail at 1.25 times that power (2% less a tenth held), and the DC current limits in the ring and feeds", physical design, 2026-12-21, grid, closed, "VDD 0.74%, VSS 0.60% at 1.25 times 133.4 mW; worst current density in the ring and feeds 2.1 mA/um on TopMetal1 (limit 15) and 1.1 mA per TopVia2 cut (limit 10); release 1.0's grid gave 1.78% and 2.00%"
-   P25, Layout review report, every finding with its cover, design, 2026-12-20, layout-review, closed, "density, clocks and worst paths of the closure layout reviewed; no finding calls for a change of PLACE_DENSITY"
-   P26, Hand-off manifest, "every hand-off file with its hash", physical design, 2026-12-21, grid-eco, open, "the manifest is written by make handoff in the release run"
+   P25, Layout review report, every finding with its cover, design, 2026-12-21, release-1-1, closed, "density, clocks and worst paths of the release 1.1 base reviewed: peak 86.5% in a 50 um bin, none over 90%; no finding calls for a change of PLACE_DENSITY"
+   P26, Hand-off manifest, "every hand-off file with its hash", physical design, 2026-12-21, release-1-1, closed, "MANIFEST.txt gives the size and SHA-256 of each of the 14 views"
    P27, Layout check: supply slits, "no supply wire wider than 30 um without a slit (the kit's Slt.c)", physical design, 2026-12-21, grid, listed, "12 of 101,689 supply wires are wider, widest 47.1 um (the west VDD TopMetal2 feeds), also after the ECO (run grid-eco); release 1.0's layout has 10 (design review PG-1, T56)"
 
 Release work
@@ -242,10 +242,10 @@ Release work
    R2, "Output hold in ``CONTROL``, set by ``rst_n``", every run passes with the hold, design, 2026-12-21, grid, closed, "bench 12 of 12 runs, 20 of 20 items, with the hold"
    R3, "ECO patch in eco/, RTL and bench", applied to a copy by make, design, 2026-12-21, grid-eco, closed, "make eco-src patches a copy in build/eco/src; the bench passes 20 of 20 items on it, and the patched bench fails on the base RTL as it must"
    R4, ECO layout stage on the signed-off database, spare cells and new metal only, physical design, 2026-12-21, grid-eco, closed, "10 spare cells reconnected, 0 cells added, removed or moved, 0 router markers, 23 nets rerouted; the base is grid, whose sign-off is open only on the mutant bar (listed)"
-   R5, "ECO sign-off configuration, with the same limits, [frozen] and its own targets", SIGNOFF PASS on the ECO's GDS, physical design, 2026-12-21, grid-eco, open, "the ECO's partial sign-off passed; the whole run with the release bars is due in the release run"
+   R5, "ECO sign-off configuration, with the same limits, [frozen] and its own targets", SIGNOFF PASS on the ECO's GDS, physical design, 2026-12-21, release-1-1, listed, "SIGNOFF FAIL with the release bars, 29 checks passed, goals 6 of 6 and record 19 of 19; the mutant row in signoff/pending keeps it from SIGNOFF PASS"
    R6, Extraction and antenna of the ECO layout, newer than its last routing edit, physical design, 2026-12-21, grid-eco, closed, "make eco-timing extracted the ECO layout and the partial sign-off checked its antennas after its route, as the run record shows"
-   R7, "make signoff from a clean checkout, ECO included", the same result as the run it repeats, physical design, 2026-12-20, release, closed, "the clean clone rebuilt the base and ECO DEFs with the same SHA-256 as runs closure and eco; base SIGNOFF OPEN, ECO with the release bars SIGNOFF FAIL on the mutant bar alone; project checks, hand-off and checklist pass"
-   R8, "Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC", built by make, physical design, 2026-12-21, grid-eco, open, "the views are built from build/eco by make handoff in the release run"
+   R7, "make signoff from a clean checkout, ECO included", the same result as the run it repeats, physical design, 2026-12-21, release-1-1, closed, "the clean clone of 85e4b62 rebuilt the base and ECO DEFs with the same SHA-256 as runs grid and grid-eco; base SIGNOFF OPEN, ECO with the release bars SIGNOFF FAIL on the mutant bar alone; project checks, IR bound, hand-off and checklist pass"
+   R8, "Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC", built by make, physical design, 2026-12-21, release-1-1, closed, "14 views written from build/eco by make handoff, each present and not empty"
    R9, Release 1.0, every line closed or listed, design, 2026-12-20, release, listed, "released from the ECO's routed database, not signed off: the mutant bar (25 of 30 against 26) stands in signoff/pending, so the release run gives SIGNOFF FAIL"
    R10, Resolver duty in the dense-garble workload, the resolver busy all the time, design, 2026-12-20, ir-full-duty, listed, "each front end is busy 1.8% to 2.4% of the workload and the back end 0.7%, so the workload's power is below a resolver that never rests (P24 bounds it)"
    R11, Length decision of an overlapped reply, no wrong length, design, 2026-12-20, freeze, listed, "an overlapping pulse that covers only part of a chip of the first bit can still mislead the length decision (DR-20)"
@@ -253,3 +253,4 @@ Release work
    R13, Power grid sized for the full-duty bound, "derived in the specification, with a tenth of the budget held", physical design, 2026-12-21, grid, closed, "TopMetal1 straps 10 um and TopMetal2 straps 4.8 um at 75.6 and 37.8 um, a 4.8 um ring, VSS feeds on a top metal; rail stacks kept at five via columns, so Metal2 to Metal4 keep their tracks and Metal5 loses 1.1%"
    R14, Pads of release 1.0 kept, "88 pads, their order, sides and signals unchanged", physical design, 2026-12-21, grid-eco, closed, "make handoff-pads on the ECO layout gives the same pad table as release 1.0, apart from the run name"
    R15, Review of the release 1.1 power grid, every finding entered with its cover, design, 2026-12-21, grid, closed, "no fault in feed current, strap spacing, ring fit, VSS feed clearance, rail stacks or SRAM sub-grids; PG-1 to PG-3 entered in doc/design_review.rst, PG-1 and PG-3 listed (T56, T57)"
+   R16, Release 1.1, every line closed or listed, design, 2026-12-21, release-1-1, listed, "released from the ECO's routed database at commit 85e4b62, not signed off: the mutant bar (25 of 30 against 26) stands in signoff/pending, so the release run gives SIGNOFF FAIL; the supply slit miss is listed (T56, P27)"

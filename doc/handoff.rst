@@ -10,13 +10,18 @@ them. The pins and registers are specified in *Koszalite-MLAT interface* (the bi
 "Queue-overflow status (revision with the ECO)"), the processing in *Koszalite-MLAT
 specification*, and the board in *Koszalite-MLAT integration notes*.
 
-**The chip is not signed off.** The whole sign-off of the base layout, run ``closure``, passed 27
-checks and gave SIGNOFF FAIL on two: the mutant bar of the testbench, which is missed by one
-mutant and now stands in ``signoff/pending``, and the record of figures, which was taken again
-from that layout. The whole sign-off of the released layout, run ``eco``, passed 29 checks, the
-``[frozen]`` comparison with the base among them, and gives SIGNOFF OPEN on the same mutant bar. See `Known
-misses and weaknesses`_. Figures below come from run ``eco`` where they were measured on the
-released layout, and from run ``closure`` for the base layout that the ECO changes.
+This is release 1.1. It differs from release 1.0 only in the core power grid, which was sized
+again for the resolver's full duty. The pads, their order and their signals are unchanged, so a
+board made for release 1.0 takes it.
+
+**The chip is not signed off.** The whole sign-off of the base layout, run ``grid``, passed 28
+checks and gives SIGNOFF OPEN on the mutant bar of the testbench, which is missed by one mutant
+and stands in ``signoff/pending``. The whole sign-off of the released layout with the release
+bars, in the clean-clone run ``release-1-1``, passed 29 checks, the ``[frozen]`` comparison with the base
+among them, and gives SIGNOFF FAIL on the same mutant bar, since the release bars allow nothing
+open. See `Known misses and weaknesses`_. Figures below come from run ``release-1-1`` where they
+were measured on the released layout, and from run ``grid`` for the base layout that the ECO
+changes.
 
 Views
 -----
@@ -76,8 +81,8 @@ Making the views
 
 ``make handoff`` writes the views into ``build/handoff`` from the routed database in
 ``HANDOFF_FROM``, which is the ECO's layout folder unless you name another one. It empties the
-folder first, so that no view of an earlier layout is left over. On the ECO's layout of run
-``eco`` it took about 47 s with three threads, by the times of the files that it wrote::
+folder first, so that no view of an earlier layout is left over. On the ECO's layout in run
+``release-1-1`` it took about 48 s with three threads, by the times of the files that it wrote::
 
    make handoff
 
@@ -118,35 +123,36 @@ input and 5 pF on every output, and the 5% derates.
 Checks
 ------
 
-The GDS in the hand-off is the ECO's GDS, ``build/eco/6_final.gds`` of run ``eco``, with the
-SHA-256 sum ``7c2f258d5b840be69a6a4645e2d1462d34e4a1694e35d2e245081db2e3a9f1f3``, which the
-ECO's whole sign-off (run ``eco``) read and judged. The whole sign-off of run ``closure``
-judged the GDS, DEF and netlist of the base layout, which the ECO changes by reconnecting 10 spare
-cells of the groups ``spare_68`` and ``spare_69`` with new metal, with 0 cells added, removed or
-moved. The ECO's own checks judged the changed layout. The other views are written from the ECO's
-routed database, from which its DEF was written, and were not judged by sign-off themselves.
+The GDS in the hand-off is the ECO's GDS, ``build/eco/6_final.gds`` of run ``release-1-1``, with
+the SHA-256 sum ``5210a9472bb167d8d39cfaf4e0b739d10515d78148ab752c8deb1a3df1e1cf29``, which the
+ECO's whole sign-off in that run read and judged. The whole sign-off of run ``grid``, repeated in
+run ``release-1-1``, judged the GDS, DEF and netlist of the base layout, which the ECO changes by
+reconnecting 10 spare cells of the groups ``spare_68`` and ``spare_69`` with new metal, with 0
+cells added, removed or moved. The ECO's own checks judged the changed layout. The other views
+are written from the ECO's routed database, from which its DEF was written, and were not judged by
+sign-off themselves.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Checks run on it or on its source
-     - Result on the base, run ``closure``
-     - Result on the released layout, run ``eco``
+     - Result on the base, run ``grid``
+     - Result on the released layout, run ``release-1-1``
    * - GDS
      - sign-off ``drc`` (the kit's main rules and density, without its extra rules), ``lvs``, and
        the comparison of the GDS with the database
-     - clean, LVS compared 317,263 instances, 96,121 nets and 68 ports
-     - clean, LVS compared 317,263 instances, 96,121 nets and 68 ports
+     - clean, LVS compared 316,825 instances, 96,279 nets and 68 ports
+     - clean, LVS compared 316,825 instances, 96,279 nets and 68 ports
    * - DEF of the same layout
      - sign-off ``placement``, ``macros``, ``grid``, ``routing``, ``antenna``, ``ir``, ``slack``,
        ``clocks``, ``electrical`` and ``parasitics``, on sign-off's own extraction; for the ECO
        also its stage's router and antenna reports, its layout check (``make eco-check``) and
        the timing of every path through a new net on its own extraction (``make eco-timing``)
      - every one passed
-     - every one passed (setup +1.820 ns, hold +0.108 ns at worst); 0 router markers and no
+     - every one passed (setup +1.954 ns, hold +0.105 ns at worst); 0 router markers and no
        antenna violation after the stage, layout check passed (0 checks failed), new paths
-       +3.273 ns setup and +0.142 ns hold at worst
+       +3.380 ns setup and +0.130 ns hold at worst
    * - Netlist of the same layout
      - sign-off ``equiv`` (against the synthesized netlist), ``rtl`` (against the RTL) and
        ``gatesim`` (the testbench on the final netlist), each with ``scan_en`` at 0, and the
@@ -175,10 +181,9 @@ routed database, from which its DEF was written, and were not judged by sign-off
      - passed, 14 views
 
 The model sessions on the ECO's layout report the ``func`` slack below. They differ from sign-off
-in the extraction (the hand-off's nominal extraction holds 814 pF of net capacitance, sign-off's
-typical one of the base layout 760 pF) and in the inputs, which have no driving cell in these
-sessions. Sign-off's own figures for the released layout are +1.820 ns setup at the slow corner
-and +0.108 ns hold at the fast corner.
+in the extraction (the hand-off's own nominal extraction against sign-off's) and in the inputs,
+which have no driving cell in these sessions. Sign-off's own figures for the released layout are
++1.954 ns setup at the slow corner and +0.105 ns hold at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -186,19 +191,19 @@ and +0.108 ns hold at the fast corner.
    * - Corner
      - Setup WNS, hand-off session (ns)
      - Hold WNS, hand-off session (ns)
-     - Sign-off, run ``closure`` (ns)
+     - Sign-off, run ``grid`` (ns)
    * - slow
-     - +1.548
-     - +0.234
-     - setup +1.850
+     - +1.606
+     - +0.247
+     - setup +1.954
    * - typ
-     - +3.302
-     - +0.146
+     - +3.469
+     - +0.150
      -
    * - fast
-     - +3.529
-     - +0.085
-     - hold +0.108
+     - +3.627
+     - +0.090
+     - hold +0.105
 
 Pads
 ----
@@ -257,11 +262,11 @@ Scan chains
 
 Every flop is on a scan chain, 14,071 in all, on eight chains. 14,070 are scan flops. The
 queue-overflow register that the ECO made from a spare flop is a plain flop behind a scan
-multiplexer that ``scan_en`` selects, and sits in chain 6 between ``rec_bits[108]`` and
-``rec_syndrome[11]`` of the garble resolver's back end, which made chain 6 grow from 1,758 to
+multiplexer that ``scan_en`` selects, and sits in chain 6 between ``rec_bits[111]`` and
+``rec_syndrome[6]`` of the garble resolver's back end, which made chain 6 grow from 1,758 to
 1,759 flops. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Shift 1,759 cycles to load
 or unload every chain. A lockup latch sits wherever a chain passes from one clock domain to
-another on the same edge. The lengths below were traced on the routed netlist of run ``eco``,
+another on the same edge. The lengths below were traced on the routed netlist of run ``grid-eco``,
 through which the project's scan shift check passed a walking and a pseudo-random stream on every
 chain.
 
@@ -339,15 +344,19 @@ Known misses and weaknesses
   be changed to remove one. The miss stands in ``signoff/pending`` for both configurations, so the
   ECO's run with the release bars, which allow nothing open, cannot give SIGNOFF PASS.
 - The static drop with the resolver and its buffer reads busy all the time, at 1.25 times that
-  case's 133.5 mW, is 1.78% on VDD and 2.00% on VSS against 2% (run ``ir-full-duty``, on the base
-  layout). It passes with no margin on VSS. Wider core straps and core ring would give margin;
-  they were not made.
+  case's 133.4 mW, is 0.74% on VDD and 0.60% on VSS against the 1.8% that the solve may take of
+  the 2% budget (run ``grid``, ``runs/power-grid.rst``). The solve is static, at the typical
+  corner, and leaves out the pads' own current. The tenth of the budget held for those is an
+  allowance that no solve confirms, and does not by itself cover 125 C, where this grid's bound
+  is estimated at 0.91%.
+- Twelve pad feeds of the core supply are 31 to 47 um wide on Metal5, TopMetal1 and TopMetal2
+  and have no slits, although the kit asks one in metal wider than 30 um (Slt.c, one of the extra
+  rules, which were not run). The project's routed layout check finds them. TopMetal2 holds 24.0% in 110 of 484 windows of 200 um over the
+  core, below the technology LEF's 25%; the kit's global density rule passes.
 - The kit's extra DRC rules were not run (``decks.extra_rules = false``), as the kit's release run
   leaves them out above 10,000 cells.
-- ``make signoff`` has not been run from a clean checkout with the ECO. A clean clone of run
-  ``freeze`` rebuilt the identical layout, but its own sign-off step was stopped for memory.
 - Sign-off's ``rtl`` check takes 206 of 45,127 compare points (the ADC capture registers) over
-  random cycles rather than proving them (run ``closure``).
+  random cycles rather than proving them (run ``grid``).
 - ``equiv``, ``rtl`` and ``gatesim`` hold ``scan_en`` at 0. The scan path is checked only by the
   project's scan shift simulation, which runs without timing.
 - The dense-garble workload keeps each front end of the resolver busy about 2% of the time, so

@@ -45,3 +45,5 @@ grid-eco,signoff-partial,eco,2026-12-21,2026-12-21T03:13:25Z,f6e8e62-dirty,build
 grid-eco,antenna,eco,2026-12-21,2026-12-21T03:13:25Z,f6e8e62-dirty,build/eco/6_final.def,870ac070eaf68134aaf466bb403fb38ccee70680d86c72b115637b5f785edd29,"the antenna check of that partial sign-off, 1 of 1"
 grid,check,base,2026-12-21,2026-12-21T03:30:28Z,6442b45-dirty,build/layout/6_final.def,6639b5d3eb1b196c04b81903310276d3575e0220bbf1f07bb8a54fdb4cfe3663,"make layout-check-routed with the supply slit check: FAIL supply slits, 12 of 101689 supply wires wider than 30 um (listed, feed-slits)"
 grid-eco,check,eco,2026-12-21,2026-12-21T03:30:29Z,6442b45-dirty,build/eco/6_final.def,870ac070eaf68134aaf466bb403fb38ccee70680d86c72b115637b5f785edd29,"the routed layout check with the supply slit check: FAIL supply slits, the same 12 wires (listed, feed-slits)"
+release-1-1,signoff,base,2026-12-21,2026-12-21T05:53:44Z,8bead54-dirty,/var/cache/mlat/release11/build/layout/6_final.def,6639b5d3eb1b196c04b81903310276d3575e0220bbf1f07bb8a54fdb4cfe3663,"make signoff on a clean clone of 85e4b62: base SIGNOFF OPEN (mutants listed), 28 passed; ended 04:28 UTC"
+release-1-1,signoff,eco,2026-12-21,2026-12-21T05:53:45Z,8bead54-dirty,/var/cache/mlat/release11/build/eco/6_final.def,870ac070eaf68134aaf466bb403fb38ccee70680d86c72b115637b5f785edd29,"make signoff on a clean clone of 85e4b62: ECO with release bars SIGNOFF FAIL (mutants), 29 passed; ended 05:48 UTC"

@@ -6,7 +6,8 @@ at the slow corner with 5% OCV and 250 ps of setup uncertainty. Hold before the 
 ideal clocks. Overflow is the global-route estimate. Area is standard-cell area without pads and
 macros, and utilization counts cells and macros over the core less the keep-out. ``signoff.csv``
 holds the figures of the last whole sign-off run, written by ``signoff run --record``; later runs
-are held to them.
+are held to them. The ECO's timing, power and area figures of release 1.1 were written by a
+partial run of the checks that measure them (run ``grid-eco``).
 
 .. list-table:: Implementation runs
    :header-rows: 1
@@ -164,6 +165,33 @@ are held to them.
      - none
      - 0 router markers; deck clean
      - the layouts of ``closure`` and ``eco``
+   * - ``grid`` (``power-grid``)
+     - 8ebefff
+     - base rebuilt with the wider grid, GDS, whole sign-off: OPEN (mutants); full-duty bound 0.74% and 0.60%
+     - +1.954
+     - 0
+     - +0.105
+     - none
+     - 0 router markers; deck clean
+     - 1.650 mm2, 53.3% (core 2,454 um)
+   * - ``grid-eco`` (``power-grid``)
+     - 85e4b62
+     - queue-overflow ECO on the grid base, GDS, partial ECO sign-off with its figures recorded
+     - +1.954
+     - 0
+     - +0.105
+     - none
+     - 0 router markers
+     - 1.650 mm2, 53.3%, 0 cells added or moved
+   * - ``release-1-1``
+     - 85e4b62
+     - ``make signoff`` on a clean clone: base OPEN (mutants), ECO with the release bars FAIL (mutants)
+     - +1.954, +1.954
+     - 0
+     - +0.105
+     - none
+     - 0 router markers; deck clean
+     - the layouts of ``grid`` and ``grid-eco``
 
 .. list-table:: Verification runs
    :header-rows: 1
@@ -195,6 +223,11 @@ are held to them.
      - 87%, 80% (26 of 30, 16 of 20, without ``pps``)
    * - ``closure``
      - 26141fe
+     - 12 of 12 runs pass
+     - 99.3%, 98.3%
+     - 83%, 80% (25 of 30, 16 of 20)
+   * - ``grid``
+     - 8ebefff (RTL of 26141fe)
      - 12 of 12 runs pass
      - 99.3%, 98.3%
      - 83%, 80% (25 of 30, 16 of 20)
