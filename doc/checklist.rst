@@ -241,7 +241,7 @@ Release work
    R1, Rebuild of the base layout with the wider grid, "routed, then signed off again with extraction and antenna after its route", physical design, 2026-12-21, grid, closed, "global route without overflow, 0 router markers; whole sign-off after the route passed 28 checks, parasitics and antenna among them, with only the mutant bar open (listed, T47)"
    R2, "Output hold in ``CONTROL``, set by ``rst_n``", every run passes with the hold, design, 2026-12-21, grid, closed, "bench 12 of 12 runs, 20 of 20 items, with the hold"
    R3, "ECO patch in eco/, RTL and bench", applied to a copy by make, design, 2026-12-21, grid-eco, closed, "make eco-src patches a copy in build/eco/src; the bench passes 20 of 20 items on it, and the patched bench fails on the base RTL as it must"
-   R4, ECO layout stage on the signed-off database, spare cells and new metal only, physical design, 2026-12-21, grid-eco, closed, "10 spare cells reconnected, 0 cells added, removed or moved, 0 router markers, 23 nets rerouted; the base is grid, whose sign-off is open only on the mutant bar (listed)"
+   R4, ECO layout stage on the signed-off database, spare cells and new metal only, physical design, 2026-12-21, grid-eco, closed, "10 spare cells reconnected, 0 cells added, removed or moved, 0 router markers, 23 nets routed again (30 by the frozen check's count); the base is grid, whose sign-off is open only on the mutant bar (listed)"
    R5, "ECO sign-off configuration, with the same limits, [frozen] and its own targets", SIGNOFF PASS on the ECO's GDS, physical design, 2026-12-21, release-1-1, listed, "SIGNOFF FAIL with the release bars, 29 checks passed, goals 6 of 6 and record 19 of 19; the mutant row in signoff/pending keeps it from SIGNOFF PASS"
    R6, Extraction and antenna of the ECO layout, newer than its last routing edit, physical design, 2026-12-21, grid-eco, closed, "make eco-timing extracted the ECO layout and the partial sign-off checked its antennas after its route, as the run record shows"
    R7, "make signoff from a clean checkout, ECO included", the same result as the run it repeats, physical design, 2026-12-21, release-1-1, closed, "the clean clone of 85e4b62 rebuilt the base and ECO DEFs with the same SHA-256 as runs grid and grid-eco; base SIGNOFF OPEN, ECO with the release bars SIGNOFF FAIL on the mutant bar alone; project checks, IR bound, hand-off and checklist pass"

@@ -241,7 +241,7 @@ ECO
 Run ``grid-eco`` laid the queue-overflow ECO on the grid base with its unchanged script
 (``make eco-gds``). It took the same ten spare cells (``spare_68_0``, ``_2`` to ``_6``;
 ``spare_69_0``, ``_1``, ``_6``, ``_7``), added, removed and moved no cell, routed 23 nets again
-(31 in release 1.0) with no router marker, and put the ECO flop in scan chain 6, now between
+with no router marker (sign-off's frozen check counts 30 rerouted nets, 31 in release 1.0), and put the ECO flop in scan chain 6, now between
 ``rec_bits[111]`` and ``rec_syndrome[6]`` of the resolver's back end, since the chains were
 stitched again on the new placement. ``make eco-check eco-dft`` passed: 14,071 scan flops, one through the ECO's scan mux,
 chains of 1,758 to 1,759, 84 whole groups left and every flop within 185 um of one. The new paths,
