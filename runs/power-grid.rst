@@ -136,6 +136,11 @@ router counts them on the routed layouts of the two releases:
      - -1.1%
      - 8.07%, 8.14%
 
+At global route the worst setup slack was +1.957 ns after the route's repair (release 1.0:
++2.007 ns), and hold repair reached its 0.1 ns margin in both. The congestion report's tightest
+area lay at the same place, (2,174, 2,376) um, at 99% of what detailed routing can fill, and no
+area was above 100%, so detailed routing started on the new grid without a change.
+
 The wider straps cost Metal2 to Metal4 nothing, because the rail stacks keep their five columns.
 Metal5 loses 1.1%: five TopVia1 columns at 0.84 um need a 4.2 um landing where the 2.2 um strap
 had two. Metal5 is the least used layer, so this was accepted.
