@@ -16,7 +16,8 @@ Trials
 ``make ir-grid-trial`` removes the grid from a routed layout, builds it again from the ``PDN_*``
 settings given to it, and solves both rails with the activity that ``make ir-bound`` wrote for
 that layout. Each trial below ran on release 1.0's routed base (``6_final.def`` of run
-``closure``) with its full-duty activity. Drops are at 1.25 times 133.5 mW:
+``closure``) with its full-duty activity, the last through the target itself and the others with
+the same solve called by hand while the target was written. Drops are at 1.25 times 133.5 mW:
 
 .. list-table::
    :header-rows: 1
