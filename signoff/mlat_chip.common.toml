@@ -175,7 +175,3 @@ reason = "analog pads kept for the next revision's process and temperature monit
 [power]
 workload = "test=workload"
 
-# Deck checks. The kit's extra rules are left out as the release run leaves
-# them out above 10,000 cells; the main rules and density run.
-[decks]
-extra_rules = false
