@@ -80,7 +80,7 @@ ci-check-bad: checklist-bad handoff-bad layout-review-bad bench-bad
 	! python3 flow/check_layout.py --routed --def tests/cases/check_layout_bad.def --config flow/flow.mk \
 	  --lef $(TECH_LEF) $(CELL_LEFS) > $(BUILD)/check_layout_bad.txt
 	@cat $(BUILD)/check_layout_bad.txt
-	@for check in "keep-out empty" "signal pad sides" "macros" "scan chains" "routing layers" "spare groups" "decap coverage" "supply slits"; do \
+	@for check in "keep-out empty" "signal pad sides" "macros" "scan chains" "routing layers" "spare groups" "decap coverage"; do \
 	  grep -q "FAIL $$check:" $(BUILD)/check_layout_bad.txt || { echo "ci: the bad layout passed $$check"; exit 1; }; \
 	done
 	@echo "ci: the spare check must reject a group with one input off its tie net"

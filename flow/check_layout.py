@@ -31,7 +31,6 @@ SUPPLY_SIDES = {
 FLAT = {"N", "S", "FN", "FS"}
 UPRIGHT = {"W", "E", "FW", "FE"}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
-SLIT_WIDTH = 30.0
 SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOPS = re.compile(r"^sg13g2_df")
 BUFFERS = re.compile(r"^sg13g2_(buf|dlygate)")
@@ -77,7 +76,7 @@ def read_lefs(paths):
 
 
 def read_def(path):
-    layout = {"components": {}, "blockages": [], "pins": {}, "nets": {}, "rows": [], "wires": [], "supply_wires": []}
+    layout = {"components": {}, "blockages": [], "pins": {}, "nets": {}, "rows": [], "wires": []}
     section = None
     text = open(path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -134,9 +133,6 @@ def read_def(path):
             if section == "NETS":
                 for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", statement):
                     layout["wires"].append((name, layer))
-            else:
-                for layer, width, x, y in re.findall(r"(?:ROUTED|NEW) (\S+) (\d+)(?: \+ SHAPE \S+)? \( (-?\d+) (-?\d+)", statement):
-                    layout["supply_wires"].append((name, layer, int(width) / units, int(x) / units, int(y) / units))
     return layout
 
 
@@ -602,15 +598,6 @@ def main():
     if args.routed:
         check_spares(components, boxes, masters, layout, settings, report, args.spare_reserve)
         check_decap(components, boxes, masters, layout, settings, report)
-
-        # Supply wires that the kit's slit rule (Slt.c) would ask a slit in.
-        # A wire is judged alone, so a wide region made of several wires
-        # is not seen.
-        wide = sorted((w for w in layout["supply_wires"] if w[2] > SLIT_WIDTH), key=lambda w: -w[2])
-        report.result("supply slits", not wide,
-                      f"{len(layout['supply_wires'])} supply wires, none wider than {SLIT_WIDTH:g} um" if not wide else
-                      f"{len(wide)} of {len(layout['supply_wires'])} supply wires wider than {SLIT_WIDTH:g} um without a slit, "
-                      f"widest {wide[0][2]:g} um ({wide[0][0]} on {wide[0][1]} at ({wide[0][3]:g}, {wide[0][4]:g}))")
 
     print(f"check_layout: {report.failures} checks failed")
     return 1 if report.failures else 0

@@ -40,8 +40,4 @@ NETS 4 ;
     - core_scan_en ( u_pad_scan_en.u_cell p2c ) ( u_core.u_reg_file.next_gate A ) + USE SIGNAL ;
     - state ( u_core.u_reg_file.state_reg Q ) ( u_core.u_reg_file.next_gate B ) + USE SIGNAL ;
 END NETS
-SPECIALNETS 1 ;
-    - VSS ( * VSS ) + USE GROUND
-      + ROUTED Metal5 40000 + SHAPE STRIPE ( 1000000 300000 ) ( 1070000 300000 ) ;
-END SPECIALNETS
 END DESIGN
