@@ -92,6 +92,28 @@ proc die_side {box} {
   return core
 }
 
+# Fingers across a feed, in database units. The kit asks a slit in metal
+# wider than 30 um (Slt.c), so a feed is drawn as fingers of at most
+# FEED_FINGER_WIDTH along the current, on the 5 nm grid, spaced by the
+# layer's gap. Metal5 and TopMetal1 need 0.6 and 1.64 um beside wide metal;
+# TopMetal2 needs 5 um beside metal wider than 5 um along 50 um, which a
+# feed may exceed, so each gap is at least that.
+array set ::feed_gap {Metal5 3000 TopMetal1 3000 TopMetal2 5000}
+set ::feed_finger_width 25000
+proc feed_fingers {low high layer} {
+  set gap $::feed_gap($layer)
+  set length [expr {$high - $low}]
+  set count [expr {max(1, int(ceil(double($length + $gap) / ($::feed_finger_width + $gap))))}]
+  set width [expr {(($length - ($count - 1) * $gap) / $count) / 5 * 5}]
+  set fingers {}
+  for {set index 0} {$index < $count} {incr index} {
+    set from [expr {$low + $index * ($width + $gap)}]
+    set to [expr {$index == $count - 1 ? $high : $from + $width}]
+    lappend fingers [list $from $to]
+  }
+  return $fingers
+}
+
 # Spans across a feed, along the pad's edge, that keep a clearance from
 # every VDD shape on the given layer
 proc top_feed_spans {layer side strap clearance} {
@@ -152,6 +174,7 @@ set tm1 [[[ord::get_db] getTech] findLayer TopMetal1]
 set tm2 [[[ord::get_db] getTech] findLayer TopMetal2]
 set m5 [[[ord::get_db] getTech] findLayer Metal5]
 set top_feeds 0
+set feed_fingers_drawn 0
 foreach {net feed_master layer depth lateral_low lateral_high} {
   VDD sg13g2_IOPadVdd TopMetal2 38500 7500 72500
   VSS sg13g2_IOPadVss Metal5 20000 5000 75000
@@ -216,8 +239,10 @@ foreach {net feed_master layer depth lateral_low lateral_high} {
     # Draw a TopMetal2 strap that joins a ring on its own layer as fingers
     # narrower than the wide-metal width. One wide strap, merged with the
     # outer ring, stands 2 um from the inner ring over its whole width, where
-    # wide TopMetal2 needs 5 um.
+    # wide TopMetal2 needs 5 um. Every other strap is drawn as fingers no
+    # wider than the slit rule allows, each with its own vias to the ring.
     lassign $strap sx1 sy1 sx2 sy2
+    set fingers {}
     if {$layer == "TopMetal2" && $side in {south north}} {
       set finger 4000
       set gap 2000
@@ -227,38 +252,49 @@ foreach {net feed_master layer depth lateral_low lateral_high} {
         odb::dbSBox_create $swire $layer_object $x $sy1 [expr {$x + $finger}] $sy2 STRIPE
         incr x [expr {$finger + $gap}]
       }
+    } elseif {$side in {south north}} {
+      foreach span [feed_fingers $sx1 $sx2 $layer] {
+        lappend fingers [list [lindex $span 0] $sy1 [lindex $span 1] $sy2]
+      }
     } else {
-      odb::dbSBox_create $swire $layer_object {*}$strap STRIPE
+      foreach span [feed_fingers $sy1 $sy2 $layer] {
+        lappend fingers [list $sx1 [lindex $span 0] $sx2 [lindex $span 1]]
+      }
     }
-    set landing [list [expr {max($sx1, $rx1)}] [expr {max($sy1, $ry1)}] [expr {min($sx2, $rx2)}] [expr {min($sy2, $ry2)}]]
+    foreach finger $fingers {
+      odb::dbSBox_create $swire $layer_object {*}$finger STRIPE
+      incr feed_fingers_drawn
+      lassign $finger fx1 fy1 fx2 fy2
+      set landing [list [expr {max($fx1, $rx1)}] [expr {max($fy1, $ry1)}] [expr {min($fx2, $rx2)}] [expr {min($fy2, $ry2)}]]
 
-    # Via down to the ring where it lies on another layer
-    if {$layer == "TopMetal2" && $side in {west east}} {
-      incr cuts [place_via_array $swire TopVia2 $landing]
-    } elseif {$layer == "Metal5" && $side in {west east}} {
-      incr cuts [place_via_array $swire TopVia1 $landing]
-    } elseif {$layer == "Metal5"} {
-      # Stack through TopMetal1 between the core straps of either net that cross
-      # this ring, since a VSS strap closer than the spacing breaks the rule too
-      lassign $landing lx1 ly1 lx2 ly2
-      set blocked {}
-      foreach other [concat [[$block findNet VDD] getSWires] [[$block findNet VSS] getSWires]] {
-        foreach box [$other getWires] {
-          if {[$box isVia] || [$box getTechLayer] != $tm1} continue
-          if {[$box xMax] + 3000 > $lx1 && [$box xMin] - 3000 < $lx2 && [$box yMax] > $ly1 && [$box yMin] < $ly2} {
-            lappend blocked [list [expr {[$box xMin] - 3000}] [expr {[$box xMax] + 3000}]]
+      # Via down to the ring where it lies on another layer
+      if {$layer == "TopMetal2" && $side in {west east}} {
+        incr cuts [place_via_array $swire TopVia2 $landing]
+      } elseif {$layer == "Metal5" && $side in {west east}} {
+        incr cuts [place_via_array $swire TopVia1 $landing]
+      } elseif {$layer == "Metal5"} {
+        # Stack through TopMetal1 between the core straps of either net that cross
+        # this ring, since a VSS strap closer than the spacing breaks the rule too
+        lassign $landing lx1 ly1 lx2 ly2
+        set blocked {}
+        foreach other [concat [[$block findNet VDD] getSWires] [[$block findNet VSS] getSWires]] {
+          foreach box [$other getWires] {
+            if {[$box isVia] || [$box getTechLayer] != $tm1} continue
+            if {[$box xMax] + 3000 > $lx1 && [$box xMin] - 3000 < $lx2 && [$box yMax] > $ly1 && [$box yMin] < $ly2} {
+              lappend blocked [list [expr {[$box xMin] - 3000}] [expr {[$box xMax] + 3000}]]
+            }
           }
         }
-      }
-      set from $lx1
-      foreach span [concat [lsort -integer -index 0 $blocked] [list [list $lx2 $lx2]]] {
-        lassign $span low high
-        if {$low - $from >= 4000} {
-          set piece [list $from $ly1 $low $ly2]
-          incr cuts [place_via_array $swire TopVia1 $piece]
-          incr cuts [place_via_array $swire TopVia2 $piece]
+        set from $lx1
+        foreach span [concat [lsort -integer -index 0 $blocked] [list [list $lx2 $lx2]]] {
+          lassign $span low high
+          if {$low - $from >= 4000} {
+            set piece [list $from $ly1 $low $ly2]
+            incr cuts [place_via_array $swire TopVia1 $piece]
+            incr cuts [place_via_array $swire TopVia2 $piece]
+          }
+          set from [expr {max($from, $high)}]
         }
-        set from [expr {max($from, $high)}]
       }
     }
 
@@ -271,27 +307,29 @@ foreach {net feed_master layer depth lateral_low lateral_high} {
       lassign $strap sx1 sy1 sx2 sy2
       set spans [top_feed_spans $top $side $strap 2500]
       foreach span $spans {
-        lassign $span low high
-        if {$side in {south north}} {
-          odb::dbSBox_create $swire $top $low $sy1 $high $sy2 STRIPE
-          continue
+        foreach finger [feed_fingers {*}$span [$top getName]] {
+          lassign $finger low high
+          incr top_feeds
+          if {$side in {south north}} {
+            odb::dbSBox_create $swire $top $low $sy1 $high $sy2 STRIPE
+            continue
+          }
+          odb::dbSBox_create $swire $top $sx1 $low $sx2 $high STRIPE
+          if {$side == "west"} {
+            set bus [list [expr {[$pad xMax] - 20000}] $low [expr {[$pad xMax] - 2000}] $high]
+          } else {
+            set bus [list [expr {[$pad xMin] + 2000}] $low [expr {[$pad xMin] + 20000}] $high]
+          }
+          incr cuts [place_via_array $swire TopVia2 $bus]
+          incr cuts [place_via_array $swire TopVia2 [list $rx1 $low $rx2 $high]]
         }
-        odb::dbSBox_create $swire $top $sx1 $low $sx2 $high STRIPE
-        if {$side == "west"} {
-          set bus [list [expr {[$pad xMax] - 20000}] $low [expr {[$pad xMax] - 2000}] $high]
-        } else {
-          set bus [list [expr {[$pad xMin] + 2000}] $low [expr {[$pad xMin] + 20000}] $high]
-        }
-        incr cuts [place_via_array $swire TopVia2 $bus]
-        incr cuts [place_via_array $swire TopVia2 [list $rx1 $low $rx2 $high]]
       }
-      incr top_feeds [llength $spans]
     }
     incr pads
   }
   puts "pdn: $net ring fed from $pads pads, $cuts via cuts"
 }
-puts "pdn: $top_feeds VSS feed pieces on the top metals"
+puts "pdn: $feed_fingers_drawn feed fingers on the pad straps, $top_feeds VSS feed fingers on the top metals"
 
 # Fail on any supply pin left off its net
 set open_pins 0
