@@ -9,7 +9,7 @@ ECO_SIGNOFF := signoff/$(TOP)_eco.toml
 export ECO_BASE
 export ECO_PLAN = $(ECO_DIR)/eco_plan.tcl
 
-.PHONY: eco-src eco-bench-bad eco-plan eco-synth eco-timing eco eco-gds eco-check eco-dft eco-check-bad eco-dft-bad eco-signoff-partial eco-signoff
+.PHONY: eco-src eco-bench-bad eco-plan eco-synth eco-timing eco eco-gds eco-check eco-dft eco-check-bad eco-dft-bad eco-signoff-partial eco-signoff eco-drc
 
 # Copy the RTL, the bench and the model, apply the patches, generate the
 # bench cases again with the patched model, and describe the copy for
@@ -90,4 +90,11 @@ eco-signoff: $(ECO_SRC)/design.json $(ECO_SYNTH_NET) eco-gds
 	$(MAKE) eco-check || status=1; \
 	$(MAKE) eco-dft || status=1; \
 	signoff run $(ECO_SIGNOFF) $(ECO_SIGNOFF_VARS) --release -j $(ECO_SIGNOFF_JOBS) || status=1; \
+	$(MAKE) eco-drc || status=1; \
 	exit $$status
+
+# The release bars leave the kit's extra DRC rules out above 10,000 cells,
+# so the ECO's final GDS also gets a drc run of its own without those bars,
+# in which the whole deck runs
+eco-drc: $(ECO_SRC)/design.json eco-gds
+	signoff run $(ECO_SIGNOFF) $(ECO_SIGNOFF_VARS) --only drc --out $(BUILD)/eco-drc -j $(ECO_SIGNOFF_JOBS)
