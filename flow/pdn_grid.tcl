@@ -114,6 +114,38 @@ proc feed_fingers {low high layer} {
   return $fingers
 }
 
+# The shapes of a feed, in database units: the part between the pad and the
+# ring as fingers, and a bar where the feed lies over the ring, drawn whole
+# so that the grid's own straps that end in the ring merge with it rather
+# than stand a sliver from a finger. A span narrows the feed along the pad.
+proc feed_shapes {side strap ring layer {span {}}} {
+  lassign $strap sx1 sy1 sx2 sy2
+  lassign $ring rx1 ry1 rx2 ry2
+  set across [expr {$side in {south north}}]
+  if {$span != {}} {
+    if {$across} { lassign $span sx1 sx2 } else { lassign $span sy1 sy2 }
+  }
+  switch $side {
+    south { set outside [list $sx1 $sy1 $sx2 $ry1] }
+    north { set outside [list $sx1 $ry2 $sx2 $sy2] }
+    west  { set outside [list $sx1 $sy1 $rx1 $sy2] }
+    east  { set outside [list $rx2 $sy1 $sx2 $sy2] }
+  }
+  lassign $outside ox1 oy1 ox2 oy2
+  set fingers {}
+  if {$across} {
+    foreach piece [feed_fingers $sx1 $sx2 $layer] {
+      lappend fingers [list [lindex $piece 0] $oy1 [lindex $piece 1] $oy2]
+    }
+  } else {
+    foreach piece [feed_fingers $sy1 $sy2 $layer] {
+      lappend fingers [list $ox1 [lindex $piece 0] $ox2 [lindex $piece 1]]
+    }
+  }
+  set bar [list [expr {max($sx1, $rx1)}] [expr {max($sy1, $ry1)}] [expr {min($sx2, $rx2)}] [expr {min($sy2, $ry2)}]]
+  return [list $fingers $bar]
+}
+
 # Spans across a feed, along the pad's edge, that keep a clearance from
 # every VDD shape on the given layer
 proc top_feed_spans {layer side strap clearance} {
@@ -240,9 +272,8 @@ foreach {net feed_master layer depth lateral_low lateral_high} {
     # narrower than the wide-metal width. One wide strap, merged with the
     # outer ring, stands 2 um from the inner ring over its whole width, where
     # wide TopMetal2 needs 5 um. Every other strap is drawn as fingers no
-    # wider than the slit rule allows, each with its own vias to the ring.
+    # wider than the slit rule allows up to the ring, and a bar over it.
     lassign $strap sx1 sy1 sx2 sy2
-    set fingers {}
     if {$layer == "TopMetal2" && $side in {south north}} {
       set finger 4000
       set gap 2000
@@ -252,49 +283,43 @@ foreach {net feed_master layer depth lateral_low lateral_high} {
         odb::dbSBox_create $swire $layer_object $x $sy1 [expr {$x + $finger}] $sy2 STRIPE
         incr x [expr {$finger + $gap}]
       }
-    } elseif {$side in {south north}} {
-      foreach span [feed_fingers $sx1 $sx2 $layer] {
-        lappend fingers [list [lindex $span 0] $sy1 [lindex $span 1] $sy2]
-      }
     } else {
-      foreach span [feed_fingers $sy1 $sy2 $layer] {
-        lappend fingers [list $sx1 [lindex $span 0] $sx2 [lindex $span 1]]
+      lassign [feed_shapes $side $strap [list $rx1 $ry1 $rx2 $ry2] $layer] fingers landing
+      foreach finger $fingers {
+        odb::dbSBox_create $swire $layer_object {*}$finger STRIPE
+        incr feed_fingers_drawn
       }
+      odb::dbSBox_create $swire $layer_object {*}$landing STRIPE
     }
-    foreach finger $fingers {
-      odb::dbSBox_create $swire $layer_object {*}$finger STRIPE
-      incr feed_fingers_drawn
-      lassign $finger fx1 fy1 fx2 fy2
-      set landing [list [expr {max($fx1, $rx1)}] [expr {max($fy1, $ry1)}] [expr {min($fx2, $rx2)}] [expr {min($fy2, $ry2)}]]
+    set landing [list [expr {max($sx1, $rx1)}] [expr {max($sy1, $ry1)}] [expr {min($sx2, $rx2)}] [expr {min($sy2, $ry2)}]]
 
-      # Via down to the ring where it lies on another layer
-      if {$layer == "TopMetal2" && $side in {west east}} {
-        incr cuts [place_via_array $swire TopVia2 $landing]
-      } elseif {$layer == "Metal5" && $side in {west east}} {
-        incr cuts [place_via_array $swire TopVia1 $landing]
-      } elseif {$layer == "Metal5"} {
-        # Stack through TopMetal1 between the core straps of either net that cross
-        # this ring, since a VSS strap closer than the spacing breaks the rule too
-        lassign $landing lx1 ly1 lx2 ly2
-        set blocked {}
-        foreach other [concat [[$block findNet VDD] getSWires] [[$block findNet VSS] getSWires]] {
-          foreach box [$other getWires] {
-            if {[$box isVia] || [$box getTechLayer] != $tm1} continue
-            if {[$box xMax] + 3000 > $lx1 && [$box xMin] - 3000 < $lx2 && [$box yMax] > $ly1 && [$box yMin] < $ly2} {
-              lappend blocked [list [expr {[$box xMin] - 3000}] [expr {[$box xMax] + 3000}]]
-            }
+    # Via down to the ring where it lies on another layer
+    if {$layer == "TopMetal2" && $side in {west east}} {
+      incr cuts [place_via_array $swire TopVia2 $landing]
+    } elseif {$layer == "Metal5" && $side in {west east}} {
+      incr cuts [place_via_array $swire TopVia1 $landing]
+    } elseif {$layer == "Metal5"} {
+      # Stack through TopMetal1 between the core straps of either net that cross
+      # this ring, since a VSS strap closer than the spacing breaks the rule too
+      lassign $landing lx1 ly1 lx2 ly2
+      set blocked {}
+      foreach other [concat [[$block findNet VDD] getSWires] [[$block findNet VSS] getSWires]] {
+        foreach box [$other getWires] {
+          if {[$box isVia] || [$box getTechLayer] != $tm1} continue
+          if {[$box xMax] + 3000 > $lx1 && [$box xMin] - 3000 < $lx2 && [$box yMax] > $ly1 && [$box yMin] < $ly2} {
+            lappend blocked [list [expr {[$box xMin] - 3000}] [expr {[$box xMax] + 3000}]]
           }
         }
-        set from $lx1
-        foreach span [concat [lsort -integer -index 0 $blocked] [list [list $lx2 $lx2]]] {
-          lassign $span low high
-          if {$low - $from >= 4000} {
-            set piece [list $from $ly1 $low $ly2]
-            incr cuts [place_via_array $swire TopVia1 $piece]
-            incr cuts [place_via_array $swire TopVia2 $piece]
-          }
-          set from [expr {max($from, $high)}]
+      }
+      set from $lx1
+      foreach span [concat [lsort -integer -index 0 $blocked] [list [list $lx2 $lx2]]] {
+        lassign $span low high
+        if {$low - $from >= 4000} {
+          set piece [list $from $ly1 $low $ly2]
+          incr cuts [place_via_array $swire TopVia1 $piece]
+          incr cuts [place_via_array $swire TopVia2 $piece]
         }
+        set from [expr {max($from, $high)}]
       }
     }
 
@@ -304,24 +329,25 @@ foreach {net feed_master layer depth lateral_low lateral_high} {
     # the VDD ring and joins the bus and the ring by TopVia2.
     if {$net == "VSS" && $::env(PDN_VSS_TOP_FEED)} {
       set top [expr {$side in {south north} ? $tm1 : $tm2}]
-      lassign $strap sx1 sy1 sx2 sy2
       set spans [top_feed_spans $top $side $strap 2500]
       foreach span $spans {
-        foreach finger [feed_fingers {*}$span [$top getName]] {
-          lassign $finger low high
+        lassign [feed_shapes $side $strap [list $rx1 $ry1 $rx2 $ry2] [$top getName] $span] fingers bar
+        foreach finger $fingers {
+          odb::dbSBox_create $swire $top {*}$finger STRIPE
           incr top_feeds
-          if {$side in {south north}} {
-            odb::dbSBox_create $swire $top $low $sy1 $high $sy2 STRIPE
-            continue
+          if {$side in {west east}} {
+            lassign $finger fx1 fy1 fx2 fy2
+            if {$side == "west"} {
+              set bus [list [expr {[$pad xMax] - 20000}] $fy1 [expr {[$pad xMax] - 2000}] $fy2]
+            } else {
+              set bus [list [expr {[$pad xMin] + 2000}] $fy1 [expr {[$pad xMin] + 20000}] $fy2]
+            }
+            incr cuts [place_via_array $swire TopVia2 $bus]
           }
-          odb::dbSBox_create $swire $top $sx1 $low $sx2 $high STRIPE
-          if {$side == "west"} {
-            set bus [list [expr {[$pad xMax] - 20000}] $low [expr {[$pad xMax] - 2000}] $high]
-          } else {
-            set bus [list [expr {[$pad xMin] + 2000}] $low [expr {[$pad xMin] + 20000}] $high]
-          }
-          incr cuts [place_via_array $swire TopVia2 $bus]
-          incr cuts [place_via_array $swire TopVia2 [list $rx1 $low $rx2 $high]]
+        }
+        odb::dbSBox_create $swire $top {*}$bar STRIPE
+        if {$side in {west east}} {
+          incr cuts [place_via_array $swire TopVia2 $bar]
         }
       }
     }
