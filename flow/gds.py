@@ -126,7 +126,34 @@ if fill_inset > 0:
                 top.fill_region(region, fill_cell.cell_index(), box, pya.Point(0, 0), remaining, margin)
             count += top.child_instances() - before
             region = remaining
-        print(f"gds: {name} fill, {count} placements", flush=True)
+
+        # The fill of one origin can stand closer to that of another than the
+        # margin, down to touching corners, which breaks the kit's filler
+        # space (M1Fil.b to M5Fil.b, 0.42 um; TM1Fil.b and TM2Fil.b, 3 um).
+        # Both shapes of each pair closer than the fill's own space go.
+        fill_layer = layout.layer(number, 22)
+        fills = pya.Region(top.begin_shapes_rec(fill_layer))
+        close = [pair.bbox() for pair in fills.space_check(round(space / dbu)).polygons().each()]
+
+        # Instances are looked up before any is changed, since each change
+        # sorts the top cell's instances again at the next lookup
+        def touching(box):
+            return [instance for instance in top.each_touching_inst(box)
+                    if instance.cell.name.startswith(f"fill_{name}_") and instance.bbox().touches(box)]
+        arrays = [instance for box in close for instance in touching(box) if instance.is_regular_array()]
+        for instance in arrays:
+            if instance.is_regular_array():
+                instance.explode()
+        doomed = {}
+        for box in close:
+            for instance in touching(box):
+                doomed[(instance.cell_index, str(instance.trans))] = instance
+        for instance in doomed.values():
+            instance.delete()
+        removed = len(doomed)
+        left = pya.Region(top.begin_shapes_rec(fill_layer)).space_check(round(space / dbu)).count()
+        print(f"gds: {name} fill, {count} placements, {removed} shapes closer than {space:g} um removed, "
+              f"{left} such pairs left", flush=True)
 
 layout.write(out_file)
 print(f"gds: wrote {out_file}, {layout.cells()} cells")
