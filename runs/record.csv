@@ -47,3 +47,4 @@ grid,check,base,2026-12-21,2026-12-21T03:30:28Z,6442b45-dirty,build/layout/6_fin
 grid-eco,check,eco,2026-12-21,2026-12-21T03:30:29Z,6442b45-dirty,build/eco/6_final.def,870ac070eaf68134aaf466bb403fb38ccee70680d86c72b115637b5f785edd29,"the routed layout check with the supply slit check: FAIL supply slits, the same 12 wires (listed, feed-slits)"
 release-1-1,signoff,base,2026-12-21,2026-12-21T05:53:44Z,8bead54-dirty,/var/cache/mlat/release11/build/layout/6_final.def,6639b5d3eb1b196c04b81903310276d3575e0220bbf1f07bb8a54fdb4cfe3663,"make signoff on a clean clone of 85e4b62: base SIGNOFF OPEN (mutants listed), 28 passed; ended 04:28 UTC"
 release-1-1,signoff,eco,2026-12-21,2026-12-21T05:53:45Z,8bead54-dirty,/var/cache/mlat/release11/build/eco/6_final.def,870ac070eaf68134aaf466bb403fb38ccee70680d86c72b115637b5f785edd29,"make signoff on a clean clone of 85e4b62: ECO with release bars SIGNOFF FAIL (mutants), 29 passed; ended 05:48 UTC"
+extra-deck-1-1,signoff-partial,eco,2026-12-21,2026-12-21T08:42:00Z,1a87a41,build/eco/6_final.def,870ac070eaf68134aaf466bb403fb38ccee70680d86c72b115637b5f785edd29,"drc alone, from commit 0691d63, 06:42 to 08:32 UTC, with the kit's extra rules on release 1.1's ECO GDS, 6592 s with -j 4: SIGNOFF FAIL, 301 markers (M2Fil.b 200, M3Fil.b 53, M4Fil.b 33, M5Fil.b 3, Slt.c 12); 1096 Pad.fR markers not counted"
