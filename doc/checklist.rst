@@ -121,7 +121,7 @@ minimum RC), with 5% OCV, on the routed and extracted layout.
    T29, Antenna on the final layout, no violation, physical design, 2026-12-21, grid, closed, "clean, 1 of 1; the inputs of the bond pad and the 16 mA output pad are not checked, for want of gate area in their LEF"
    T30, Metal density on the final GDS, the kit's density rules, physical design, 2026-12-21, grid, closed, "the deck's density rules find nothing (drc 3 of 3)"
    T31, DRC on the final GDS with the kit's main rules, "clean, no waiver", physical design, 2026-12-21, grid, closed, "3 of 3 deck items pass (591 rules and density); 1,096 markers where a bond pad meets its I/O cell lie inside the kit's black boxes and are not counted"
-   T32, DRC with the kit's extra rules, "clean, no waiver", physical design, 2026-12-21, grid, listed, "not run: left out above 10,000 cells, as the kit's release run leaves them out"
+   T32, DRC with the kit's extra rules, "clean, no waiver", physical design, 2026-12-21, feeds, open, "the base's GDS is clean with them (whole sign-off, 863 rules and density); the ECO's GDS gets them in make eco-drc, not yet run on this layout. Sign-off's release bars leave them out above 10,000 cells, and the project's configuration had left them out of every run; on release 1.1's ECO GDS they found 12 Slt.c and 289 filler-space markers (run extra-deck-1-1)"
    T33, LVS of the final GDS, "clean, no waiver", physical design, 2026-12-21, grid, closed, "25 of 25 items pass, 316,825 instances, 96,279 nets and 68 ports compared; SRAMs and pad cells compared as black boxes"
    T34, Spare-cell group near every flop, within 200 um, physical design, 2026-12-21, grid, closed, "86 whole groups of 8 cells, farthest flop 185 um; after the ECO (run grid-eco) 84 whole groups, farthest flop 185 um"
    T35, Decap wherever filler goes, every gap, physical design, 2026-12-21, grid, closed, "decap in every gap of 1.92 um or more, 96.3% of the filler area"
@@ -145,7 +145,7 @@ minimum RC), with 5% OCV, on the routed and extracted layout.
    T53, The ECO's GDS, passes every line above, physical design, 2026-12-21, release-1-1, listed, "whole sign-off with the release bars SIGNOFF FAIL: 29 checks pass, the mutant bar (25 of 30 against 26) stands in signoff/pending; new paths +3.380 ns setup and +0.130 ns hold"
    T54, Release checklist, "every line with owner, date, run and state; extraction and antenna newer than the last routing edit", design, 2026-12-21, release-1-1, closed, "every line has its owner, date, run and state; in the release run each layout's whole sign-off (extraction and antenna) follows its route in the run record, and make checklist passes"
    T55, "Hand-off of the final GDS, netlist and checklist", complete, physical design, 2026-12-21, release-1-1, closed, "14 views built from build/eco by make handoff, manifest passes; the chip is not signed off (T53)"
-   T56, Slits in metal wider than 30 um (the kit's Slt.c), a slit in every wider shape, physical design, 2026-12-21, grid, listed, "not met: 12 pad feeds on Metal5, TopMetal1 and TopMetal2 are 31 to 47 um wide (P27, design review PG-1); Slt.c is one of the kit's extra rules, which sign-off leaves out (T32)"
+   T56, Slits in metal wider than 30 um (the kit's Slt.c), a slit in every wider shape, physical design, 2026-12-21, feeds, open, "the feeds are fingers of at most 25 um (R17) and Slt.c finds nothing on the base's GDS; the ECO's GDS is still to be run (T32); release 1.1 had 12 wide feeds (run extra-deck-1-1, design review PG-1)"
    T57, TopMetal2 density in 200 um windows, "25%, the technology LEF's window minimum", physical design, 2026-12-21, grid, listed, "110 of 484 windows over the core hold 24.0%, since fill does not fit the 14.1 um gaps between TopMetal2 straps (design review PG-3); the kit's global rule passes at 34.2%"
 
 Sign-off checks
@@ -177,7 +177,7 @@ layout of run ``grid``. The ECO's own configuration has its line under release w
    S-antenna, antenna, no violation on the routed wires, physical design, 2026-12-21, grid, closed, 1 of 1
    S-power, power, power on the workload with parasitics, physical design, 2026-12-21, grid, closed, 8 of 8
    S-ir, ir, static drop within 1.6% per rail, physical design, 2026-12-21, grid, closed, 2 of 2
-   S-drc, drc, the kit's deck finds nothing in the database's GDS, physical design, 2026-12-21, grid, closed, "3 of 3, extra rules left out (T32)"
+   S-drc, drc, the kit's deck finds nothing in the database's GDS, physical design, 2026-12-21, feeds, closed, "3 of 3 with the extra rules (863 rules and density), 6,858 s; for the ECO see T32"
    S-lvs, lvs, every pin and port on its net, physical design, 2026-12-21, grid, closed, 25 of 25
    S-corners, corners, every mode at a slow and a fast corner, physical design, 2026-12-21, grid, closed, "18 of 18; maximum and minimum RC are the nominal rules times 1.12 and 0.88"
    S-parasitics, parasitics, every loaded net extracted from the final layout, physical design, 2026-12-21, grid, closed, 3 of 3
@@ -229,7 +229,6 @@ and reset checks with ``make dft``. Each was seen to fail on its bad input in ``
    P24, "IR bound at full resolver duty, every front end and the back end busy all the time", "1.8% per rail at 1.25 times that power (2% less a tenth held), and the DC current limits in the ring and feeds", physical design, 2026-12-21, grid, closed, "VDD 0.74%, VSS 0.60% at 1.25 times 133.4 mW; worst current density in the ring and feeds 2.1 mA/um on TopMetal1 (limit 15) and 1.1 mA per TopVia2 cut (limit 10); release 1.0's grid gave 1.78% and 2.00%"
    P25, Layout review report, every finding with its cover, design, 2026-12-21, release-1-1, closed, "density, clocks and worst paths of the release 1.1 base reviewed: peak 86.5% in a 50 um bin, none over 90%; no finding calls for a change of PLACE_DENSITY"
    P26, Hand-off manifest, "every hand-off file with its hash", physical design, 2026-12-21, release-1-1, closed, "MANIFEST.txt gives the size and SHA-256 of each of the 14 views"
-   P27, Layout check: supply slits, "no supply wire wider than 30 um without a slit (the kit's Slt.c)", physical design, 2026-12-21, grid, listed, "12 of 101,689 supply wires are wider, widest 47.1 um (the west VDD TopMetal2 feeds), also after the ECO (run grid-eco); release 1.0's layout has 10 (design review PG-1, T56)"
 
 Release work
 ------------
@@ -253,4 +252,7 @@ Release work
    R13, Power grid sized for the full-duty bound, "derived in the specification, with a tenth of the budget held", physical design, 2026-12-21, grid, closed, "TopMetal1 straps 10 um and TopMetal2 straps 4.8 um at 75.6 and 37.8 um, a 4.8 um ring, VSS feeds on a top metal; rail stacks kept at five via columns, so Metal2 to Metal4 keep their tracks and Metal5 loses 1.1%"
    R14, Pads of release 1.0 kept, "88 pads, their order, sides and signals unchanged", physical design, 2026-12-21, grid-eco, closed, "make handoff-pads on the ECO layout gives the same pad table as release 1.0, apart from the run name"
    R15, Review of the release 1.1 power grid, every finding entered with its cover, design, 2026-12-21, grid, closed, "no fault in feed current, strap spacing, ring fit, VSS feed clearance, rail stacks or SRAM sub-grids; PG-1 to PG-3 entered in doc/design_review.rst, PG-1 and PG-3 listed (T56, T57)"
-   R16, Release 1.1, every line closed or listed, design, 2026-12-21, release-1-1, listed, "released from the ECO's routed database at commit 85e4b62, not signed off: the mutant bar (25 of 30 against 26) stands in signoff/pending, so the release run gives SIGNOFF FAIL; the supply slit miss is listed (T56, P27)"
+   R16, Release 1.1, every line closed or listed, design, 2026-12-21, release-1-1, listed, "released from the ECO's routed database at commit 85e4b62, not signed off: the mutant bar (25 of 30 against 26) stands in signoff/pending, so the release run gives SIGNOFF FAIL; the supply slit miss is listed (T56)"
+   R17, Pad feeds drawn to the kit's slit rule, "no feed wider than 30 um without a slit, the full-duty bound kept within 1.8% and the current limits", physical design, 2026-12-21, feeds, closed, "every feed but the south and north VDD ones is fingers of at most 25 um, 3 um apart on Metal5 and TopMetal1 and 5 um on TopMetal2, with a bar over the ring; VDD 0.68% and VSS 0.59% at the bound, at most 0.46 mA/um on Metal5 (limit 2); pads, keep-out and SRAM sub-grids unchanged (layout check, grid 11 of 11)"
+   R18, Fill spacing, "no two fill shapes closer than the kit's filler space", physical design, 2026-12-21, feeds, closed, "the GDS script removes both shapes of each pair closer than its own space: 906, 130, 116 and 6 on Metal2 to Metal5; M1Fil.b to TM2Fil.b find nothing on the base's GDS"
+   R19, Release 1.2, every line closed or listed, design, 2026-12-21, feeds, open, "not made: make signoff on a clean clone is due, with the ECO's whole sign-off with the release bars and its drc with the extra rules"

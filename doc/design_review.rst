@@ -234,8 +234,8 @@ pads' pins and to VDD, the capped rail stacks or the SRAM sub-grids. It found th
    * - PG-1
      - The kit asks a slit in metal wider than 30 um (Slt.c, one of the extra rules). The new south VSS TopMetal1 feed pieces are up to 53.7 x 38.2 um, and feeds kept from release 1.0 are as wide: the west and east VDD TopMetal2 feeds (47.1 x 65 um) and the VSS Metal5 feeds (70 x 38.2 um south and north, 35.4 x 70 um west and east). Sign-off's deck leaves the extra rules out, so nothing caught it.
      - medium
-     - None in release 1.1, whose layout was in its release run when this was found. The feeds should be drawn as fingers of at most 25 um with gaps of at least 2.8 um, as the south and north VDD feeds already are, and the kit's Slt.c rules run on the final GDS.
-     - The routed layout check's supply slit check (``make layout-check-routed``), which fails on 12 wires of 31 to 47 um; listed (``signoff/pending``, ``feed-slits``).
+     - Fixed after release 1.1: every feed but the south and north VDD ones is drawn as fingers of at most 25 um along the current, 3 um apart on Metal5 and TopMetal1 and 5 um on TopMetal2, and as one bar over the ring that carries its vias (specification, Power grid). The kit's extra rules, Slt.c among them, now run in every sign-off of the base that is not a release, and in a drc run of the ECO's GDS of its own. On release 1.1's ECO GDS they gave the 12 Slt.c markers (run ``extra-deck-1-1``); on the rebuilt base they give none (run ``feeds``).
+     - Sign-off ``drc`` with the kit's extra rules on the base's GDS (whole sign-off) and on the ECO's (``make eco-drc``). The routed layout check's own supply slit check, which judged each wire alone, was removed once sign-off made the check.
    * - PG-2
      - The 1.8% criterion holds a tenth of the budget for the pads' current and the other corners, but at 125 C the kit's parasitic resistance model (TC1 of 3.53e-3 per K) raises the grid's resistance by 35%, and the current at 1.08 V is about 0.9 times the typical. A grid exactly at 1.8% would drop about 2.2% there.
      - medium

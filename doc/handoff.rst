@@ -351,10 +351,15 @@ Known misses and weaknesses
   is estimated at 0.91%.
 - Twelve pad feeds of the core supply are 31 to 47 um wide on Metal5, TopMetal1 and TopMetal2
   and have no slits, although the kit asks one in metal wider than 30 um (Slt.c, one of the extra
-  rules, which were not run). The project's routed layout check finds them. TopMetal2 holds 24.0% in 110 of 484 windows of 200 um over the
-  core, below the technology LEF's 25%; the kit's global density rule passes.
-- The kit's extra DRC rules were not run (``decks.extra_rules = false``), as the kit's release run
-  leaves them out above 10,000 cells.
+  rules). TopMetal2 holds 24.0% in 110 of 484 windows of 200 um over the core, below the
+  technology LEF's 25%; the kit's global density rule passes.
+- The kit's extra DRC rules were not run in release 1.1's runs: sign-off's release bars leave them
+  out above 10,000 cells, and the project's configuration (``decks.extra_rules = false``) left them
+  out of every other run. Run on the released ECO GDS afterwards (run ``extra-deck-1-1``,
+  ``runs/extra-deck-1-1.rst``), they find the twelve feeds and 289 markers where fill shapes stand
+  closer than the kit's 0.42 um filler space on Metal2 to Metal5. This GDS would not pass the
+  foundry's deck; the layout after it draws the feeds as fingers and removes those fill pairs
+  (run ``feeds``).
 - Sign-off's ``rtl`` check takes 206 of 45,127 compare points (the ADC capture registers) over
   random cycles rather than proving them (run ``grid``).
 - ``equiv``, ``rtl`` and ``gatesim`` hold ``scan_en`` at 0. The scan path is checked only by the

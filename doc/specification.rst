@@ -571,10 +571,17 @@ feed left on Metal5, which has seven times TopMetal2's resistance, and climbed t
 TopVia1 and TopVia2 arrays between the straps. That cost VSS 2 to 3 mV more than VDD. Each VSS
 pad now also feeds the ring on a top metal: on the south and north sides TopMetal1 leaves the pad's
 own TopMetal1 bus and passes under the VDD ring, and on the west and east sides TopMetal2 passes
-over the VDD ring and joins the bus and the ring by TopVia2 arrays. The feeds span the pad's bus,
-and twelve of them are 31 to 47 um wide, so they break the kit's rule that metal wider than 30 um
-has slits. They
-should be drawn as fingers of at most 25 um, as the south and north VDD feeds already are.
+over the VDD ring and joins the bus and the ring by TopVia2 arrays.
+
+A feed spans its pad's bus, 65 to 70 um, and the kit asks a slit in metal wider than 30 um
+(Slt.c). The south and north VDD feeds join the outer ring on their own layer as fingers of 4 um
+at a 6 um pitch. Every other feed is drawn as fingers along the current, no wider than 25 um, 3 um
+apart on Metal5 and TopMetal1 and 5 um on TopMetal2 (its spacing beside metal wider than 5 um),
+from the pad to the ring, and as one bar over the ring, 4.8 um deep, which carries the feed's vias
+down to the ring. The core straps that end in the ring merge with the bar: with fingers over the
+ring too, a VSS TopMetal2 strap stood in the gap between two fingers, 0.1 um from each. The
+gaps take 3 to 10 um of each feed's width; the rebuilt layout's full-duty bound is 0.68% on VDD and
+0.59% on VSS (run ``feeds``; release 1.1, 0.74% and 0.60%).
 
 The rail stacks stand only under the TopMetal1 straps, whose number is unchanged, and keep the five
 via columns of a 2.2 um strap, so the wider straps block no more Metal2 to Metal4 tracks than the

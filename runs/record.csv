@@ -48,3 +48,16 @@ grid-eco,check,eco,2026-12-21,2026-12-21T03:30:29Z,6442b45-dirty,build/eco/6_fin
 release-1-1,signoff,base,2026-12-21,2026-12-21T05:53:44Z,8bead54-dirty,/var/cache/mlat/release11/build/layout/6_final.def,6639b5d3eb1b196c04b81903310276d3575e0220bbf1f07bb8a54fdb4cfe3663,"make signoff on a clean clone of 85e4b62: base SIGNOFF OPEN (mutants listed), 28 passed; ended 04:28 UTC"
 release-1-1,signoff,eco,2026-12-21,2026-12-21T05:53:45Z,8bead54-dirty,/var/cache/mlat/release11/build/eco/6_final.def,870ac070eaf68134aaf466bb403fb38ccee70680d86c72b115637b5f785edd29,"make signoff on a clean clone of 85e4b62: ECO with release bars SIGNOFF FAIL (mutants), 29 passed; ended 05:48 UTC"
 extra-deck-1-1,signoff-partial,eco,2026-12-21,2026-12-21T08:42:00Z,1a87a41,build/eco/6_final.def,870ac070eaf68134aaf466bb403fb38ccee70680d86c72b115637b5f785edd29,"drc alone, from commit 0691d63, 06:42 to 08:32 UTC, with the kit's extra rules on release 1.1's ECO GDS, 6592 s with -j 4: SIGNOFF FAIL, 301 markers (M2Fil.b 200, M3Fil.b 53, M4Fil.b 33, M5Fil.b 3, Slt.c 12); 1096 Pad.fR markers not counted"
+feeds,route,base,2026-12-21,2026-12-21T10:29:24Z,1af9624-dirty,build/slits/6_final.def,b65612820d8152a64cb356ab5823dc6a94ac75248bd3070b6383e8049bfaaf23,"layout from the grid stage with fingered feeds, NUM_CORES=8, ended 07:29 UTC at commit bc929e3 (work tree): 0 router markers, placement equal to run grid's"
+feeds,check,base,2026-12-21,2026-12-21T10:29:25Z,1af9624-dirty,build/slits/6_final.def,b65612820d8152a64cb356ab5823dc6a94ac75248bd3070b6383e8049bfaaf23,"make layout-check-routed, 07:38 UTC: 0 checks failed, utilization 53.2%, farthest flop 185 um from a whole group"
+feeds,check,base,2026-12-21,2026-12-21T10:29:25Z,1af9624-dirty,build/slits/6_final.def,b65612820d8152a64cb356ab5823dc6a94ac75248bd3070b6383e8049bfaaf23,"make dft on the routed netlist, 07:40 UTC: 8 chains shift, every control output known after reset"
+feeds-eco,eco-route,eco,2026-12-21,2026-12-21T10:29:26Z,1af9624-dirty,build/eco-slits/6_final.def,c3fb0089a530308d240c8849bc6c7006be5e201584e9d9f704ba7c8b65c4baff,"the queue-overflow ECO on run feeds, 07:50 UTC: the same 10 spare cells, 23 nets routed again, 0 markers"
+feeds,check,base,2026-12-21,2026-12-21T10:29:26Z,1af9624-dirty,build/slits/6_final.def,b65612820d8152a64cb356ab5823dc6a94ac75248bd3070b6383e8049bfaaf23,"make ir-bound, 07:53 UTC: PASS, VDD 0.68% and VSS 0.59% at 1.25 times 133.4 mW, current density within the kit's limits"
+feeds,fill,base,2026-12-21,2026-12-21T10:29:27Z,1af9624-dirty,build/slits/6_final.gds,14f8c8f5a0acab81443ba1d912d9124ea799d9e4cbc420a094ea272b9cb4df36,"GDS written again at commit 03c809a (work tree), 08:23 UTC: fill pairs closer than its space removed (906, 130, 116 and 6 shapes on Metal2 to Metal5), none left"
+feeds-eco,fill,eco,2026-12-21,2026-12-21T10:29:27Z,1af9624-dirty,build/eco-slits/6_final.gds,a40aee8bde3adcf3f110a2c9d2203c721d869ac731bb289793e6f4c04f72779c,"ECO GDS written again with the same fill script, 08:46 UTC"
+feeds-eco,check,eco,2026-12-21,2026-12-21T10:29:27Z,1af9624-dirty,build/eco-slits/6_final.def,c3fb0089a530308d240c8849bc6c7006be5e201584e9d9f704ba7c8b65c4baff,"make eco-check, 08:47 UTC: 0 checks failed, 14,071 scan flops, one through the ECO's scan mux, 84 whole groups left, farthest flop 185 um"
+feeds-eco,check,eco,2026-12-21,2026-12-21T10:29:28Z,1af9624-dirty,build/eco-slits/6_final.def,c3fb0089a530308d240c8849bc6c7006be5e201584e9d9f704ba7c8b65c4baff,"make eco-dft, 09:00 UTC: 8 chains shift, chain 6 one flop longer"
+feeds-eco,extraction,eco,2026-12-21,2026-12-21T10:29:28Z,1af9624-dirty,build/eco-slits/6_final.def,c3fb0089a530308d240c8849bc6c7006be5e201584e9d9f704ba7c8b65c4baff,"make eco-timing, 09:02 UTC: new paths setup +3.372 ns, hold +0.130 ns"
+feeds-eco,signoff-partial,eco,2026-12-21,2026-12-21T10:29:29Z,1af9624-dirty,build/eco-slits/6_final.def,c3fb0089a530308d240c8849bc6c7006be5e201584e9d9f704ba7c8b65c4baff,"make eco-signoff-partial, 09:49 UTC: lock, design, frozen 11 of 11 and equiv 6 of 6 pass"
+feeds-eco,antenna,eco,2026-12-21,2026-12-21T10:29:29Z,1af9624-dirty,build/eco-slits/6_final.def,c3fb0089a530308d240c8849bc6c7006be5e201584e9d9f704ba7c8b65c4baff,"sign-off's antenna, parasitics and slack alone, 10:12 UTC: antenna 1 of 1, slack 84 of 84, setup +1.874 ns, hold +0.104 ns"
+feeds,signoff,base,2026-12-21,2026-12-21T10:29:29Z,1af9624-dirty,build/slits/6_final.def,b65612820d8152a64cb356ab5823dc6a94ac75248bd3070b6383e8049bfaaf23,"whole sign-off with the kit's extra rules, 08:30 to 10:28 UTC at commit 1a87a41: SIGNOFF OPEN (mutants listed), 29 passed, drc 3 of 3 in 6,858 s, record 19 of 19"

@@ -192,6 +192,33 @@ partial run of the checks that measure them (run ``grid-eco``).
      - none
      - 0 router markers; deck clean
      - the layouts of ``grid`` and ``grid-eco``
+   * - ``extra-deck-1-1``
+     - 0691d63
+     - sign-off's drc alone with the kit's extra rules on release 1.1's ECO GDS: FAIL
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 12 Slt.c markers at the wide feeds, 289 filler-space markers
+     - the layout of ``grid-eco``
+   * - ``feeds`` (``feeds``)
+     - 1a87a41
+     - base with fingered feeds and the fill spacing kept, GDS, whole sign-off with the extra rules: OPEN (mutants); full-duty bound 0.68% and 0.59%
+     - +1.874
+     - 0
+     - +0.104
+     - none
+     - 0 router markers; whole deck clean
+     - 1.646 mm2, 53.2% (core 2,454 um)
+   * - ``feeds-eco`` (``feeds``)
+     - 1a87a41
+     - queue-overflow ECO on the feeds base, GDS, layout and scan checks, lock, design, frozen, equiv, antenna and slack alone
+     - +1.874
+     - 0
+     - +0.104
+     - none
+     - 0 router markers; drc not yet run
+     - 1.646 mm2, 53.2%, 0 cells added or moved
 
 .. list-table:: Verification runs
    :header-rows: 1
