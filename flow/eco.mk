@@ -95,6 +95,8 @@ eco-signoff: $(ECO_SRC)/design.json $(ECO_SYNTH_NET) eco-gds
 
 # The release bars leave the kit's extra DRC rules out above 10,000 cells,
 # so the ECO's final GDS also gets a drc run of its own without those bars,
-# in which the whole deck runs
+# in which the whole deck runs. Four jobs, since each job runs one of the
+# deck's parts, of which the front-end part alone reached 11 GB.
+ECO_DRC_JOBS ?= 4
 eco-drc: $(ECO_SRC)/design.json eco-gds
-	signoff run $(ECO_SIGNOFF) $(ECO_SIGNOFF_VARS) --only drc --out $(BUILD)/eco-drc -j $(ECO_SIGNOFF_JOBS)
+	signoff run $(ECO_SIGNOFF) $(ECO_SIGNOFF_VARS) --only drc --out $(BUILD)/eco-drc -j $(ECO_DRC_JOBS)
