@@ -89,27 +89,29 @@ ci-check-bad: checklist-bad handoff-bad layout-review-bad bench-bad
 	grep "FAIL spare groups:.*not whole, first spare_0 (spare_0_6/S)" $(BUILD)/check_layout_spare_untied.txt
 
 # Rebuild the base to the GDS and run the project's own checks and the whole
-# sign-off on it, then lay the ECO on the routed base and run its checks and
-# its sign-off with the release bars, make the hand-off views of the ECO's
-# layout, and hold the checklist to the runs. The IR bound's workload
-# simulation runs beside the base's sign-off. Each step runs even when one
-# before it fails, and any failure fails the target.
+# sign-off on it, then lay the ECO on the routed base and run its checks,
+# its sign-off with the release bars and its drc with the kit's extra rules,
+# make the hand-off views of the ECO's layout, and hold the checklist to the
+# runs. The IR bound's workload simulation runs beside the ECO's steps: the
+# base's sign-off, with the extra rules, used up to 41.7 GB of the machine's
+# 47 by itself. Each step runs even when one before it fails, and any
+# failure fails the target.
 signoff: synth
 	status=0; \
 	$(MAKE) -o $(SYNTH_NET) gds NUM_CORES=8 || exit 1; \
 	$(MAKE) record-run RUN=signoff KIND=route LAYOUT=base FILE=$(RESULTS_DIR)/6_final.def; \
 	$(MAKE) -o $(SYNTH_NET) layout-check-routed || status=1; \
 	$(MAKE) -o $(SYNTH_NET) dft SCAN_NET=$(RESULTS_DIR)/6_final.v DFT_DIR=$(BUILD)/dft-final || status=1; \
-	( $(MAKE) -o $(SYNTH_NET) ir-bound > $(BUILD)/ir-bound.log 2>&1 ) & ir_bound=$$!; \
 	signoff run $(SIGNOFF) -j 8 || status=1; \
 	$(MAKE) record-run RUN=signoff KIND=signoff LAYOUT=base FILE=$(RESULTS_DIR)/6_final.def; \
-	wait $$ir_bound || status=1; \
-	tail -n 14 $(BUILD)/ir-bound.log; \
+	( $(MAKE) -o $(SYNTH_NET) ir-bound > $(BUILD)/ir-bound.log 2>&1 ) & ir_bound=$$!; \
 	$(MAKE) -o $(SYNTH_NET) layout-review || status=1; \
 	$(MAKE) -o $(SYNTH_NET) eco-gds || exit 1; \
 	$(MAKE) record-run RUN=signoff KIND=eco-route LAYOUT=eco FILE=$(ECO_DIR)/6_final.def; \
 	$(MAKE) -o $(SYNTH_NET) eco-signoff ECO_SIGNOFF_JOBS=8 || status=1; \
 	$(MAKE) record-run RUN=signoff KIND=signoff LAYOUT=eco FILE=$(ECO_DIR)/6_final.def; \
+	wait $$ir_bound || status=1; \
+	tail -n 14 $(BUILD)/ir-bound.log; \
 	$(MAKE) -o $(SYNTH_NET) handoff HANDOFF_FROM=$(ECO_DIR) || status=1; \
 	$(MAKE) checklist || status=1; \
 	exit $$status
