@@ -86,7 +86,9 @@ rec_bits[111] and rec_syndrome[6]); 23 nets routed again, 0 markers. Its checks:
    check_layout: PASS spare groups: 84 whole groups of 8 cells, 14071 flops, farthest 185 um
    PASS scan shift: 8 chains
 
-``make eco-timing`` gives the new paths +3.372 ns of setup and +0.130 ns of hold at their worst.
+The bond pad table written from the ECO's DEF (``flow/handoff_pads.py``) equals the committed one
+of run ``grid-eco``, and so release 1.0's pads, but for the run's name. ``make eco-timing`` gives
+the new paths +3.372 ns of setup and +0.130 ns of hold at their worst.
 Sign-off's lock, design, frozen (11 of 11) and equiv (6 of 6) checks pass
 (``make eco-signoff-partial``), and so do its antenna (1 of 1) and slack (84 of 84) checks run
 alone: setup +1.874 ns, hold +0.104 ns. The ECO's whole sign-off with the release bars and its drc
