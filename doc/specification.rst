@@ -588,8 +588,9 @@ via columns of a 2.2 um strap, so the wider straps block no more Metal2 to Metal
 first grid. On Metal5 the five TopVia1 columns need a 4.2 um landing, which takes 1.1% of that
 layer's tracks. TopMetal2 reaches the signal layers nowhere. Capping the stacks costs 0.6 to 0.7
 mV at the bound, against stacks across the whole strap. ``runs/power-grid.rst`` has the trials
-and the solved drop, 0.74% on VDD and 0.60% on VSS at the bound, and the current densities, all
-below a seventh of the kit's limits.
+and release 1.1's solved drop, 0.74% on VDD and 0.60% on VSS at the bound, and the current
+densities, all below a seventh of the kit's limits; ``runs/feeds.rst`` has those of the fingered
+feeds, below a quarter (the Metal5 fingers at 0.46 of 2 mA/um).
 
 Every flop is a scan flop, on 8 chains of balanced length ordered by clock domain, and no chain ends
 on a synchronizer's first stage. The scan ports are declared in the RTL. Clock gates are
