@@ -219,6 +219,10 @@ Make targets
    * - ``make eco-signoff-partial``
      - sign-off's lock, design, frozen and equivalence checks on the ECO
    * - ``make eco-signoff``
-     - the ECO's whole sign-off run with the release bars (``signoff/mlat_chip_eco.toml``)
+     - the ECO's whole sign-off run with the release bars (``signoff/mlat_chip_eco.toml``), and
+       then ``make eco-drc``
+   * - ``make eco-drc``
+     - sign-off's drc alone on the ECO's GDS without the release bars, so that the kit's extra
+       rules, which those bars leave out above 10,000 cells, judge it too (``build/eco-drc``)
 
 Set ``ECO_BASE`` and ``ECO_DIR`` to run the stage on another base or into another folder.
