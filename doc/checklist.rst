@@ -121,7 +121,7 @@ minimum RC), with 5% OCV, on the routed and extracted layout.
    T29, Antenna on the final layout, no violation, physical design, 2026-12-21, grid, closed, "clean, 1 of 1; the inputs of the bond pad and the 16 mA output pad are not checked, for want of gate area in their LEF"
    T30, Metal density on the final GDS, the kit's density rules, physical design, 2026-12-21, grid, closed, "the deck's density rules find nothing (drc 3 of 3)"
    T31, DRC on the final GDS with the kit's main rules, "clean, no waiver", physical design, 2026-12-21, grid, closed, "3 of 3 deck items pass (591 rules and density); 1,096 markers where a bond pad meets its I/O cell lie inside the kit's black boxes and are not counted"
-   T32, DRC with the kit's extra rules, "clean, no waiver", physical design, 2026-12-21, feeds, open, "the base's GDS is clean with them (whole sign-off, 863 rules and density); the ECO's GDS gets them in make eco-drc, not yet run on this layout. Sign-off's release bars leave them out above 10,000 cells, and the project's configuration had left them out of every run; on release 1.1's ECO GDS they found 12 Slt.c and 289 filler-space markers (run extra-deck-1-1)"
+   T32, DRC with the kit's extra rules, "clean, no waiver", physical design, 2026-12-21, feeds, open, "the base's GDS is clean with them (whole sign-off, 863 rules and density); the ECO's GDS gets them in make eco-drc, not yet run on this layout. Sign-off's release bars leave them out above 10,000 cells, and the project's configuration had left them out of every run; on each of release 1.1's GDS, base and ECO, they found 12 Slt.c and 289 filler-space markers (run extra-deck-1-1)"
    T33, LVS of the final GDS, "clean, no waiver", physical design, 2026-12-21, grid, closed, "25 of 25 items pass, 316,825 instances, 96,279 nets and 68 ports compared; SRAMs and pad cells compared as black boxes"
    T34, Spare-cell group near every flop, within 200 um, physical design, 2026-12-21, grid, closed, "86 whole groups of 8 cells, farthest flop 185 um; after the ECO (run grid-eco) 84 whole groups, farthest flop 185 um"
    T35, Decap wherever filler goes, every gap, physical design, 2026-12-21, grid, closed, "decap in every gap of 1.92 um or more, 96.3% of the filler area"

@@ -355,7 +355,7 @@ Known misses and weaknesses
   technology LEF's 25%; the kit's global density rule passes.
 - The kit's extra DRC rules were not run in release 1.1's runs: sign-off's release bars leave them
   out above 10,000 cells, and the project's configuration (``decks.extra_rules = false``) left them
-  out of every other run. Run on the released ECO GDS afterwards (run ``extra-deck-1-1``,
+  out of every other run. Run on the released ECO GDS and its base's afterwards (run ``extra-deck-1-1``,
   ``runs/extra-deck-1-1.rst``), they find the twelve feeds and 289 markers where fill shapes stand
   closer than the kit's 0.42 um filler space on Metal2 to Metal5. This GDS would not pass the
   foundry's deck; the layout after it draws the feeds as fingers and removes those fill pairs

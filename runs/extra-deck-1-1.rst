@@ -6,8 +6,8 @@ whole deck, its extra rules included, on the GDS files of release 1.1 as they st
 change for it: the ECO's (DEF SHA-256 870ac070eaf6, run ``grid-eco``) and the base's (6639b5d3eb1b,
 run ``grid``). Sign-off runs the extra rules in six parts beside the main rules and density. The
 markers are listed by ``flow/drc_markers.py`` from the run's report databases, one row for each
-place (``runs/extra-deck-1-1/*_markers.tsv``), with sign-off's own lines beside them
-(``*_drc.txt``).
+place (``runs/extra-deck-1-1/*_markers.tsv``, with the script's count by rule in
+``*_summary.txt``), with sign-off's own lines beside them (``*_drc.txt``).
 
 ECO GDS
 -------
@@ -56,9 +56,14 @@ TopMetal2, where the kit's bond pad meets its I/O cell); they are in the TSV as 
 Base GDS
 --------
 
-The base's run was started beside the ECO's and stopped by the kernel for memory when both runs'
-largest parts and a layout run reached 47 GB together; it is run again alone, and its markers are
-entered here when it ends.
+With the configuration of commit 0691d63 (work tree at commit 1af9624), 10:29 to 12:11 UTC,
+``-j 4``, beside a CI run of a clean clone in its first 20 minutes: 6,128 s, SIGNOFF FAIL on drc. The markers are the
+same as on the ECO's GDS, place by place: 301 markers at 266 places (Slt.c.M5 6, Slt.c.TM1 2,
+Slt.c.TM2 4, M2Fil.b 200, M3Fil.b 53, M4Fil.b 33, M5Fil.b 3), and the same 1,096 Pad.fR markers
+that sign-off does not count. The ECO's change adds or removes none of them.
+
+A first run of the base, started beside the ECO's at 06:42, was stopped by the kernel for memory
+when both runs' largest parts and a layout run reached 47 GB together.
 
 Commands
 --------
@@ -68,3 +73,6 @@ Commands
    signoff run signoff/mlat_chip_eco.toml --only drc --out build/drc-r11-eco -j 4
    python3 flow/drc_markers.py build/drc-r11-eco/drc/*.lyrdb --run extra-deck-1-1 \
      --out runs/extra-deck-1-1/eco_markers.tsv --uncounted '^Pad\.fR_'
+   signoff run signoff/mlat_chip.toml --only drc --out build/drc-r11-base -j 4
+   python3 flow/drc_markers.py build/drc-r11-base/drc/*.lyrdb --run extra-deck-1-1 \
+     --out runs/extra-deck-1-1/base_markers.tsv --uncounted '^Pad\.fR_'
