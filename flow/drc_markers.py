@@ -42,8 +42,14 @@ def main():
     args = parser.parse_args()
 
     markers = collections.Counter()
+    rules = []
     for path in args.reports:
         root = ElementTree.parse(path).getroot()
+        categories = root.find("categories")
+        if categories is None:
+            print(f"drc_markers: no rule list in {path}")
+            return 1
+        rules.append((path.rsplit("/", 1)[-1], len(categories), sum(1 for _ in root.iter("item"))))
         for item in root.iter("item"):
             rule = item.find("category").text.strip("'")
             values = [value.text or "" for value in item.iter("value")]
@@ -65,6 +71,9 @@ def main():
             writer.writerow([rule, layer, x, y, count, counted])
             by_rule[(rule, layer, counted)] += count
             twice += count > 1
+    for name, count, found in rules:
+        print(f"drc_markers: {name:16} {count:4} rules run, {found:5} markers")
+    print(f"drc_markers: {sum(count for _, count, _ in rules)} rules in {len(rules)} reports")
     print(f"drc_markers: {sum(markers.values())} markers at {len(markers)} places, "
           f"{twice} places with more than one marker")
     for (rule, layer, counted), count in sorted(by_rule.items()):
