@@ -92,5 +92,5 @@ the new paths +3.372 ns of setup and +0.130 ns of hold at their worst.
 Sign-off's lock, design, frozen (11 of 11) and equiv (6 of 6) checks pass
 (``make eco-signoff-partial``), and so do its antenna (1 of 1) and slack (84 of 84) checks run
 alone: setup +1.874 ns, hold +0.104 ns. The ECO's whole sign-off with the release bars and its drc
-run with the extra rules (``make eco-drc``) have not been run on this layout; they are steps of
-``make signoff``.
+run with the extra rules (``make eco-drc``) ran on this layout in run ``release-1-2``
+(``runs/release-1-2.rst``), which rebuilt it from a clean clone.

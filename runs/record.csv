@@ -62,3 +62,5 @@ feeds-eco,signoff-partial,eco,2026-12-21,2026-12-21T10:29:29Z,1af9624-dirty,buil
 feeds-eco,antenna,eco,2026-12-21,2026-12-21T10:29:29Z,1af9624-dirty,build/eco-slits/6_final.def,c3fb0089a530308d240c8849bc6c7006be5e201584e9d9f704ba7c8b65c4baff,"sign-off's antenna, parasitics and slack alone, 10:12 UTC: antenna 1 of 1, slack 84 of 84, setup +1.874 ns, hold +0.104 ns"
 feeds,signoff,base,2026-12-21,2026-12-21T10:29:29Z,1af9624-dirty,build/slits/6_final.def,b65612820d8152a64cb356ab5823dc6a94ac75248bd3070b6383e8049bfaaf23,"whole sign-off with the kit's extra rules, 08:30 to 10:28 UTC at commit 1a87a41: SIGNOFF OPEN (mutants listed), 29 passed, drc 3 of 3 in 6,858 s, record 19 of 19"
 extra-deck-1-1,signoff-partial,base,2026-12-21,2026-12-21T12:11:58Z,50b75ad-dirty,build/layout/6_final.def,6639b5d3eb1b196c04b81903310276d3575e0220bbf1f07bb8a54fdb4cfe3663,"drc alone with the kit's extra rules on release 1.1's base GDS, 10:29 to 12:11 UTC, 6128 s with -j 4: SIGNOFF FAIL, the same 301 markers as on its ECO GDS, place by place; 1096 Pad.fR markers not counted"
+release-1-2,signoff,base,2026-12-21,2026-12-21T18:43:00Z,d29dee2-dirty,/var/cache/mlat/release12/build/layout/6_final.def,b65612820d8152a64cb356ab5823dc6a94ac75248bd3070b6383e8049bfaaf23,"make signoff on a clean clone of d29dee2: base SIGNOFF OPEN (mutants listed), 28 passed, drc with the kit's whole deck 3 of 3 in 6037 s; ended 15:56 UTC"
+release-1-2,signoff,eco,2026-12-21,2026-12-21T18:43:01Z,d29dee2-dirty,/var/cache/mlat/release12/build/eco/6_final.def,c3fb0089a530308d240c8849bc6c7006be5e201584e9d9f704ba7c8b65c4baff,"make signoff on a clean clone of d29dee2: ECO with release bars SIGNOFF FAIL (mutants), 29 passed, ended 17:01 UTC; make eco-drc with the kit's whole deck drc 3 of 3 in 5815 s, ended 18:38 UTC"

@@ -194,12 +194,12 @@ partial run of the checks that measure them (run ``grid-eco``).
      - the layouts of ``grid`` and ``grid-eco``
    * - ``extra-deck-1-1``
      - 0691d63
-     - sign-off's drc alone with the kit's extra rules on release 1.1's ECO GDS: FAIL
+     - sign-off's drc alone with the kit's extra rules on release 1.1's ECO and base GDS: FAIL on each
      - not timed
      - not timed
      - not timed
      - none
-     - 12 Slt.c markers at the wide feeds, 289 filler-space markers
+     - on each GDS 12 Slt.c markers at the wide feeds, 289 filler-space markers
      - the layout of ``grid-eco``
    * - ``feeds`` (``feeds``)
      - 1a87a41
@@ -217,8 +217,17 @@ partial run of the checks that measure them (run ``grid-eco``).
      - 0
      - +0.104
      - none
-     - 0 router markers; drc not yet run
+     - 0 router markers; drc run in ``release-1-2``
      - 1.646 mm2, 53.2%, 0 cells added or moved
+   * - ``release-1-2``
+     - d29dee2
+     - ``make signoff`` on a clean clone: base OPEN (mutants), ECO with the release bars FAIL (mutants), ECO drc with the whole deck PASS
+     - +1.874, +1.874
+     - 0
+     - +0.104
+     - none
+     - 0 router markers; whole deck clean on both GDS
+     - the layouts of ``feeds`` and ``feeds-eco``
 
 .. list-table:: Verification runs
    :header-rows: 1
@@ -255,6 +264,11 @@ partial run of the checks that measure them (run ``grid-eco``).
      - 83%, 80% (25 of 30, 16 of 20)
    * - ``grid``
      - 8ebefff (RTL of 26141fe)
+     - 12 of 12 runs pass
+     - 99.3%, 98.3%
+     - 83%, 80% (25 of 30, 16 of 20)
+   * - ``release-1-2``
+     - d29dee2 (RTL of 26141fe)
      - 12 of 12 runs pass
      - 99.3%, 98.3%
      - 83%, 80% (25 of 30, 16 of 20)
