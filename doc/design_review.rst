@@ -234,12 +234,12 @@ pads' pins and to VDD, the capped rail stacks or the SRAM sub-grids. It found th
    * - PG-1
      - The kit asks a slit in metal wider than 30 um (Slt.c, one of the extra rules). The new south VSS TopMetal1 feed pieces are up to 53.7 x 38.2 um, and feeds kept from release 1.0 are as wide: the west and east VDD TopMetal2 feeds (47.1 x 65 um) and the VSS Metal5 feeds (70 x 38.2 um south and north, 35.4 x 70 um west and east). Sign-off's deck leaves the extra rules out, so nothing caught it.
      - medium
-     - Fixed after release 1.1: every feed but the south and north VDD ones is drawn as fingers of at most 25 um along the current, 3 um apart on Metal5 and TopMetal1 and 5 um on TopMetal2, and as one bar over the ring that carries its vias (specification, Power grid). The kit's extra rules, Slt.c among them, now run in every sign-off of the base that is not a release, and in a drc run of the ECO's GDS of its own. On release 1.1's ECO GDS they gave the 12 Slt.c markers (run ``extra-deck-1-1``); on the rebuilt base they give none (run ``feeds``).
+     - Fixed after release 1.1: every feed but the south and north VDD ones is drawn as fingers of at most 25 um along the current, 3 um apart on Metal5 and TopMetal1 and 5 um on TopMetal2, and as one bar over the ring that carries its vias (specification, Power grid). The kit's extra rules, Slt.c among them, now run in every sign-off of the base that is not a release, and in a drc run of the ECO's GDS of its own. On release 1.1's ECO and base GDS they gave 12 Slt.c markers each (run ``extra-deck-1-1``); on release 1.2's base and ECO GDS they give none (run ``release-1-2``). Closed in release 1.2.
      - Sign-off ``drc`` with the kit's extra rules on the base's GDS (whole sign-off) and on the ECO's (``make eco-drc``). The routed layout check's own supply slit check, which judged each wire alone, was removed once sign-off made the check.
    * - PG-2
      - The 1.8% criterion holds a tenth of the budget for the pads' current and the other corners, but at 125 C the kit's parasitic resistance model (TC1 of 3.53e-3 per K) raises the grid's resistance by 35%, and the current at 1.08 V is about 0.9 times the typical. A grid exactly at 1.8% would drop about 2.2% there.
      - medium
-     - None needed for this grid: its 0.74% on VDD scales to about 0.91% (10.9 mV) at 125 C, within 2%. The criterion is the one this release was asked to meet. A later grid should be judged at the hot corner.
+     - None needed for this grid: release 1.1's 0.74% on VDD scales to about 0.91% (10.9 mV) at 125 C, and release 1.2's 0.68% (run ``release-1-2``), scaled the same way, to about 0.84% (10.1 mV), within 2%. The criterion is the one this release was asked to meet. A later grid should be judged at the hot corner.
      - ``runs/power-grid.rst`` (the estimate scales the static solve, which is exact for resistance and approximate for current).
    * - PG-3
      - The TopMetal2 straps at 37.8 um leave 14.1 um gaps, in which the 10 um fill shape does not fit with its clearance, so 110 of 484 windows of 200 um over the core hold 24.0% TopMetal2 against the 25% minimum of the technology LEF's window. The kit's density rule (TM2.c) is global, 34.2%, and passes.

@@ -10,18 +10,20 @@ them. The pins and registers are specified in *Koszalite-MLAT interface* (the bi
 "Queue-overflow status (revision with the ECO)"), the processing in *Koszalite-MLAT
 specification*, and the board in *Koszalite-MLAT integration notes*.
 
-This is release 1.1. It differs from release 1.0 only in the core power grid, which was sized
-again for the resolver's full duty. The pads, their order and their signals are unchanged, so a
-board made for release 1.0 takes it.
+This is release 1.2. It differs from release 1.1 only in the pad feeds of the core supply,
+which are drawn as fingers so that the kit's slit rule holds, and in the fill, whose shapes keep
+the kit's filler space; release 1.1 differed from release 1.0 only in the core power grid. The
+pads, their order and their signals are those of release 1.0, so a board made for it takes this
+release.
 
-**The chip is not signed off.** The whole sign-off of the base layout, run ``grid``, passed 28
-checks and gives SIGNOFF OPEN on the mutant bar of the testbench, which is missed by one mutant
-and stands in ``signoff/pending``. The whole sign-off of the released layout with the release
-bars, in the clean-clone run ``release-1-1``, passed 29 checks, the ``[frozen]`` comparison with the base
-among them, and gives SIGNOFF FAIL on the same mutant bar, since the release bars allow nothing
-open. See `Known misses and weaknesses`_. Figures below come from run ``release-1-1`` where they
-were measured on the released layout, and from run ``grid`` for the base layout that the ECO
-changes.
+**The chip is not signed off.** The whole sign-off of the base layout in the clean-clone run
+``release-1-2`` passed 28 checks, the kit's whole DRC deck among them, and gives SIGNOFF OPEN on
+the mutant bar of the testbench, which is missed by one mutant and stands in
+``signoff/pending``. The whole sign-off of the released layout with the release bars, in the
+same run, passed 29 checks, the ``[frozen]`` comparison with the base among them, and gives
+SIGNOFF FAIL on the same mutant bar, since the release bars allow nothing open; its drc run with
+the kit's whole deck (``make eco-drc``) passed. See `Known misses and weaknesses`_. Figures below
+come from run ``release-1-2``.
 
 Views
 -----
@@ -82,7 +84,7 @@ Making the views
 ``make handoff`` writes the views into ``build/handoff`` from the routed database in
 ``HANDOFF_FROM``, which is the ECO's layout folder unless you name another one. It empties the
 folder first, so that no view of an earlier layout is left over. On the ECO's layout in run
-``release-1-1`` it took about 48 s with three threads, by the times of the files that it wrote::
+``release-1-2`` it took about a minute with three threads::
 
    make handoff
 
@@ -123,10 +125,10 @@ input and 5 pF on every output, and the 5% derates.
 Checks
 ------
 
-The GDS in the hand-off is the ECO's GDS, ``build/eco/6_final.gds`` of run ``release-1-1``, with
-the SHA-256 sum ``5210a9472bb167d8d39cfaf4e0b739d10515d78148ab752c8deb1a3df1e1cf29``, which the
-ECO's whole sign-off in that run read and judged. The whole sign-off of run ``grid``, repeated in
-run ``release-1-1``, judged the GDS, DEF and netlist of the base layout, which the ECO changes by
+The GDS in the hand-off is the ECO's GDS, ``build/eco/6_final.gds`` of run ``release-1-2``, with
+the SHA-256 sum ``d9fc5bf751f51940ad4bf457a6cc3b75da2e05da75d40d9a80f0acffe7a142c2``, which the
+ECO's whole sign-off and its drc run with the kit's whole deck in that run read and judged. The
+whole sign-off of the base in the same run judged the GDS, DEF and netlist of the base layout, which the ECO changes by
 reconnecting 10 spare cells of the groups ``spare_68`` and ``spare_69`` with new metal, with 0
 cells added, removed or moved. The ECO's own checks judged the changed layout. The other views
 are written from the ECO's routed database, from which its DEF was written, and were not judged by
@@ -137,22 +139,23 @@ sign-off themselves.
 
    * - View
      - Checks run on it or on its source
-     - Result on the base, run ``grid``
-     - Result on the released layout, run ``release-1-1``
+     - Result on the base, run ``release-1-2``
+     - Result on the released layout, run ``release-1-2``
    * - GDS
-     - sign-off ``drc`` (the kit's main rules and density, without its extra rules), ``lvs``, and
-       the comparison of the GDS with the database
-     - clean, LVS compared 316,825 instances, 96,279 nets and 68 ports
-     - clean, LVS compared 316,825 instances, 96,279 nets and 68 ports
+     - sign-off ``drc`` (the kit's whole deck, extra rules included, and density; in the ECO's
+       release run its main rules and density, and in ``make eco-drc`` the whole deck), ``lvs``,
+       and the comparison of the GDS with the database
+     - clean, LVS compared 317,734 instances, 96,124 nets and 68 ports
+     - clean with the whole deck, LVS compared 317,734 instances, 96,124 nets and 68 ports
    * - DEF of the same layout
      - sign-off ``placement``, ``macros``, ``grid``, ``routing``, ``antenna``, ``ir``, ``slack``,
        ``clocks``, ``electrical`` and ``parasitics``, on sign-off's own extraction; for the ECO
        also its stage's router and antenna reports, its layout check (``make eco-check``) and
        the timing of every path through a new net on its own extraction (``make eco-timing``)
      - every one passed
-     - every one passed (setup +1.954 ns, hold +0.105 ns at worst); 0 router markers and no
+     - every one passed (setup +1.874 ns, hold +0.104 ns at worst); 0 router markers and no
        antenna violation after the stage, layout check passed (0 checks failed), new paths
-       +3.380 ns setup and +0.130 ns hold at worst
+       +3.372 ns setup and +0.130 ns hold at worst (run ``feeds-eco``, on the same DEF)
    * - Netlist of the same layout
      - sign-off ``equiv`` (against the synthesized netlist), ``rtl`` (against the RTL) and
        ``gatesim`` (the testbench on the final netlist), each with ``scan_en`` at 0, and the
@@ -183,7 +186,7 @@ sign-off themselves.
 The model sessions on the ECO's layout report the ``func`` slack below. They differ from sign-off
 in the extraction (the hand-off's own nominal extraction against sign-off's) and in the inputs,
 which have no driving cell in these sessions. Sign-off's own figures for the released layout are
-+1.954 ns setup at the slow corner and +0.105 ns hold at the fast corner.
++1.874 ns setup at the slow corner and +0.104 ns hold at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -191,19 +194,19 @@ which have no driving cell in these sessions. Sign-off's own figures for the rel
    * - Corner
      - Setup WNS, hand-off session (ns)
      - Hold WNS, hand-off session (ns)
-     - Sign-off, run ``grid`` (ns)
+     - Sign-off, run ``release-1-2`` (ns)
    * - slow
-     - +1.606
-     - +0.247
-     - setup +1.954
+     - +1.481
+     - +0.245
+     - setup +1.874
    * - typ
-     - +3.469
-     - +0.150
+     - +3.467
+     - +0.147
      -
    * - fast
      - +3.627
-     - +0.090
-     - hold +0.105
+     - +0.088
+     - hold +0.104
 
 Pads
 ----
@@ -266,7 +269,7 @@ multiplexer that ``scan_en`` selects, and sits in chain 6 between ``rec_bits[111
 ``rec_syndrome[6]`` of the garble resolver's back end, which made chain 6 grow from 1,758 to
 1,759 flops. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Shift 1,759 cycles to load
 or unload every chain. A lockup latch sits wherever a chain passes from one clock domain to
-another on the same edge. The lengths below were traced on the routed netlist of run ``grid-eco``,
+another on the same edge. The lengths below were traced on the routed netlist of run ``release-1-2``,
 through which the project's scan shift check passed a walking and a pseudo-random stream on every
 chain.
 
@@ -344,24 +347,21 @@ Known misses and weaknesses
   be changed to remove one. The miss stands in ``signoff/pending`` for both configurations, so the
   ECO's run with the release bars, which allow nothing open, cannot give SIGNOFF PASS.
 - The static drop with the resolver and its buffer reads busy all the time, at 1.25 times that
-  case's 133.4 mW, is 0.74% on VDD and 0.60% on VSS against the 1.8% that the solve may take of
-  the 2% budget (run ``grid``, ``runs/power-grid.rst``). The solve is static, at the typical
-  corner, and leaves out the pads' own current. The tenth of the budget held for those is an
-  allowance that no solve confirms, and does not by itself cover 125 C, where this grid's bound
-  is estimated at 0.91%.
-- Twelve pad feeds of the core supply are 31 to 47 um wide on Metal5, TopMetal1 and TopMetal2
-  and have no slits, although the kit asks one in metal wider than 30 um (Slt.c, one of the extra
-  rules). TopMetal2 holds 24.0% in 110 of 484 windows of 200 um over the core, below the
-  technology LEF's 25%; the kit's global density rule passes.
-- The kit's extra DRC rules were not run in release 1.1's runs: sign-off's release bars leave them
-  out above 10,000 cells, and the project's configuration (``decks.extra_rules = false``) left them
-  out of every other run. Run on the released ECO GDS and its base's afterwards (run ``extra-deck-1-1``,
-  ``runs/extra-deck-1-1.rst``), they find the twelve feeds and 289 markers where fill shapes stand
-  closer than the kit's 0.42 um filler space on Metal2 to Metal5. This GDS would not pass the
-  foundry's deck; the layout after it draws the feeds as fingers and removes those fill pairs
-  (run ``feeds``).
+  case's 133.4 mW, is 0.68% on VDD and 0.59% on VSS against the 1.8% that the solve may take of
+  the 2% budget (run ``release-1-2``). The solve is static, at the typical corner, and leaves out
+  the pads' own current. The tenth of the budget held for those is an allowance that no solve
+  confirms, and does not by itself cover 125 C, where this grid's bound is estimated at about
+  0.84% (design review PG-2).
+- TopMetal2 holds 24.0% in 110 of 484 windows of 200 um over the core, below the technology
+  LEF's 25% (run ``grid``, design review PG-3); the kit's global density rule passes.
+- Release 1.1's GDS does not pass the kit's whole DRC deck: run afterwards on its ECO and base GDS
+  (run ``extra-deck-1-1``), the extra rules find twelve pad feeds 31 to 47 um wide without slits
+  (Slt.c) and 289 markers where fill shapes stand closer than the kit's 0.42 um filler space on
+  Metal2 to Metal5. Release 1.2 replaces it.
+- The kit's deck finds 1,096 markers (Pad.fR) where the kit's bond pad meets its I/O cell. They
+  lie inside the kit's own cells, which sign-off reads as black boxes and does not count.
 - Sign-off's ``rtl`` check takes 206 of 45,127 compare points (the ADC capture registers) over
-  random cycles rather than proving them (run ``grid``).
+  random cycles rather than proving them (run ``release-1-2``).
 - ``equiv``, ``rtl`` and ``gatesim`` hold ``scan_en`` at 0. The scan path is checked only by the
   project's scan shift simulation, which runs without timing.
 - The dense-garble workload keeps each front end of the resolver busy about 2% of the time, so
