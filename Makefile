@@ -34,6 +34,9 @@ include flow/ir.mk
 # Queue-overflow ECO on the routed layout
 -include flow/eco.mk
 
+# Overlap-length ECO on the queue-overflow ECO's layout
+-include flow/length_eco.mk
+
 # Scan shift and reset simulations
 include tools/dft.mk
 

@@ -242,21 +242,49 @@ confidence bit 0 when \|strong - reference\| <= ``CONF_AGREE``. A bit is low-con
 both are set.
 
 The first bit gives the reply's length, and for a reply that no overlap claims the live decision
-stands. An overlapping preamble can put a pulse on either chip of the earlier reply's first bit
-(pulses 1 and 2 when it starts from o+261 to o+359 of that reply, pulse 3 when it starts before
-o+220), and the live decision is then unreliable. When an overlap claims the job entry, the earlier
-reply's first bit is therefore decided again from its two live chip sums C1 and C2, which are kept
-for the claim.
-Each chip is classed and the bit is looked up as in a job of the resolver (see Garble resolution),
-with the earlier reply as X, the overlapping reply as Y and the ``HALF_AMP`` value at the claim. The
-length from this decision replaces the live one in the job entry, in the end of the reply in
-progress (and so in the raised threshold), in the job and in the record. A short reply that is
-found to be long at the claim is in progress again until its long end.
+stands. An overlapping preamble can put its pulses on either chip of the earlier reply's first bit,
+wholly or in part (pulses 1 and 2 when it starts from o+261 to o+359 of that reply, pulses 3 and 4
+from o+121 to o+219), and the live decision is then unreliable. When an overlap claims the job
+entry, the earlier reply's first bit is therefore decided again from its two live chip sums C1 and
+C2, which are kept for the claim, from the origin offset d of the overlap (its origin less the
+earlier reply's) and from both reference amplitudes.
 
-The overlap matches 199 samples after its own origin, no earlier than o+399 of the earlier reply,
-so both chip sums are known at the claim. Note that a pulse that covers only part of a chip (an overlap origin that is not a multiple
-of 20 samples from the earlier reply's origin) can still mislead the table and give the wrong
-length.
+Each pulse of the overlapping preamble covers 20 samples from its nominal start d, d+40, d+140 or
+d+180. A chip of 20 samples starting at c (320 for chip 1 and 340 for chip 2 of the first bit)
+has n(c) samples under the overlapping preamble, with p running over the pulse starts 0, 40, 140
+and 180::
+
+    n(c) = sum over p of max(0, 20 - |d + p - c|)
+
+A covered sample reads about the overlapping reference amplitude R2
+whichever length holds, and an uncovered one reads the earlier reference R1 where the earlier
+reply has its pulse and the noise floor elsewhere. Halfway between those two is R1 - ``HALF_AMP``,
+the level that the edge search already uses. Comparing the chip sums with what each length would
+give leads to the rule. The earlier reply is long when::
+
+    C1 - C2 > (n(320) - n(340)) x (R2 - R1 + HALF_AMP)
+
+and short otherwise, with the ``HALF_AMP`` value at the claim. With no pulse on the first bit the
+rule is the live one, C1 > C2. The difference n(320) - n(340) lies from -20 to +20 and is 0 for
+d from 220 to 260 and from 360 on.
+
+The decision reads no sample from the buffer. The match is registered in the cycle after the
+detector reports it, and in the next cycle, the claim cycle, the entry is written. C1 - C2, the
+coverage difference from d, and R2 - R1 + ``HALF_AMP`` are registered in the cycle between, from
+the registered match and the reply in progress, and the claim cycle multiplies and compares. So
+the decision takes no cycle that the base rule did not take, and the length is written into the
+entry at the claim as before.
+
+The length from this decision replaces the live one in the job entry, in the end of the reply in
+progress (and so in the raised threshold), in the job and in the record. A short reply that is
+found to be long at the claim is in progress again until its long end. The overlap matches 199
+samples after its own origin, no earlier than o+399 of the earlier reply, so both chip sums are
+known at the claim.
+
+Releases 1.0 to 1.2 decided the bit again by classing the two chips as a job does. That rule gave
+the wrong length at some offsets that are not a multiple of 20 samples, where a pulse covers part
+of a chip. The sweep of every offset from o+201 to o+399 finds no wrong length with the rule above
+(run ``length-sweep``).
 
 Garble resolution
 ~~~~~~~~~~~~~~~~~
@@ -300,6 +328,9 @@ least as near X's reference as Y's, otherwise Y.
      -
      - 1 when m1 >= m2, else 0
      - 0
+
+Bit 0 of a job is not decided from its chips. It is the job's length (1 for a long reply), with
+confidence 3, so that a record's first bit always agrees with its size and repair never changes it.
 
 The re-decode time runs from the cycle in which the job's last sample is written to the cycle in
 which its record enters the queue. It must not exceed 700 cycles, and ``REDECODE_MAX`` holds the

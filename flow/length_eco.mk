@@ -1,0 +1,45 @@
+# Overlap-length ECO on the queue-overflow ECO's routed layout
+
+LENGTH_BASE     ?= $(ECO_DIR)
+LENGTH_DIR      ?= $(BUILD)/length-eco
+LENGTH_SRC      := $(LENGTH_DIR)/src
+LENGTH_CASES    := $(LENGTH_SRC)/tests/cases
+LENGTH_PATCHES  := $(ECO_PATCHES) eco/overlap_length_bench.patch eco/overlap_length.patch
+LENGTH_SIGNOFF  := signoff/$(TOP)_length.toml
+LENGTH_BENCH    := first_bit
+LENGTH_SOURCES  := design.json $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) flow/patched_design.py
+
+# Release 1.2's RTL with the printing testbench, for the sweep's failing
+# baseline on the same cases
+SWEEP_BASE_SRC     := $(LENGTH_DIR)/base-src
+SWEEP_BASE_PATCHES := $(ECO_PATCHES) eco/overlap_length_bench.patch
+
+.PHONY: length-eco-src sweep-base-src
+
+# Copy the RTL, the bench and the model, apply the patches, generate every
+# case and the sweep with the patched model, and describe the copy for
+# sign-off with the sweep's sample among the bench runs
+length-eco-src: $(LENGTH_SRC)/design.json
+$(LENGTH_SRC)/design.json: $(LENGTH_SOURCES) $(LENGTH_PATCHES)
+	rm -rf $(LENGTH_SRC) && mkdir -p $(LENGTH_CASES)
+	cp -r rtl tb model $(LENGTH_SRC)/
+	for patch in $(LENGTH_PATCHES); do patch -d $(LENGTH_SRC) -p1 < $$patch || exit 1; done
+	sed -i 's|"tests/cases/"|"$(LENGTH_CASES)/"|' $(LENGTH_SRC)/tb/mlat_tb.sv
+	grep -q '"$(LENGTH_CASES)/"' $(LENGTH_SRC)/tb/mlat_tb.sv
+	python3 $(LENGTH_SRC)/model/generate.py --out $(LENGTH_CASES) --jobs 4
+	python3 $(LENGTH_SRC)/model/generate.py --out $(LENGTH_CASES) --jobs 8 sweep
+	sed 's|^rtl/|$(LENGTH_SRC)/rtl/|' $(RTL_LIST) > $(LENGTH_SRC)/files.f
+	python3 flow/patched_design.py --source $(LENGTH_SRC) --cases $(LENGTH_CASES) $(addprefix --run ,$(LENGTH_BENCH)) $@
+
+# Release 1.2's RTL and the patched testbench, reading the patched copy's cases
+sweep-base-src: $(SWEEP_BASE_SRC)/files.f
+$(SWEEP_BASE_SRC)/files.f: $(LENGTH_SRC)/design.json $(SWEEP_BASE_PATCHES)
+	rm -rf $(SWEEP_BASE_SRC) && mkdir -p $(SWEEP_BASE_SRC)
+	cp -r rtl tb model $(SWEEP_BASE_SRC)/
+	for patch in $(SWEEP_BASE_PATCHES); do patch -d $(SWEEP_BASE_SRC) -p1 < $$patch || exit 1; done
+	sed -i 's|"tests/cases/"|"$(LENGTH_CASES)/"|' $(SWEEP_BASE_SRC)/tb/mlat_tb.sv
+	grep -q '"$(LENGTH_CASES)/"' $(SWEEP_BASE_SRC)/tb/mlat_tb.sv
+	sed 's|^rtl/|$(SWEEP_BASE_SRC)/rtl/|' $(RTL_LIST) > $@
+
+# Synthesis of the patched copy and the sweep in the simulator
+include tools/length_eco.mk
