@@ -143,7 +143,7 @@ index 4e5b843..1fa0d16 100644
          waiting = [pool.apply_async(generate, (name, arguments.out)) for name in names]
 diff --git a/model/sweep_check.py b/model/sweep_check.py
 new file mode 100644
-index 0000000..0931ccf
+index 0000000..8e8c745
 --- /dev/null
 +++ b/model/sweep_check.py
 @@ -0,0 +1,120 @@
@@ -157,7 +157,7 @@ index 0000000..0931ccf
 +
 +RECORD = re.compile(r"record \d+: ch \d (?:long|short), matched: word0 ([0-9a-f]{16}) word1 ([0-9a-f]{16}) "
 +                    r"word2 ([0-9a-f]{16}) word3 ([0-9a-f]{16})")
-+UNEXPECTED = re.compile(r"unexpected record: word0 ([0-9a-f]{16}) word1 ([0-9a-f]{16}) word2 ([0-9a-f]{16}) "
++UNEXPECTED = re.compile(r"\] ERROR unexpected record: word0 ([0-9a-f]{16}) word1 ([0-9a-f]{16}) word2 ([0-9a-f]{16}) "
 +                        r"word3 ([0-9a-f]{16})")
 +
 +
