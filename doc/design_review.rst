@@ -246,3 +246,66 @@ pads' pins and to VDD, the capped rail stacks or the SRAM sub-grids. It found th
      - low
      - None in release 1.1. Fill shapes 5 um across at the kit's 3 um fill spacing would fit the gaps.
      - Sign-off ``drc`` (global density); the window figure is not checked by any run.
+
+Overlap-length revision
+-----------------------
+
+The rule that decides an overlapped reply's length at the claim, and bit 0 of a job (specification,
+Slots, overlaps and decisions, and Garble resolution), was reviewed by one reviewer who had no part
+in it, with the requirements and those sections. The reviewer worked cases at straddling, whole and
+partial chip coverage, pulse edges, amplitudes from the ``RETRIGGER`` margin up, a third preamble,
+resets in mid-claim, the claim's timing and the buffer's read loop. The first form of the rule
+compared the chips at ``HALF_AMP`` below the earlier reference (LR-1); the rule was then changed to
+the level halfway to the floor. The reviewer found the coverage figures, the widths, the claim's
+cycles, the third preamble's handling and the absence of any new buffer reader sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR-1
+     - The first form of the rule compared the uncovered samples with R1 - ``HALF_AMP``, which lies halfway between the earlier reference and the floor only when R1 = F + 32. With ``CFAR_OFFSET`` at 12, R1 = 44, a floor of 30, R2 = 68 and d = 280, a long reply gives C1 - C2 = 760 against a right side of 800, so short. A strong earlier reply (R1 = 200, R2 = 224) whose pulses are 18 samples long is read short at d = 300 and long at d = 280 when it is the other length.
+     - high
+     - Fixed: the level is (R1 + F) / 2, with F the mean of the earlier reply's chip at o+99, in the gap of its own preamble, and the rule is 2 (C1 - C2) > (n(320) - n(340)) x (2 R2 - R1 - F). A chip that holds the earlier reply's pulse then stands (R1 - F) / 2 a sample above the level, and one that holds the floor as far below it.
+     - ``length-sweep``; the overlaps run's sample of it. An earlier reply so close to the threshold is not detected alike in every variant of the detector's latency, and the bench's pulses are all 20 samples long, so neither failing case is a run.
+   * - LR-2
+     - A pulse of the overlapping preamble that lies a whole sample from where its origin puts it (its first sample partly up and below the raised threshold, or a preamble pulse a sample off its nominal place) moves the right side by 2 (2 R2 - R1 - F). With R1 = 60, F = 30 and R2 = 210 every offset from 281 to 340 then gives the wrong length for one sign of the error.
+     - high
+     - None in release 1.3. The rule holds while R2 - R1 is below about 4.5 (R1 - F). The bench's pulses lie where their origins put them, to within the fraction of a sample that their phase gives, and the sweep finds no wrong length. A rule that reads the first bit's samples from the buffer and leaves out two samples at each edge of the overlapping pulses would not depend on the pulse's place; it needs a buffer reader of its own at the claim, which is left for a later revision.
+     - Not covered: no run places a pulse off its nominal place. Listed in the README and the hand-off notes.
+   * - LR-3
+     - Taking bit 0 from the length hides a wrong length: with LR-2's case the job's own classing of bit 0 is right, and the record carries the wrong bit 0 with confidence 3, which repair never changes.
+     - medium
+     - None. The length cannot change after the claim, since the job's span and the record's size follow it, and the job's classing of bit 0 is the rule that gave 137 wrong lengths in the sweep on release 1.2's RTL. A wrong length shows as a parity failure in the PI formats.
+     - ``length-sweep`` (every record's bit 0 and length checked against the sent reply).
+   * - LR-4
+     - The sections did not say who decides the overlapping reply's own first bit, which has no slot.
+     - medium
+     - The specification now states it: the job entry decides it live at the reply's own o+339 and o+359, as a slot does.
+     - ``length-sweep`` (1,592 overlapping replies, each length checked against the sent reply).
+   * - LR-5
+     - With both replies of a claim in progress, the sections did not say which reference a new match must exceed, or which sets the raised threshold and until when.
+     - medium
+     - The specification now states it: the later reply while it is in progress, then the earlier one until its end. A stronger match is lost and counted in ``SLOT_DROPS``, a weaker one ignored.
+     - ``overlaps`` (a third, stronger preamble lost and counted; a weaker one ignored).
+   * - LR-6
+     - A lost overlap leaves nothing to keep false matches out of its data: after both replies of the claim have ended, the lost reply's data bits can match as a preamble and give a record.
+     - medium
+     - None in release 1.3. This is the behaviour of every release so far and not part of the length rule. A register per channel that holds the raised threshold until the lost reply's long end would mend it.
+     - Not covered: listed as a weakness in the hand-off notes.
+   * - LR-7
+     - The sections did not say what a capture reset or the core soft reset does between the detection and the claim.
+     - medium
+     - The specification now states it: either reset cancels the claim with the reply in progress and the entry, and leaves no record; the claim's registered terms are recomputed every cycle.
+     - ``capture`` and ``bist`` (resets in mid-traffic). No run lands a reset in the two cycles of a claim; the claim is gated by the channel's reset in the same cycle by construction.
+   * - LR-8
+     - The offset d was not stated modulo 2^16: with origins 65400 and 164 plain subtraction gives -65236, a coverage difference of 0 and the live rule.
+     - low
+     - The specification now states d = (o2 - o1) mod 2^16, as the 16-bit sample numbers give it.
+     - ``length-sweep`` (each 3.7 ms case wraps the sample number about twice per channel).
+

@@ -241,13 +241,14 @@ strong = max(m1, m2), confidence bit 1 is set when \|C1 - C2\| >= 20 x ``CONF_DI
 confidence bit 0 when \|strong - reference\| <= ``CONF_AGREE``. A bit is low-confidence unless
 both are set.
 
-The first bit gives the reply's length, and for a reply that no overlap claims the live decision
-stands. An overlapping preamble can put its pulses on either chip of the earlier reply's first bit,
-wholly or in part (pulses 1 and 2 when it starts from o+261 to o+359 of that reply, pulses 3 and 4
-from o+121 to o+219), and the live decision is then unreliable. When an overlap claims the job
-entry, the earlier reply's first bit is therefore decided again from its two live chip sums C1 and
-C2, which are kept for the claim, from the origin offset d of the overlap (its origin less the
-earlier reply's) and from both reference amplitudes.
+The first bit gives the reply's length. For a reply that no overlap claims the live decision
+stands, and the overlapping reply of a claim has its first bit decided live in the same way, at
+its own o+339 and o+359, by the job entry. An overlapping preamble can put its pulses on either
+chip of the earlier reply's first bit, wholly or in part (pulses 1 and 2 when it starts from o+261
+to o+359 of that reply, pulses 3 and 4 from o+121 to o+219), and the live decision is then
+unreliable. When an overlap claims the job entry, the earlier reply's first bit is therefore
+decided again from its two live chip sums C1 and C2, which are kept for the claim, from the origin
+offset d = (overlap's origin - earlier reply's origin) mod 2^16 and from both reference amplitudes.
 
 Each pulse of the overlapping preamble covers 20 samples from its nominal start d, d+40, d+140 or
 d+180. A chip of 20 samples starting at c (320 for chip 1 and 340 for chip 2 of the first bit)
@@ -256,35 +257,44 @@ and 180::
 
     n(c) = sum over p of max(0, 20 - |d + p - c|)
 
-A covered sample reads about the overlapping reference amplitude R2
-whichever length holds, and an uncovered one reads the earlier reference R1 where the earlier
-reply has its pulse and the noise floor elsewhere. Halfway between those two is R1 - ``HALF_AMP``,
-the level that the edge search already uses. Comparing the chip sums with what each length would
-give leads to the rule. The earlier reply is long when::
+A covered sample reads about the overlapping reference amplitude R2 whichever length holds, and an
+uncovered one reads the earlier reference R1 where the earlier reply has its pulse and the floor
+elsewhere. The floor F is the mean (G x 205) >> 12 of the earlier reply's chip sum G at o+99, which
+lies in the gap of its own preamble, so no pulse of either reply can be in it. Comparing the chip
+sums with what each length would give, at the level (R1 + F) / 2 halfway between pulse and floor,
+leads to the rule. The earlier reply is long when::
 
-    C1 - C2 > (n(320) - n(340)) x (R2 - R1 + HALF_AMP)
+    2 (C1 - C2) > (n(320) - n(340)) x (2 R2 - R1 - F)
 
-and short otherwise, with the ``HALF_AMP`` value at the claim. With no pulse on the first bit the
-rule is the live one, C1 > C2. The difference n(320) - n(340) lies from -20 to +20 and is 0 for
-d from 220 to 260 and from 360 on.
+and short otherwise. With no pulse on the first bit the rule is the live one, C1 > C2. The
+difference n(320) - n(340) lies from -20 to +20 and is 0 for d from 220 to 260, at 290, 310 and
+330, and from 360 on. Both sides lie within +-10,200.
 
 The decision reads no sample from the buffer. The match is registered in the cycle after the
 detector reports it, and in the next cycle, the claim cycle, the entry is written. C1 - C2, the
-coverage difference from d, and R2 - R1 + ``HALF_AMP`` are registered in the cycle between, from
-the registered match and the reply in progress, and the claim cycle multiplies and compares. So
-the decision takes no cycle that the base rule did not take, and the length is written into the
-entry at the claim as before.
+coverage difference from d, and 2 R2 - R1 - F are registered in the cycle between, from the
+registered match and the reply in progress, and the claim cycle multiplies and compares. So the
+decision takes no cycle that the earlier rule did not take, and the length is written into the
+entry at the claim as before. A capture reset of the channel or the core soft reset in any of
+these cycles cancels the claim, as it cancels the reply in progress and the entry, and leaves no
+record; the registered terms are recomputed every cycle and need no reset of their own.
 
 The length from this decision replaces the live one in the job entry, in the end of the reply in
 progress (and so in the raised threshold), in the job and in the record. A short reply that is
 found to be long at the claim is in progress again until its long end. The overlap matches 199
 samples after its own origin, no earlier than o+399 of the earlier reply, so both chip sums are
-known at the claim.
+known at the claim. While both replies of a claim are in progress, the later one sets the raised
+threshold and is the reply that a new match must exceed by ``RETRIGGER``; once it has ended, the
+earlier one does until its own end. A stronger match then finds the entry in use and is lost and
+counted in ``SLOT_DROPS``, and a weaker one is ignored.
 
 Releases 1.0 to 1.2 decided the bit again by classing the two chips as a job does. That rule gave
 the wrong length at some offsets that are not a multiple of 20 samples, where a pulse covers part
 of a chip. The sweep of every offset from o+201 to o+399 finds no wrong length with the rule above
-(run ``length-sweep``).
+(run ``length-sweep``). The rule assumes the pulse shape of this section, 20 samples with the
+origin on the first sample above threshold. A pulse of the overlapping preamble that lies a whole
+sample away from where its origin puts it moves the right side by 2 (2 R2 - R1 - F), and the
+length can then be wrong when R2 - R1 is more than about 4.5 (R1 - F), see the design review.
 
 Garble resolution
 ~~~~~~~~~~~~~~~~~

@@ -1,5 +1,5 @@
 diff --git a/model/mlat_model.py b/model/mlat_model.py
-index 19cf0fa..49c497f 100644
+index 19cf0fa..6722dc7 100644
 --- a/model/mlat_model.py
 +++ b/model/mlat_model.py
 @@ -131,6 +131,9 @@ def resolve_decode(sums, origin, length, ref_own, ref_other, half_amp):
@@ -12,7 +12,7 @@ index 19cf0fa..49c497f 100644
      return bits, confidence
  
  
-@@ -203,13 +206,22 @@ def reply_length(sums, origin):
+@@ -203,13 +206,24 @@ def reply_length(sums, origin):
      return 112 if sums[origin + 339] > sums[origin + 359] else 56
  
  
@@ -29,28 +29,110 @@ index 19cf0fa..49c497f 100644
 +    return sum(max(0, 20 - abs(offset + pulse - chip_start)) for pulse in PULSE_OFFSETS)
 +
 +
-+def claimed_length(sums, origin, ref_own, ref_other, half_amp, other_origin):
-+    # Decide bit 0 of the earlier reply again when an overlap claims it. Each sample that a pulse of
-+    # the later preamble covers reads about the later reference amplitude whichever length holds,
-+    # and each other sample reads the earlier reference or nothing. The chip sums' difference is
-+    # compared with what the covered samples alone make it at the half-amplitude level.
++def claimed_length(sums, origin, ref_own, ref_other, other_origin):
++    # Decide bit 0 of the earlier reply again when an overlap claims it. A sample that a pulse of the
++    # later preamble covers reads about the later reference whichever length holds, and any other
++    # reads the earlier reference or the floor, which the earlier reply's own preamble gap gives. The
++    # chip sums' difference is compared with what the covered samples make it at the level halfway
++    # between the earlier reference and the floor.
 +    offset = other_origin - origin
 +    step = covered_samples(offset, 320) - covered_samples(offset, 340)
 +    first = int(sums[origin + 339])
 +    second = int(sums[origin + 359])
-+    return 112 if first - second > step * (ref_other - ref_own + half_amp) else 56
++    floor = (int(sums[origin + 99]) * 205) >> 12
++    return 112 if 2 * (first - second) > step * (2 * ref_other - ref_own - floor) else 56
  
  
  def detect_replies(y, registers, late):
-@@ -288,7 +300,7 @@ def detect_replies(y, registers, late):
+@@ -288,7 +302,7 @@ def detect_replies(y, registers, late):
              entry["end"] = origin + (LONG_LAST if entry["length"] == 112 else SHORT_LAST)
              latest["kind"] = "first"
              latest["partner"] = entry
 -            latest["length"] = claimed_length(sums, latest["origin"], latest["ref"], ref, half)
-+            latest["length"] = claimed_length(sums, latest["origin"], latest["ref"], ref, half, origin)
++            latest["length"] = claimed_length(sums, latest["origin"], latest["ref"], ref, origin)
              latest["end"] = latest["origin"] + (LONG_LAST if latest["length"] == 112 else SHORT_LAST)
          replies.append(entry)
      return replies, sums
+diff --git a/rtl/job_entry.sv b/rtl/job_entry.sv
+index d6ac06a..3eb6bc2 100644
+--- a/rtl/job_entry.sv
++++ b/rtl/job_entry.sv
+@@ -59,6 +59,8 @@ module job_entry #(
+   logic [12:0] second_sum_unused;
+   logic [12:0] first_second_sum_unused;
+   logic [12:0] second_second_sum_unused;
++  logic [12:0] first_gap_sum_unused;
++  logic [12:0] second_gap_sum_unused;
+   logic        first_committed;
+   logic        second_committed;
+   logic        first_copied;
+@@ -103,6 +105,7 @@ module job_entry #(
+     .live                (first_live),
+     .first_sum           (first_sum_unused),
+     .second_sum          (first_second_sum_unused),
++    .gap_sum             (first_gap_sum_unused),
+     .committed           (first_committed),
+     .probe_covered       (first_covered)
+   );
+@@ -129,6 +132,7 @@ module job_entry #(
+     .live                (second_live),
+     .first_sum           (second_sum_unused),
+     .second_sum          (second_second_sum_unused),
++    .gap_sum             (second_gap_sum_unused),
+     .committed           (second_committed),
+     .probe_covered       (second_covered)
+   );
+diff --git a/rtl/mlat_core.sv b/rtl/mlat_core.sv
+index 96f713c..45f43cf 100644
+--- a/rtl/mlat_core.sv
++++ b/rtl/mlat_core.sv
+@@ -233,7 +233,6 @@ module mlat_core #(
+     .retrigger                   (retrigger),
+     .conf_diff                   (conf_diff),
+     .conf_agree                  (conf_agree),
+-    .half_amp                    (half_amp),
+     .reply_active                (reply_active),
+     .reply_ref                   (reply_ref),
+     .slot_drop                   (slot_drop),
+diff --git a/rtl/reply_tracker.sv b/rtl/reply_tracker.sv
+index 38dce27..8a83114 100644
+--- a/rtl/reply_tracker.sv
++++ b/rtl/reply_tracker.sv
+@@ -22,6 +22,7 @@ module reply_tracker (
+   output logic        live,
+   output logic [12:0] first_sum,
+   output logic [12:0] second_sum,
++  output logic [12:0] gap_sum,
+   output logic        committed,
+   output logic        probe_covered
+ );
+@@ -40,7 +41,7 @@ module reply_tracker (
+   assign committed = length_known && !committed_relative[15] && (committed_relative > last_offset);
+   assign probe_covered = probe_relative <= (last_offset - 16'd199);
+ 
+-  // Follow bit 0 and the last sample in the chip stream
++  // Follow the preamble gap, bit 0 and the last sample in the chip stream
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       origin <= '0;
+@@ -50,6 +51,7 @@ module reply_tracker (
+       live <= 1'b0;
+       first_sum <= '0;
+       second_sum <= '0;
++      gap_sum <= '0;
+     end else if (load) begin
+       origin <= load_origin;
+       reference_amplitude <= load_ref;
+@@ -58,6 +60,9 @@ module reply_tracker (
+       live <= load_live;
+       first_sum <= load_first_sum;
+     end else if (chip_valid) begin
++      if (!length_known && relative == 16'd99) begin
++        gap_sum <= chip_sum;
++      end
+       if (!length_known && relative == 16'd339) begin
+         first_sum <= chip_sum;
+       end
 diff --git a/rtl/resolver_front_end.sv b/rtl/resolver_front_end.sv
 index 5041672..2aaf3cc 100644
 --- a/rtl/resolver_front_end.sv
@@ -70,10 +152,26 @@ index 5041672..2aaf3cc 100644
          bit_confidence <= 2'd3;
        end else if (first_class != CLASS_OWN && chip_class == CLASS_OWN) begin
 diff --git a/rtl/slot_pool.sv b/rtl/slot_pool.sv
-index 0ac1330..40f15de 100644
+index 0ac1330..5fcd440 100644
 --- a/rtl/slot_pool.sv
 +++ b/rtl/slot_pool.sv
-@@ -232,82 +232,66 @@ module slot_pool #(
+@@ -20,7 +20,6 @@ module slot_pool #(
+   input  logic [7:0]        retrigger,
+   input  logic [7:0]        conf_diff,
+   input  logic [7:0]        conf_agree,
+-  input  logic [7:0]        half_amp,
+   output logic [3:0]        reply_active,
+   output logic [3:0][7:0]   reply_ref,
+   output logic              slot_drop,
+@@ -75,6 +74,7 @@ module slot_pool #(
+   logic [3:0]                current_live;
+   logic [3:0][12:0]          current_first_sum;
+   logic [3:0][12:0]          current_second_sum;
++  logic [3:0][12:0]          current_gap_sum;
+   logic [3:0]                current_committed_unused;
+   logic [3:0]                current_covered;
+ 
+@@ -232,82 +232,72 @@ module slot_pool #(
    assign current_load = allocated;
  
    // Decide the first bit of a claimed reply again
@@ -99,14 +197,13 @@ index 0ac1330..40f15de 100644
 -      second_level <= '0;
 -      empty_limit <= '0;
 +  // The overlapping preamble's pulses can cover part or all of either chip of the earlier reply's
-+  // first bit. A covered sample reads the later reference amplitude whichever the length, so the
-+  // claim compares the chip sums' difference with the difference that the covered samples make at
-+  // the half-amplitude level: long when C1 - C2 > (covered in chip 1 - covered in chip 2) x
-+  // (later reference - earlier reference + HALF_AMP). The terms are registered ahead of the claim
-+  // cycle, which multiplies and compares.
++  // first bit. A covered sample reads the later reference whichever the length, so the claim
++  // compares the chip sums' difference with the difference that the covered samples make at the
++  // level halfway between the earlier reference and the floor of its preamble gap. The terms are
++  // registered ahead of the claim cycle, which multiplies and compares.
 +  logic [3:0][13:0] sum_difference;
 +  logic [3:0][5:0]  overlap_step;
-+  logic [3:0][8:0]  level_step;
++  logic [3:0][10:0] level_step;
 +  logic [3:0]       claimed_long;
 +
 +  // Covered samples of chip 1 less those of chip 2, by the overlap's origin offset. Pulses 1 and 2
@@ -141,6 +238,13 @@ index 0ac1330..40f15de 100644
 +    end
 +    return value[5:0];
 +  endfunction
++
++  // Mean of the preamble gap's chip
++  function automatic logic [7:0] gap_level(input logic [12:0] sum);
++    logic [20:0] scaled;
++    scaled = {8'd0, sum} * 21'd205;
++    return scaled[19:12];
++  endfunction
  
 -  // Measure both chips against both reference amplitudes
 +  // Register the claim's terms
@@ -167,7 +271,7 @@ index 0ac1330..40f15de 100644
 -        first_not_weaker[c] <= first_level[c] >= second_level[c];
 +        sum_difference[c] <= {1'b0, current_first_sum[c]} - {1'b0, current_second_sum[c]};
 +        overlap_step[c] <= coverage_step(detect_origin[c] - current_origin[c]);
-+        level_step[c] <= {1'b0, detect_ref[c]} - {1'b0, current_ref[c]} + {1'b0, half_amp};
++        level_step[c] <= {2'd0, detect_ref[c], 1'b0} - {3'd0, current_ref[c]} - {3'd0, gap_level(current_gap_sum[c])};
        end
      end
    end
@@ -177,7 +281,7 @@ index 0ac1330..40f15de 100644
 -  logic [3:0] second_own;
 -  logic [3:0] first_other;
 -  logic [3:0] second_other;
-+  // Compare at the claim
++  // Compare at the claim, both sides doubled
 +  logic [3:0][15:0] covered_difference;
  
    always_comb begin
@@ -197,8 +301,16 @@ index 0ac1330..40f15de 100644
 -      end else begin
 -        claimed_long[c] = first_not_weaker[c];
 -      end
-+      covered_difference[c] = $signed({{10{overlap_step[c][5]}}, overlap_step[c]}) * $signed({7'd0, level_step[c]});
-+      claimed_long[c] = $signed({{2{sum_difference[c][13]}}, sum_difference[c]}) > $signed(covered_difference[c]);
++      covered_difference[c] = $signed({{10{overlap_step[c][5]}}, overlap_step[c]}) * $signed({{5{level_step[c][10]}}, level_step[c]});
++      claimed_long[c] = $signed({sum_difference[c][13], sum_difference[c], 1'b0}) > $signed(covered_difference[c]);
      end
    end
  
+@@ -335,6 +325,7 @@ module slot_pool #(
+       .live                (current_live[c]),
+       .first_sum           (current_first_sum[c]),
+       .second_sum          (current_second_sum[c]),
++      .gap_sum             (current_gap_sum[c]),
+       .committed           (current_committed_unused[c]),
+       .probe_covered       (current_covered[c])
+     );

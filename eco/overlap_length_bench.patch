@@ -1,8 +1,31 @@
 diff --git a/model/generate.py b/model/generate.py
-index 4e5b843..1fa0d16 100644
+index 4e5b843..feb2f02 100644
 --- a/model/generate.py
 +++ b/model/generate.py
-@@ -886,6 +886,90 @@ def pps_run():
+@@ -217,10 +217,10 @@ def workload_run():
+ 
+ 
+ def overlaps_run():
+-    run = Scenario("overlaps", 1500, seed=7)
++    run = Scenario("overlaps", 1500 + 100 + sweep_us(len(first_bit_cases())), seed=7)
+     rng = run.rng
+     first = start_run(run)
+-    pps_train(run, first, 7)
++    pps_train(run, first, int(run.duration_ns // SECOND_NS))
+     base = first + 5000
+ 
+     run.write(first + 2500, 0x03, 0x010)
+@@ -264,6 +264,9 @@ def overlaps_run():
+         for channel, (offset, kind) in enumerate(cases):
+             sample = sample_of(run, channel, when + 1700 * channel)
+             pair(run, channel, sample, kind, random_kind(rng), offset, label=f"first bit {offset}")
++
++    # A sample of the first-bit sweep, each pair's lengths checked against the sent ones
++    overlap_sweep(run, first_bit_cases(), True, base + 1260000)
+     run.event(run.duration_ns - 42000, sc.OP_IRQ, 0, 1)
+     run.closing = [(0x29, 0, 0, 0xFFFF), (0x28, 0, 0, 0xFFFF), (0x2B, 0, 0, 0xFFFF), (0x04, 0x010, 0, 0x010)]
+     run.final = {"time": run.duration_ns - 40000, "figures": "redecode", "counts": False}
+@@ -886,6 +889,88 @@ def pps_run():
      return run
  
  
@@ -13,17 +36,14 @@ index 4e5b843..1fa0d16 100644
 +SWEEP_SPACING = 5800
 +
 +
-+def overlap_sweep(run, cases, check_length):
++def overlap_sweep(run, cases, check_length, start_ns):
 +    """Place one overlapped pair per case (offset, earlier amplitude, later amplitude, earlier long).
 +
 +    Pairs follow each other on a channel SWEEP_SPACING samples apart, which clears the earlier reply
 +    read as long and the later one, so that a wrong length cannot reach the next pair.
 +    """
 +    rng = run.rng
-+    first = start_run(run)
-+    pps_train(run, first, int(run.duration_ns // SECOND_NS))
-+    run.allow_missing_edges = True
-+    starts = [sample_of(run, channel, first + 5000 + 3000 * channel) for channel in range(4)]
++    starts = [sample_of(run, channel, start_ns + 3000 * channel) for channel in range(4)]
 +    run.sweep = []
 +    for index, (offset, amplitude_x, amplitude_y, long_first) in enumerate(cases):
 +        channel = index % 4
@@ -43,31 +63,32 @@ index 4e5b843..1fa0d16 100644
 +                      label=f"{label} second", low_phase=True)
 +        run.sweep.append((offset, amplitude_x, amplitude_y, earlier, later))
 +        starts[channel] = sample + SWEEP_SPACING + int(rng.integers(0, 40))
-+    run.final = {"time": run.duration_ns - 40000, "figures": "redecode", "counts": True}
-+    return run
 +
 +
-+def sweep_duration_us(count):
-+    return 150 + (count // 4 + 1) * SWEEP_SPACING * 25 / 1000 + 120
++def sweep_us(count):
++    return (count // 4 + 1) * SWEEP_SPACING * 25 / 1000
 +
 +
 +def sweep_run(amplitudes, long_first, half):
 +    amplitude_x, amplitude_y = amplitudes
 +    offsets = SWEEP_HALVES[half]
 +    name = f"sweep_{amplitude_x}_{amplitude_y}_{'long' if long_first else 'short'}_{half + 1}"
-+    run = Scenario(name, sweep_duration_us(len(offsets)), seed=1000 + amplitude_x + amplitude_y + 7 * half + long_first)
++    run = Scenario(name, 270 + sweep_us(len(offsets)), seed=1000 + amplitude_x + amplitude_y + 7 * half + long_first)
++    first = start_run(run)
++    pps_train(run, first, int(run.duration_ns // SECOND_NS))
 +    cases = [(offset, amplitude_x, amplitude_y, long_first) for offset in offsets]
-+    return overlap_sweep(run, cases, check_length=False)
++    overlap_sweep(run, cases, False, first + 5000)
++    run.final = {"time": run.duration_ns - 40000, "figures": "redecode", "counts": True}
++    return run
 +
 +
-+def first_bit_run():
++def first_bit_cases():
 +    # A sample of the sweep for the bench: every fifth offset, the amplitude pairs and lengths in turn
 +    cases = []
 +    for index, offset in enumerate(range(201, 400, 5)):
 +        amplitude_x, amplitude_y = SWEEP_PAIRS[index % len(SWEEP_PAIRS)]
 +        cases.append((offset, amplitude_x, amplitude_y, (index // len(SWEEP_PAIRS)) % 2 == 0))
-+    run = Scenario("first_bit", sweep_duration_us(len(cases)), seed=61)
-+    return overlap_sweep(run, cases, check_length=True)
++    return cases
 +
 +
 +def sweep_truth(run, records):
@@ -93,11 +114,8 @@ index 4e5b843..1fa0d16 100644
  NOMINAL_SAMPLES_ADDRESS = 0x18
  BIST_CONTROL_ADDRESS = 0x30
  BIST_CYCLES = 5200
-@@ -904,8 +988,16 @@ RUNS = {
-     "threshold": threshold_run,
-     "queue": queue_run,
+@@ -906,6 +991,13 @@ RUNS = {
      "pps": pps_run,
-+    "first_bit": first_bit_run,
  }
  
 +SWEEP_RUNS = {}

@@ -6,7 +6,7 @@ LENGTH_SRC      := $(LENGTH_DIR)/src
 LENGTH_CASES    := $(LENGTH_SRC)/tests/cases
 LENGTH_PATCHES  := $(ECO_PATCHES) eco/overlap_length_bench.patch eco/overlap_length.patch
 LENGTH_SIGNOFF  := signoff/$(TOP)_length.toml
-LENGTH_BENCH    := first_bit
+
 LENGTH_SOURCES  := design.json $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) flow/patched_design.py
 
 # Release 1.2's RTL with the printing testbench, for the sweep's failing
@@ -18,7 +18,7 @@ SWEEP_BASE_PATCHES := $(ECO_PATCHES) eco/overlap_length_bench.patch
 
 # Copy the RTL, the bench and the model, apply the patches, generate every
 # case and the sweep with the patched model, and describe the copy for
-# sign-off with the sweep's sample among the bench runs
+# sign-off. The overlaps run carries a sample of the sweep.
 length-eco-src: $(LENGTH_SRC)/design.json
 $(LENGTH_SRC)/design.json: $(LENGTH_SOURCES) $(LENGTH_PATCHES)
 	rm -rf $(LENGTH_SRC) && mkdir -p $(LENGTH_CASES)
@@ -29,7 +29,7 @@ $(LENGTH_SRC)/design.json: $(LENGTH_SOURCES) $(LENGTH_PATCHES)
 	python3 $(LENGTH_SRC)/model/generate.py --out $(LENGTH_CASES) --jobs 4
 	python3 $(LENGTH_SRC)/model/generate.py --out $(LENGTH_CASES) --jobs 8 sweep
 	sed 's|^rtl/|$(LENGTH_SRC)/rtl/|' $(RTL_LIST) > $(LENGTH_SRC)/files.f
-	python3 flow/patched_design.py --source $(LENGTH_SRC) --cases $(LENGTH_CASES) $(addprefix --run ,$(LENGTH_BENCH)) $@
+	python3 flow/patched_design.py --source $(LENGTH_SRC) --cases $(LENGTH_CASES) $@
 
 # Release 1.2's RTL and the patched testbench, reading the patched copy's cases
 sweep-base-src: $(SWEEP_BASE_SRC)/files.f
