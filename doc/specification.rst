@@ -271,13 +271,14 @@ difference n(320) - n(340) lies from -20 to +20 and is 0 for d from 220 to 260, 
 330, and from 360 on. Both sides lie within +-10,200.
 
 The decision reads no sample from the buffer. The match is registered in the cycle after the
-detector reports it, and in the next cycle, the claim cycle, the entry is written. C1 - C2, the
-coverage difference from d, and 2 R2 - R1 - F are registered in the cycle between, from the
-registered match and the reply in progress, and the claim cycle multiplies and compares. So the
-decision takes no cycle that the earlier rule did not take, and the length is written into the
-entry at the claim as before. A capture reset of the channel or the core soft reset in any of
-these cycles cancels the claim, as it cancels the reply in progress and the entry, and leaves no
-record; the registered terms are recomputed every cycle and need no reset of their own.
+detector reports it, and in the next cycle, the claim cycle, the entry is written. The coverage
+difference from d and 2 R2 - R1 - F are registered with the match, from the detector's report and
+the reply in progress, their product in the next cycle, and the claim cycle compares it with
+2 (C1 - C2). So the decision takes no cycle that the earlier rule did not take, and the length is
+written into the entry at the claim as before. A capture reset of the channel or the core soft
+reset in any of these cycles cancels the claim, as it cancels the reply in progress and the entry,
+and leaves no record; the registered terms are recomputed every cycle and need no reset of their
+own.
 
 The length from this decision replaces the live one in the job entry, in the end of the reply in
 progress (and so in the raised threshold), in the job and in the record. A short reply that is

@@ -152,7 +152,7 @@ index 5041672..2aaf3cc 100644
          bit_confidence <= 2'd3;
        end else if (first_class != CLASS_OWN && chip_class == CLASS_OWN) begin
 diff --git a/rtl/slot_pool.sv b/rtl/slot_pool.sv
-index 0ac1330..5fcd440 100644
+index 0ac1330..accabbe 100644
 --- a/rtl/slot_pool.sv
 +++ b/rtl/slot_pool.sv
 @@ -20,7 +20,6 @@ module slot_pool #(
@@ -171,7 +171,7 @@ index 0ac1330..5fcd440 100644
    logic [3:0]                current_committed_unused;
    logic [3:0]                current_covered;
  
-@@ -232,82 +232,72 @@ module slot_pool #(
+@@ -232,82 +232,73 @@ module slot_pool #(
    assign current_load = allocated;
  
    // Decide the first bit of a claimed reply again
@@ -199,11 +199,13 @@ index 0ac1330..5fcd440 100644
 +  // The overlapping preamble's pulses can cover part or all of either chip of the earlier reply's
 +  // first bit. A covered sample reads the later reference whichever the length, so the claim
 +  // compares the chip sums' difference with the difference that the covered samples make at the
-+  // level halfway between the earlier reference and the floor of its preamble gap. The terms are
-+  // registered ahead of the claim cycle, which multiplies and compares.
++  // level halfway between the earlier reference and the floor of its preamble gap. The terms come
++  // from the detection as it is reported and are multiplied in the next cycle, so that the claim
++  // cycle only compares.
 +  logic [3:0][13:0] sum_difference;
 +  logic [3:0][5:0]  overlap_step;
 +  logic [3:0][10:0] level_step;
++  logic [3:0][15:0] covered_difference;
 +  logic [3:0]       claimed_long;
 +
 +  // Covered samples of chip 1 less those of chip 2, by the overlap's origin offset. Pulses 1 and 2
@@ -247,7 +249,7 @@ index 0ac1330..5fcd440 100644
 +  endfunction
  
 -  // Measure both chips against both reference amplitudes
-+  // Register the claim's terms
++  // Register the claim's terms and their product
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
 -      first_below <= '0;
@@ -260,6 +262,7 @@ index 0ac1330..5fcd440 100644
 +      sum_difference <= '0;
 +      overlap_step <= '0;
 +      level_step <= '0;
++      covered_difference <= '0;
      end else begin
        for (int c = 0; c < 4; c++) begin
 -        first_below[c] <= first_level[c] < {1'b0, empty_limit[c]};
@@ -270,8 +273,9 @@ index 0ac1330..5fcd440 100644
 -        second_other_distance[c] <= (second_level[c] > {1'b0, detect_ref[c]}) ? (second_level[c] - {1'b0, detect_ref[c]}) : ({1'b0, detect_ref[c]} - second_level[c]);
 -        first_not_weaker[c] <= first_level[c] >= second_level[c];
 +        sum_difference[c] <= {1'b0, current_first_sum[c]} - {1'b0, current_second_sum[c]};
-+        overlap_step[c] <= coverage_step(detect_origin[c] - current_origin[c]);
-+        level_step[c] <= {2'd0, detect_ref[c], 1'b0} - {3'd0, current_ref[c]} - {3'd0, gap_level(current_gap_sum[c])};
++        overlap_step[c] <= coverage_step(det_origin[c] - current_origin[c]);
++        level_step[c] <= {2'd0, det_ref[c], 1'b0} - {3'd0, current_ref[c]} - {3'd0, gap_level(current_gap_sum[c])};
++        covered_difference[c] <= $signed({{10{overlap_step[c][5]}}, overlap_step[c]}) * $signed({{5{level_step[c][10]}}, level_step[c]});
        end
      end
    end
@@ -281,9 +285,8 @@ index 0ac1330..5fcd440 100644
 -  logic [3:0] second_own;
 -  logic [3:0] first_other;
 -  logic [3:0] second_other;
+-
 +  // Compare at the claim, both sides doubled
-+  logic [3:0][15:0] covered_difference;
- 
    always_comb begin
      for (int c = 0; c < 4; c++) begin
 -      first_own[c] = !first_below[c] && (first_own_distance[c] <= first_other_distance[c]);
@@ -301,12 +304,11 @@ index 0ac1330..5fcd440 100644
 -      end else begin
 -        claimed_long[c] = first_not_weaker[c];
 -      end
-+      covered_difference[c] = $signed({{10{overlap_step[c][5]}}, overlap_step[c]}) * $signed({{5{level_step[c][10]}}, level_step[c]});
 +      claimed_long[c] = $signed({sum_difference[c][13], sum_difference[c], 1'b0}) > $signed(covered_difference[c]);
      end
    end
  
-@@ -335,6 +325,7 @@ module slot_pool #(
+@@ -335,6 +326,7 @@ module slot_pool #(
        .live                (current_live[c]),
        .first_sum           (current_first_sum[c]),
        .second_sum          (current_second_sum[c]),
