@@ -251,13 +251,18 @@ Overlap-length revision
 -----------------------
 
 The rule that decides an overlapped reply's length at the claim, and bit 0 of a job (specification,
-Slots, overlaps and decisions, and Garble resolution), was reviewed by one reviewer who had no part
-in it, with the requirements and those sections. The reviewer worked cases at straddling, whole and
-partial chip coverage, pulse edges, amplitudes from the ``RETRIGGER`` margin up, a third preamble,
-resets in mid-claim, the claim's timing and the buffer's read loop. The first form of the rule
-compared the chips at ``HALF_AMP`` below the earlier reference (LR-1); the rule was then changed to
-the level halfway to the floor. The reviewer found the coverage figures, the widths, the claim's
-cycles, the third preamble's handling and the absence of any new buffer reader sound.
+Slots, overlaps and decisions, and Garble resolution), was reviewed twice, each time by one reviewer
+who had no part in it and got only the requirements and those sections. Both worked cases at
+straddling, whole and partial chip coverage, pulse edges, amplitudes from the ``RETRIGGER`` margin
+up, a third preamble, resets in mid-claim, the claim's timing and the buffer's read loop. The first
+review judged a rule that compared the chip sums at ``HALF_AMP`` below the earlier reference
+(LR-1 to LR-8). The rule was then changed to the level halfway to the floor, and the second review
+judged that form (LR-9 to LR-15). The second reviewer showed that any rule on chip sums turns a
+pulse edge a sample off its place into a whole sample of error, and proposed counting each chip's
+samples in the earlier reply's reference band instead. A third reviewer judged that rule, the rule
+of release 1.3, and could not break it inside the pulse model with the registers at reset
+(LR-16 to LR-20). Every reviewer found the coverage figures, the widths, the claim's cycles, the
+third preamble's handling and the absence of any new buffer reader sound.
 
 .. list-table::
    :header-rows: 1
@@ -269,17 +274,17 @@ cycles, the third preamble's handling and the absence of any new buffer reader s
      - Fix
      - Covered by
    * - LR-1
-     - The first form of the rule compared the uncovered samples with R1 - ``HALF_AMP``, which lies halfway between the earlier reference and the floor only when R1 = F + 32. With ``CFAR_OFFSET`` at 12, R1 = 44, a floor of 30, R2 = 68 and d = 280, a long reply gives C1 - C2 = 760 against a right side of 800, so short. A strong earlier reply (R1 = 200, R2 = 224) whose pulses are 18 samples long is read short at d = 300 and long at d = 280 when it is the other length.
+     - The first form compared the uncovered samples with R1 - ``HALF_AMP``, which lies halfway between the earlier reference and the floor only when R1 = F + 32. With ``CFAR_OFFSET`` at 12, R1 = 44, a floor of 30, R2 = 68 and d = 280, a long reply gives C1 - C2 = 760 against a right side of 800, so short. A strong earlier reply (R1 = 200, R2 = 224) whose pulses are 18 samples long is read short at d = 300, and at d = 280 a short one is read long.
      - high
-     - Fixed: the level is (R1 + F) / 2, with F the mean of the earlier reply's chip at o+99, in the gap of its own preamble, and the rule is 2 (C1 - C2) > (n(320) - n(340)) x (2 R2 - R1 - F). A chip that holds the earlier reply's pulse then stands (R1 - F) / 2 a sample above the level, and one that holds the floor as far below it.
-     - ``length-sweep``; the overlaps run's sample of it. An earlier reply so close to the threshold is not detected alike in every variant of the detector's latency, and the bench's pulses are all 20 samples long, so neither failing case is a run.
+     - Fixed by the band rule, which needs no level between pulse and floor: an 18-sample pulse moves a count by two against a margin of 20. The band holds the floor out while R1 - ``HALF_AMP`` lies above it, which every detected reply meets while ``CFAR_OFFSET`` is above ``HALF_AMP``; with ``CFAR_OFFSET`` at 12 a reply 14 above the floor can be detected and its band then takes in the floor (listed).
+     - ``length-sweep``, whose fifth amplitude pair has its earlier reply 25 above the floor with ``CFAR_OFFSET`` at 16. The bench's pulses are all 20 samples long, and a reply 14 above the floor is not detected alike in every variant of the detector's latency, so neither failing case is a run.
    * - LR-2
-     - A pulse of the overlapping preamble that lies a whole sample from where its origin puts it (its first sample partly up and below the raised threshold, or a preamble pulse a sample off its nominal place) moves the right side by 2 (2 R2 - R1 - F). With R1 = 60, F = 30 and R2 = 210 every offset from 281 to 340 then gives the wrong length for one sign of the error.
+     - A pulse of the overlapping preamble that lies a whole sample from where its origin puts it moves the first form's right side by 2 (R2 - R1 + ``HALF_AMP``). With R1 = 100, R2 = 250 and the origin found at d = 301 for a pulse at d = 300, a long reply is read short.
      - high
-     - None in release 1.3. The rule holds while R2 - R1 is below about 4.5 (R1 - F). The bench's pulses lie where their origins put them, to within the fraction of a sample that their phase gives, and the sweep finds no wrong length. A rule that reads the first bit's samples from the buffer and leaves out two samples at each edge of the overlapping pulses would not depend on the pulse's place; it needs a buffer reader of its own at the claim, which is left for a later revision.
-     - Not covered: no run places a pulse off its nominal place. Listed in the README and the hand-off notes.
+     - Fixed by the band rule: such a pulse moves a count by one and n(320) - n(340) by up to two, against a margin of 20.
+     - ``length-sweep``; the generator places no pulse off its nominal place, so the failing case is not a run.
    * - LR-3
-     - Taking bit 0 from the length hides a wrong length: with LR-2's case the job's own classing of bit 0 is right, and the record carries the wrong bit 0 with confidence 3, which repair never changes.
+     - Taking bit 0 from the length hides a wrong length: the job's own classing of bit 0 can be right where the claim was wrong, and the record carries the wrong bit 0 with confidence 3, which repair never changes.
      - medium
      - None. The length cannot change after the claim, since the job's span and the record's size follow it, and the job's classing of bit 0 is the rule that gave 137 wrong lengths in the sweep on release 1.2's RTL. A wrong length shows as a parity failure in the PI formats.
      - ``length-sweep`` (every record's bit 0 and length checked against the sent reply).
@@ -287,7 +292,7 @@ cycles, the third preamble's handling and the absence of any new buffer reader s
      - The sections did not say who decides the overlapping reply's own first bit, which has no slot.
      - medium
      - The specification now states it: the job entry decides it live at the reply's own o+339 and o+359, as a slot does.
-     - ``length-sweep`` (1,592 overlapping replies, each length checked against the sent reply).
+     - ``length-sweep`` (every overlapping reply's length checked against the sent reply).
    * - LR-5
      - With both replies of a claim in progress, the sections did not say which reference a new match must exceed, or which sets the raised threshold and until when.
      - medium
@@ -301,11 +306,71 @@ cycles, the third preamble's handling and the absence of any new buffer reader s
    * - LR-7
      - The sections did not say what a capture reset or the core soft reset does between the detection and the claim.
      - medium
-     - The specification now states it: either reset cancels the claim with the reply in progress and the entry, and leaves no record; the claim's registered terms are recomputed every cycle.
+     - The specification now states it: either reset returns the detector to idle, cancels the claim with the reply in progress, the entry and the channel's slots, and leaves no record; the claim's registered terms are recomputed every cycle.
      - ``capture`` and ``bist`` (resets in mid-traffic). No run lands a reset in the two cycles of a claim; the claim is gated by the channel's reset in the same cycle by construction.
    * - LR-8
      - The offset d was not stated modulo 2^16: with origins 65400 and 164 plain subtraction gives -65236, a coverage difference of 0 and the live rule.
      - low
      - The specification now states d = (o2 - o1) mod 2^16, as the 16-bit sample numbers give it.
-     - ``length-sweep`` (each 3.7 ms case wraps the sample number about twice per channel).
+     - ``length-sweep`` (each case wraps the sample number about twice per channel).
+   * - LR-9
+     - In the second form a partly-up first sample of an overlapping pulse is taken as the origin, since the raised threshold is only R1 + 8, and the pulse then lies a whole sample later: R1 = 60, R2 = 255 and a pulse from o+329.95 give a right side of 840 against 642, so a long reply is read short (and at d = 309 a short one long).
+     - high
+     - Fixed by the band rule, as LR-2.
+     - ``length-sweep``; its later preambles start with a low leading sample, so the failing case is not a run.
+   * - LR-10
+     - Mode S pulses may last 18 to 22 samples. With 22-sample pulses, R1 = 56, R2 = 200 and d = 310 the second form gives C1 > C2 and reads a short reply as long.
+     - medium
+     - Fixed by the band rule: a pulse two samples long or short moves a count by at most two.
+     - Not covered: the generator's pulses are 20 samples long. Outside the pulse model of the specification.
+   * - LR-11
+     - The second form took the floor from the chip sum at o+99, which has passed by the time the reply in progress is known (o+199 to o+247), and a fruit pulse in that gap raises the floor to R1.
+     - medium
+     - Fixed: the band rule needs no floor. The RTL of the second form read the o+99 chip at a time that never comes for the reply in progress, so its floor stayed 0. The bench did not see it, since the floor moved no decision in its cases; the coverage check showed the branch as never taken.
+     - ``length-sweep``; sign-off's coverage on the patched copy.
+   * - LR-12
+     - A capture reset while the detector reads the buffer after a match, with the report due after the reset, would let the report claim a slot with an origin from before the reset.
+     - medium
+     - None needed: the capture reset and the core soft reset return the detector to idle and drop the match in flight (the specification now says so), and they free the channel's slots.
+     - ``capture`` (capture resets in mid-traffic with no stale record).
+   * - LR-13
+     - The sections did not say that the slot of a claimed reply stops sending its record: a short reply found long would otherwise be sent by its slot at o+2623 and again by its job.
+     - low
+     - None needed: the claim marks the slot so that it sends no record, and the job frees it (Garble resolution); the specification now says so in the claim's paragraph too.
+     - ``overlaps`` and ``length-sweep`` (one record a reply).
+   * - LR-14
+     - A preamble that is ignored (less than ``RETRIGGER`` above) or lost (entry in use) can still cover the first bit of the reply in progress, and the live decision of its length can then be wrong: R1 = 100, R2 = 120, d = 300 gives C1 = 2000 < C2 = 2400, short for a long reply.
+     - low
+     - None in release 1.3: the rule applies to claims only, as the specification states. Applying it to every reported match over a reply's first bit would mend it.
+     - Not covered: listed as a weakness in the hand-off notes.
+   * - LR-15
+     - The sweep starts at d = 201, though d = 200 can be reached.
+     - low
+     - None. At d = 200 the sample before the later origin is the earlier reply's last preamble sample, so whether the later preamble is matched at all depends on when the raised threshold applies, which the specification leaves free up to 48 samples after the match; the generator refuses such a case. The rule itself gives the right length there.
+     - Not covered.
+   * - LR-16
+     - With ``RETRIGGER`` at 1 the band's top, R1 + ``RETRIGGER`` / 2 truncated, is R1 itself and leaves out the reply's own plateau: R1 = 100, R2 = 130, d = 300 gives k1 = 0 and reads a long reply as short. With ``RETRIGGER`` at 0 an overlap can be as strong as the reply.
+     - medium
+     - The band's top rounds up, R1 + (``RETRIGGER`` + 1) / 2, so that it holds R1 whenever ``RETRIGGER`` is 1 or more. ``RETRIGGER`` at 0 is listed in the specification as a setting at which the length can be wrong.
+     - ``length-sweep`` at the reset value; no run sets ``RETRIGGER`` to 1.
+   * - LR-17
+     - A preamble just under the ``RETRIGGER`` margin is ignored and leaves the live decision, which its pulses can mislead: R1 = 100, R2 = 123, d = 300 reads a long reply short. This is LR-14 at the margin.
+     - medium
+     - None in release 1.3, as LR-14.
+     - Not covered: listed.
+   * - LR-18
+     - A write to ``RETRIGGER`` or ``HALF_AMP`` between a reply's first bit and its claim makes the band that was counted differ from the margin that the claim used.
+     - low
+     - None in release 1.3: a processing register's write takes effect for the samples that follow it, and the interface notes now tell you to write them while the channels are quiet. Latching them per reply would mend it.
+     - Not covered.
+   * - LR-19
+     - The sections did not say when the counts start from 0.
+     - low
+     - The specification now says so: from 0 at the match that starts the reply.
+     - ``length-sweep`` (replies back to back on each channel).
+   * - LR-20
+     - The sections did not say whether a detection lost for want of a slot is a reply in progress.
+     - low
+     - The specification now says so: it is not.
+     - ``workload`` and ``pool`` (slot drops counted).
 

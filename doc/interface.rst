@@ -213,7 +213,9 @@ Registers
 
 All registers are 32 bits wide. Bits not listed read 0 and ignore writes, and unlisted addresses
 read 0. Every register takes its reset value when ``rst_n`` is asserted. The soft resets do not
-change any register.
+change any register. A write to a processing register (``COMPAND0`` to ``CONF_AGREE``) takes effect
+for the samples that follow it, so a reply in progress at the write can be decided partly with each
+value. Write them while the channels are quiet.
 
 .. list-table::
    :header-rows: 1

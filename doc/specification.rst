@@ -224,7 +224,7 @@ Slots, overlaps and decisions
 
 A match on a channel with no reply in progress claims the lowest free decoder slot. Matches on
 several channels in one cycle are served in channel order. With no slot free the detection is lost
-and counted in ``SLOT_DROPS``.
+and counted in ``SLOT_DROPS``, and the reply is not in progress.
 
 A reply is in progress from its origin to its last sample. Its length counts as long until its
 first bit is decided. A match on a channel with a reply in progress is an overlap only when its
@@ -247,8 +247,8 @@ its own o+339 and o+359, by the job entry. An overlapping preamble can put its p
 chip of the earlier reply's first bit, wholly or in part (pulses 1 and 2 when it starts from o+261
 to o+359 of that reply, pulses 3 and 4 from o+121 to o+219), and the live decision is then
 unreliable. When an overlap claims the job entry, the earlier reply's first bit is therefore
-decided again from its two live chip sums C1 and C2, which are kept for the claim, from the origin
-offset d = (overlap's origin - earlier reply's origin) mod 2^16 and from both reference amplitudes.
+decided again from its own samples, counted live, and from the origin offset
+d = (overlap's origin - earlier reply's origin) mod 2^16.
 
 Each pulse of the overlapping preamble covers 20 samples from its nominal start d, d+40, d+140 or
 d+180. A chip of 20 samples starting at c (320 for chip 1 and 340 for chip 2 of the first bit)
@@ -257,34 +257,45 @@ and 180::
 
     n(c) = sum over p of max(0, 20 - |d + p - c|)
 
-A covered sample reads about the overlapping reference amplitude R2 whichever length holds, and an
-uncovered one reads the earlier reference R1 where the earlier reply has its pulse and the floor
-elsewhere. The floor F is the mean (G x 205) >> 12 of the earlier reply's chip sum G at o+99, which
-lies in the gap of its own preamble, so no pulse of either reply can be in it. Comparing the chip
-sums with what each length would give, at the level (R1 + F) / 2 halfway between pulse and floor,
-leads to the rule. The earlier reply is long when::
+and n(320) - n(340) is the coverage difference.
 
-    2 (C1 - C2) > (n(320) - n(340)) x (2 R2 - R1 - F)
+The earlier reply's own pulse reads within its reference band, from R1 - ``HALF_AMP`` up to but not
+including R1 + (``RETRIGGER`` + 1) / 2 (the shift truncates), where R1 is its reference amplitude.
+The floor reads below the band, and a sample that the overlapping preamble covers reads about its
+reference R2, at least R1 + ``RETRIGGER``, above it. While the reply is in progress and its length
+not yet known, the channel counts the samples of each chip of its first bit that lie in the band, k1
+for o+320 to o+339 and k2 for o+340 to o+359, from 0 at the match that starts the reply and with the
+register values of each sample. A long reply gives k1 = 20 - n(320) and k2 = 0, a short one k1 = 0
+and k2 = 20 - n(340). When some pulse of the overlap lies on the first bit, n(320) + n(340) > 0,
+which holds for d from 121 to 219 and from 261 to 359, the earlier reply is therefore long when::
 
-and short otherwise. With no pulse on the first bit the rule is the live one, C1 > C2. The
-difference n(320) - n(340) lies from -20 to +20 and is 0 for d from 220 to 260, at 290, 310 and
-330, and from 360 on. Both sides lie within +-10,200.
+    2 (k1 - k2) + n(320) - n(340) > 0
+
+and short otherwise. With no pulse on the first bit its live decision stands. The margin, 40 less
+the covered samples of both chips, is at least 20, so a pulse edge that lies a sample from its
+nominal place, which moves a count by one and the coverage difference by up to two, does not change
+the decision. The coverage difference lies from -20 to +20, and is 0 at d = 290, 310 and 330, where
+both chips are half covered. The band lies above the floor only when R1 - ``HALF_AMP`` exceeds it,
+which holds for every detected reply while ``CFAR_OFFSET`` is above ``HALF_AMP``, as at reset; a
+fainter reply that the host's settings let through can be given the wrong length, and so can any
+reply while ``RETRIGGER`` is 0, since an overlap can then be as strong as the reply.
 
 The decision reads no sample from the buffer. The match is registered in the cycle after the
-detector reports it, and in the next cycle, the claim cycle, the entry is written. The coverage
-difference from d and 2 R2 - R1 - F are registered with the match, from the detector's report and
-the reply in progress, their product in the next cycle, and the claim cycle compares it with
-2 (C1 - C2). So the decision takes no cycle that the earlier rule did not take, and the length is
-written into the entry at the claim as before. A capture reset of the channel or the core soft
-reset in any of these cycles cancels the claim, as it cancels the reply in progress and the entry,
-and leaves no record; the registered terms are recomputed every cycle and need no reset of their
-own.
+detector reports it, and in the next cycle, the claim cycle, the entry is written. The band of the
+reply in progress is registered every cycle, and n(320) - n(340) and whether the overlap covers the
+first bit with the match, from the detector's report and the reply in progress. The claim cycle adds
+and compares. So the decision takes no cycle that the earlier rule did not take, and the length is
+written into the entry at the claim as before. A capture reset of the channel or the core soft reset
+returns the detector to idle, which drops a match in flight, and in any of these cycles it cancels
+the claim, as it cancels the reply in progress, the entry and the channel's slots, and leaves no
+record; the registered terms are recomputed every cycle and need no reset of their own.
 
 The length from this decision replaces the live one in the job entry, in the end of the reply in
-progress (and so in the raised threshold), in the job and in the record. A short reply that is
-found to be long at the claim is in progress again until its long end. The overlap matches 199
-samples after its own origin, no earlier than o+399 of the earlier reply, so both chip sums are
-known at the claim. While both replies of a claim are in progress, the later one sets the raised
+progress (and so in the raised threshold), in the job and in the record. From the claim the earlier
+reply's slot sends no record, and the job frees it when it starts. A short reply that is found
+to be long at the claim stays in progress until its long end. The overlap matches 199 samples after
+its own origin, no earlier than o+399 of the earlier reply, so both counts are complete at the
+claim. While both replies of a claim are in progress, the later one sets the raised
 threshold and is the reply that a new match must exceed by ``RETRIGGER``; once it has ended, the
 earlier one does until its own end. A stronger match then finds the entry in use and is lost and
 counted in ``SLOT_DROPS``, and a weaker one is ignored.
@@ -292,10 +303,7 @@ counted in ``SLOT_DROPS``, and a weaker one is ignored.
 Releases 1.0 to 1.2 decided the bit again by classing the two chips as a job does. That rule gave
 the wrong length at some offsets that are not a multiple of 20 samples, where a pulse covers part
 of a chip. The sweep of every offset from o+201 to o+399 finds no wrong length with the rule above
-(run ``length-sweep``). The rule assumes the pulse shape of this section, 20 samples with the
-origin on the first sample above threshold. A pulse of the overlapping preamble that lies a whole
-sample away from where its origin puts it moves the right side by 2 (2 R2 - R1 - F), and the
-length can then be wrong when R2 - R1 is more than about 4.5 (R1 - F), see the design review.
+(run ``length-sweep``).
 
 Garble resolution
 ~~~~~~~~~~~~~~~~~

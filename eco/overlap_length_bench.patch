@@ -1,5 +1,5 @@
 diff --git a/model/generate.py b/model/generate.py
-index 4e5b843..feb2f02 100644
+index 4e5b843..6e7d24c 100644
 --- a/model/generate.py
 +++ b/model/generate.py
 @@ -217,10 +217,10 @@ def workload_run():
@@ -25,13 +25,16 @@ index 4e5b843..feb2f02 100644
      run.event(run.duration_ns - 42000, sc.OP_IRQ, 0, 1)
      run.closing = [(0x29, 0, 0, 0xFFFF), (0x28, 0, 0, 0xFFFF), (0x2B, 0, 0, 0xFFFF), (0x04, 0x010, 0, 0x010)]
      run.final = {"time": run.duration_ns - 40000, "figures": "redecode", "counts": False}
-@@ -886,6 +889,88 @@ def pps_run():
+@@ -886,6 +889,97 @@ def pps_run():
      return run
  
  
 +# Earlier and later pulse amplitude above the floor, in ADC counts. Companded by 4, the later
-+# reference exceeds the earlier by 25, 30, 50 and 100, from one step above the RETRIGGER margin of 24.
-+SWEEP_PAIRS = ((240, 340), (160, 280), (300, 500), (200, 600))
++# reference exceeds the earlier by 25, 30, 50, 100 and 30, from one step above the RETRIGGER margin of
++# 24. The last pair's earlier reply lies 25 above the floor, and the run lowers CFAR_OFFSET to 16 so
++# that it is detected.
++SWEEP_PAIRS = ((240, 340), (160, 280), (300, 500), (200, 600), (100, 220))
++SWEEP_CFAR_OFFSET = {(100, 220): 16}
 +SWEEP_HALVES = (range(201, 301), range(301, 400))
 +SWEEP_SPACING = 5800
 +
@@ -76,18 +79,24 @@ index 4e5b843..feb2f02 100644
 +    run = Scenario(name, 270 + sweep_us(len(offsets)), seed=1000 + amplitude_x + amplitude_y + 7 * half + long_first)
 +    first = start_run(run)
 +    pps_train(run, first, int(run.duration_ns // SECOND_NS))
++    start_ns = first + 5000
++    if amplitudes in SWEEP_CFAR_OFFSET:
++        run.write(first + 2000, 0x10, SWEEP_CFAR_OFFSET[amplitudes])
++        start_ns = first + 30000
 +    cases = [(offset, amplitude_x, amplitude_y, long_first) for offset in offsets]
-+    overlap_sweep(run, cases, False, first + 5000)
++    overlap_sweep(run, cases, False, start_ns)
 +    run.final = {"time": run.duration_ns - 40000, "figures": "redecode", "counts": True}
 +    return run
 +
 +
 +def first_bit_cases():
-+    # A sample of the sweep for the bench: every fifth offset, the amplitude pairs and lengths in turn
++    # A sample of the sweep for the bench: every fifth offset, the amplitude pairs that need no
++    # register change and both lengths in turn
++    pairs = [pair for pair in SWEEP_PAIRS if pair not in SWEEP_CFAR_OFFSET]
 +    cases = []
 +    for index, offset in enumerate(range(201, 400, 5)):
-+        amplitude_x, amplitude_y = SWEEP_PAIRS[index % len(SWEEP_PAIRS)]
-+        cases.append((offset, amplitude_x, amplitude_y, (index // len(SWEEP_PAIRS)) % 2 == 0))
++        amplitude_x, amplitude_y = pairs[index % len(pairs)]
++        cases.append((offset, amplitude_x, amplitude_y, (index // len(pairs)) % 2 == 0))
 +    return cases
 +
 +
@@ -114,7 +123,7 @@ index 4e5b843..feb2f02 100644
  NOMINAL_SAMPLES_ADDRESS = 0x18
  BIST_CONTROL_ADDRESS = 0x30
  BIST_CYCLES = 5200
-@@ -906,6 +991,13 @@ RUNS = {
+@@ -906,6 +1000,13 @@ RUNS = {
      "pps": pps_run,
  }
  
@@ -128,7 +137,7 @@ index 4e5b843..feb2f02 100644
  
  def hold_bad_run():
      """The threshold run as a case that the testbench must fail on its hold and order checks."""
-@@ -934,7 +1026,7 @@ BAD_CASES = {
+@@ -934,7 +1035,7 @@ BAD_CASES = {
  
  
  def generate(name, directory):
@@ -137,7 +146,7 @@ index 4e5b843..feb2f02 100644
      records, info = run.expected()
      run.verify(info)
      if hasattr(run, "post"):
-@@ -952,6 +1044,12 @@ def generate(name, directory):
+@@ -952,6 +1053,12 @@ def generate(name, directory):
                    records=len(records) if counts else None, figures=False)
      run.expect_overflow()
      run.write_files(directory, COMMAND, records)
@@ -150,7 +159,7 @@ index 4e5b843..feb2f02 100644
      long_count = sum(1 for record in records if len(record["words"]) == 4)
      lines = [f"{name}: {len(records)} records ({long_count} long), {info['overlaps']} overlaps, "
               f"{info['slot_drops']} slot drops, {info['ignored']} ignored matches"]
-@@ -967,6 +1065,8 @@ def main():
+@@ -967,6 +1074,8 @@ def main():
      parser.add_argument("--jobs", type=int, default=2)
      arguments = parser.parse_args()
      names = arguments.runs or list(RUNS) + list(BAD_CASES)

@@ -43,3 +43,40 @@ $(SWEEP_BASE_SRC)/files.f: $(LENGTH_SRC)/design.json $(SWEEP_BASE_PATCHES)
 
 # Synthesis of the patched copy and the sweep in the simulator
 include tools/length_eco.mk
+
+# Layout stage on the queue-overflow ECO's routed layout
+LOGIC_ECO_BASE    = $(LENGTH_BASE)
+LOGIC_ECO_NETLIST = $(LENGTH_SYNTH_NET)
+LOGIC_ECO_DIR     = $(LENGTH_DIR)
+-include tools/eco_logic.mk
+
+.PHONY: length-eco length-eco-gds length-eco-check length-eco-dft length-eco-signoff length-eco-ir
+
+# GDS through the base's own step, as for the queue-overflow ECO
+length-eco: length-eco-gds
+length-eco-gds: $(LENGTH_DIR)/6_final.odb
+	test $(LENGTH_DIR)/6_final.gds -nt $(LENGTH_DIR)/6_final.odb || rm -f $(LENGTH_DIR)/6_final.gds
+	$(MAKE) -o $(LENGTH_DIR)/6_final.odb RESULTS_DIR=$(LENGTH_DIR) $(LENGTH_DIR)/6_final.gds
+
+# Routed checks, with no spare reserve left, the scan shift through every
+# chain of the final netlist, and the reset check on the patched RTL
+length-eco-check: $(LENGTH_DIR)/6_final.odb
+	python3 flow/check_layout.py --routed --def $(LENGTH_DIR)/6_final.def --config flow/flow.mk --lef $(TECH_LEF) $(CELL_LEFS) \
+	  | tee $(LENGTH_DIR)/reports/6_final_layout_check.txt
+
+length-eco-dft: $(LENGTH_DIR)/6_final.odb $(LENGTH_SRC)/design.json
+	$(MAKE) scan-shift SCAN_NET=$(LENGTH_DIR)/6_final.v DFT_DIR=$(LENGTH_DIR)/dft DFT_CACHE=$(LENGTH_DIR)/dft/cache
+	$(MAKE) reset-x RESET_ROOT=$(LENGTH_SRC) DFT_DIR=$(LENGTH_DIR)/dft DFT_CACHE=$(LENGTH_DIR)/dft/reset-cache
+
+# The static drop and current density at full resolver duty
+length-eco-ir:
+	$(MAKE) ir-bound IR_LAYOUT=$(LENGTH_DIR)
+
+# Whole sign-off of the final layout, without the release bars, so that the
+# kit's whole deck judges the GDS
+LENGTH_SIGNOFF_VARS := -D length=$(LENGTH_DIR) -D base=$(LENGTH_BASE)
+LENGTH_SIGNOFF_JOBS ?= 8
+
+length-eco-signoff: $(LENGTH_SRC)/design.json $(LENGTH_SYNTH_NET) length-eco-gds
+	signoff validate $(LENGTH_SIGNOFF)
+	signoff run $(LENGTH_SIGNOFF) $(LENGTH_SIGNOFF_VARS) -j $(LENGTH_SIGNOFF_JOBS)
