@@ -282,13 +282,14 @@ reply while ``RETRIGGER`` is 0, since an overlap can then be as strong as the re
 
 The decision reads no sample from the buffer. The match is registered in the cycle after the
 detector reports it, and in the next cycle, the claim cycle, the entry is written. The band of the
-reply in progress is registered every cycle, and n(320) - n(340) and whether the overlap covers the
-first bit with the match, from the detector's report and the reply in progress. The claim cycle adds
-and compares. So the decision takes no cycle that the earlier rule did not take, and the length is
-written into the entry at the claim as before. A capture reset of the channel or the core soft reset
-returns the detector to idle, which drops a match in flight, and in any of these cycles it cancels
-the claim, as it cancels the reply in progress, the entry and the channel's slots, and leaves no
-record; the registered terms are recomputed every cycle and need no reset of their own.
+reply in progress is registered every cycle, the offset d with the match, from the detector's report
+and the reply in progress, and the coverage difference and whether the overlap covers the first bit
+in the next cycle. The claim cycle adds and compares. So the decision takes no cycle that the
+earlier rule did not take, and the length is written into the entry at the claim as before. A
+capture reset of the channel or the core soft reset returns the detector to idle, which drops a
+match in flight, and in any of these cycles it cancels the claim, as it cancels the reply in
+progress, the entry and the channel's slots, and leaves no record; the registered terms are
+recomputed every cycle and need no reset of their own.
 
 The length from this decision replaces the live one in the job entry, in the end of the reply in
 progress (and so in the raised threshold), in the job and in the record. From the claim the earlier

@@ -259,7 +259,7 @@ index 5041672..2aaf3cc 100644
          bit_confidence <= 2'd3;
        end else if (first_class != CLASS_OWN && chip_class == CLASS_OWN) begin
 diff --git a/rtl/slot_pool.sv b/rtl/slot_pool.sv
-index 0ac1330..150b206 100644
+index 0ac1330..cabbfe2 100644
 --- a/rtl/slot_pool.sv
 +++ b/rtl/slot_pool.sv
 @@ -11,6 +11,7 @@ module slot_pool #(
@@ -279,7 +279,7 @@ index 0ac1330..150b206 100644
    logic [3:0]                current_committed_unused;
    logic [3:0]                current_covered;
  
-@@ -232,82 +235,73 @@ module slot_pool #(
+@@ -232,82 +235,81 @@ module slot_pool #(
    assign current_load = allocated;
  
    // Decide the first bit of a claimed reply again
@@ -300,9 +300,10 @@ index 0ac1330..150b206 100644
 +  // first bit, and they read above its reference band, as the floor reads below it. So the tracker
 +  // counts each chip's samples in the band, and the claim adds the covered samples of chip 1 less
 +  // those of chip 2, from the overlap's origin offset, which the band counts miss. The band and the
-+  // offset's term are registered ahead of the claim cycle.
++  // offset's terms are registered ahead of the claim cycle, the offset itself in the cycle before.
 +  logic [3:0][7:0] band_low;
 +  logic [3:0][8:0] band_high;
++  logic [3:0][9:0] overlap_offset;
 +  logic [3:0][5:0] overlap_step;
 +  logic [3:0]      overlap_covers;
 +  logic [3:0][7:0] count_margin;
@@ -317,13 +318,13 @@ index 0ac1330..150b206 100644
 +  // Covered samples of chip 1 less those of chip 2, by the overlap's origin offset. Pulses 1 and 2
 +  // reach the chips from offsets 261 to 359, pulses 3 and 4 from 121 to 219, and the difference
 +  // runs in steps of 1 or 2 a sample between +20 and -20 in each window.
-+  function automatic logic [5:0] coverage_step(input logic [15:0] offset);
++  function automatic logic [5:0] coverage_step(input logic [9:0] offset);
 +    logic [6:0] phase;
 +    logic [7:0] value;
-+    if (offset >= 16'd120 && offset < 16'd220) begin
-+      phase = 7'(offset - 16'd120);
-+    end else if (offset >= 16'd260 && offset < 16'd360) begin
-+      phase = 7'(offset - 16'd260);
++    if (offset >= 10'd120 && offset < 10'd220) begin
++      phase = 7'(offset - 10'd120);
++    end else if (offset >= 10'd260 && offset < 10'd360) begin
++      phase = 7'(offset - 10'd260);
      end else begin
 -      for (int c = 0; c < 4; c++) begin
 -        first_level[c] <= 9'(({8'd0, current_first_sum[c]} * 21'd205) >> 12);
@@ -348,8 +349,13 @@ index 0ac1330..150b206 100644
 +  endfunction
 +
 +  // Some pulse of the overlap lies on a chip of the first bit
-+  function automatic logic covers_first_bit(input logic [15:0] offset);
-+    return (offset > 16'd120 && offset < 16'd220) || (offset > 16'd260 && offset < 16'd360);
++  function automatic logic covers_first_bit(input logic [9:0] offset);
++    return (offset > 10'd120 && offset < 10'd220) || (offset > 10'd260 && offset < 10'd360);
++  endfunction
++
++  // The offset's low 9 bits, and bit 9 set for any offset of 512 or more, which covers nothing
++  function automatic logic [9:0] short_offset(input logic [15:0] offset);
++    return {|offset[15:9], offset[8:0]};
 +  endfunction
  
 -  // Measure both chips against both reference amplitudes
@@ -365,6 +371,7 @@ index 0ac1330..150b206 100644
 -      first_not_weaker <= '0;
 +      band_low <= '0;
 +      band_high <= '0;
++      overlap_offset <= '0;
 +      overlap_step <= '0;
 +      overlap_covers <= '0;
      end else begin
@@ -378,8 +385,9 @@ index 0ac1330..150b206 100644
 -        first_not_weaker[c] <= first_level[c] >= second_level[c];
 +        band_low[c] <= (current_ref[c] > half_amp) ? (current_ref[c] - half_amp) : 8'd0;
 +        band_high[c] <= {1'b0, current_ref[c]} + (({1'b0, retrigger} + 9'd1) >> 1);
-+        overlap_step[c] <= coverage_step(det_origin[c] - current_origin[c]);
-+        overlap_covers[c] <= covers_first_bit(det_origin[c] - current_origin[c]);
++        overlap_offset[c] <= short_offset(det_origin[c] - current_origin[c]);
++        overlap_step[c] <= coverage_step(overlap_offset[c]);
++        overlap_covers[c] <= covers_first_bit(overlap_offset[c]);
        end
      end
    end
@@ -414,7 +422,7 @@ index 0ac1330..150b206 100644
      end
    end
  
-@@ -326,6 +320,9 @@ module slot_pool #(
+@@ -326,6 +328,9 @@ module slot_pool #(
        .chip_valid          (chip_valid[c] && current_valid[c]),
        .chip_sn             (chip_sn[c]),
        .chip_sum            (chip_sum[c]),
@@ -424,7 +432,7 @@ index 0ac1330..150b206 100644
        .committed_sn        (committed_sn[c]),
        .probe_origin        (detect_origin[c]),
        .origin              (current_origin[c]),
-@@ -335,6 +332,8 @@ module slot_pool #(
+@@ -335,6 +340,8 @@ module slot_pool #(
        .live                (current_live[c]),
        .first_sum           (current_first_sum[c]),
        .second_sum          (current_second_sum[c]),
