@@ -3,7 +3,8 @@ Function checks of the overlap-length ECO
 
 Run ``length-function`` is sign-off's function checks on the overlap-length ECO's patched copy,
 ``signoff run signoff/mlat_chip_length.toml --only lock,design,bench,coverage,mutants``, after
-``make length-eco-src``, with the RTL and bench of the commit that adds this record::
+``make length-eco-src``, with the RTL and bench of commit c87104a (the first runs, at commit 5b7daaf
+with the offset still subtracted and classed in one cycle, gave the same results)::
 
    PASS  lock         1 of 1 items passed
    PASS  design       14 of 14 items passed
