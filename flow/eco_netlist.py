@@ -648,9 +648,11 @@ def tcl_word(text):
 
 
 class Plan:
-    def __init__(self, start, new, structure, matcher, start_nodes, new_nodes, solver, jobs):
+    def __init__(self, start, new, structure, matcher, start_nodes, new_nodes, solver, jobs, start_keys, new_keys):
         self.start = start
         self.new = new
+        self.start_keys = start_keys
+        self.new_keys = new_keys
         self.structure = structure
         self.matcher = matcher
         self.start_nodes = start_nodes
@@ -660,17 +662,19 @@ class Plan:
         self.folder = tempfile.mkdtemp(prefix="eco_netlist_")
         self.solves = 0
 
-        # Start nets by node, without ports, unused spares and their ties
+        # Start nets by node, without ports, unused spares and their ties,
+        # scan muxes, and the nets of spare cells that an earlier ECO used
         self.unused_spares = self.find_unused_spares()
+        self.scan_enable = structure.node(("port", "scan_en"))
+        self.kept_nets = self.find_kept_nets()
         self.offered = defaultdict(list)
         for net, node in start_nodes.items():
-            if net is None or net in start.ports or net.startswith("1'b"):
+            if net is None or net in start.ports or net.startswith("1'b") or net in self.kept_nets:
                 continue
             source = start.driver.get(net)
-            if source is None or source[0] in self.unused_spares:
+            if source is None or source[0] in self.unused_spares or self.scan_mux(source[0]):
                 continue
             self.offered[node].append(net)
-        self.scan_enable = structure.node(("port", "scan_en"))
 
         # New nets by node, the gate that drives each
         self.new_drivers = defaultdict(list)
@@ -717,14 +721,31 @@ class Plan:
                     unused.add(name)
         return unused
 
-    # Registers and clock gates, matched by name
+    def scan_mux(self, name):
+        master_name, pins = self.start.cells[name]
+        return master_name.startswith("sg13g2_mux2") and self.start_nodes.get(pins.get("S")) == self.scan_enable
+
+    def find_kept_nets(self):
+        # Every signal net on a pin of a used spare cell belongs to the ECO
+        # that used it, whose wiring stays as it is
+        kept = set()
+        for name, (master_name, pins) in self.start.cells.items():
+            if not re.match(r"^spare_\d+_\d+$", name) or name in self.unused_spares:
+                continue
+            for pin, net in pins.items():
+                if net is not None and not net.startswith("1'b"):
+                    kept.add(net)
+        return kept
+
+    # Registers and clock gates, matched by name or paired
 
     def registers(self, netlist):
+        keys = self.start_keys if netlist is self.start else self.new_keys
         found = {}
         for name in netlist.cells:
             master = netlist.master(name)
             if master is not None and master.sequential and (master.flop or master.gate):
-                found[register_key(name)] = name
+                found[keys.get(name, register_key(name))] = name
         return found
 
     def functional_pin(self, name, pin):
@@ -954,7 +975,7 @@ class Plan:
         start_registers = self.registers(self.start)
         new_registers = self.registers(self.new)
         for start_name, pins in sorted(self.changed.items()):
-            new_name = new_registers[register_key(start_name)]
+            new_name = new_registers[self.start_keys.get(start_name, register_key(start_name))]
             for pin in pins:
                 target, target_pin, _ = self.functional_pin(start_name, pin)
                 node = self.new_nodes.get(self.new.cells[new_name][1].get(pin))
@@ -996,7 +1017,9 @@ class Plan:
         outputs = defaultdict(list)
         for net, (inst, pin) in start.driver.items():
             outputs[inst].append(net)
-        candidates = [name for name in start.cells if start.combinational(name) and name not in self.unused_spares]
+        clock_cells = self.clock_network()
+        candidates = [name for name in start.cells if start.combinational(name) and name not in self.unused_spares
+                      and name not in clock_cells]
         dead = set()
         while candidates:
             name = candidates.pop()
@@ -1014,6 +1037,22 @@ class Plan:
                     if start.combinational(source):
                         candidates.append(source)
         return dead, live
+
+    def clock_network(self):
+        # Gates of the clock trees, traced back from every clock pin. A leaf
+        # buffer whose flops all go is kept, for the new flops to take.
+        start = self.start
+        found = set()
+        stack = [net for master_name, pins in start.cells.values() for pin, net in pins.items()
+                 if pin.endswith("CLK") or pin == "GATE_N"]
+        while stack:
+            net = stack.pop()
+            source = start.driver.get(net)
+            if source is None or source[0] in found or not start.combinational(source[0]):
+                continue
+            found.add(source[0])
+            stack += [start.cells[source[0]][1].get(pin) for pin in start.master(source[0]).inputs]
+        return found
 
     def settle(self):
         # Keep one net of every set alive, then drop the members that die
@@ -1163,6 +1202,9 @@ class Plan:
             plan.write("}\n\nset eco_remove {\n")
             for name in gone:
                 plan.write(f"  {tcl_word(name)}\n")
+            plan.write("}\n\nset eco_kept_nets {\n")
+            for name in sorted(self.kept_nets):
+                plan.write(f"  {tcl_word(name)}\n")
             plan.write("}\n\nset eco_neighbours {\n")
             for name, found in neighbours.items():
                 plan.write(f"  {tcl_word(name)} {{{' '.join(tcl_word(n) for n in found)}}}\n")
@@ -1206,6 +1248,8 @@ def main():
     parser.add_argument("--solver", default="", help="DIMACS solver command for the proofs that evaluation leaves")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--measure", action="store_true", help="only report how well the two netlists match")
+    parser.add_argument("--pair", action="append", default=[], metavar="START=NEW",
+                        help="start register that holds the new netlist's register of another name")
     args = parser.parse_args()
     begin = time.time()
 
@@ -1217,6 +1261,21 @@ def main():
 
     start_names = {n: register_key(n) for n in start.cells if start.master(n) and start.master(n).sequential}
     new_names = {n: register_key(n) for n in new.cells if new.master(n) and new.master(n).sequential}
+
+    # Registers that the start database holds under other names
+    new_keys = set(new_names.values())
+    for pair in args.pair:
+        start_name, _, new_key = pair.partition("=")
+        new_key = register_key(new_key)
+        if start_name not in start_names:
+            sys.exit(f"eco_netlist: no start register {start_name} to pair")
+        if new_key not in new_keys:
+            sys.exit(f"eco_netlist: no register {new_key} in the new netlist to pair with {start_name}")
+        if new_key in start_names.values():
+            sys.exit(f"eco_netlist: {new_key} is in the start netlist already")
+        start_names[start_name] = new_key
+        progress(f"start register {start_name} holds {new_key}")
+
     structure = Structure()
     start_nodes = build_nodes(start, structure, start_names)
     plain = build_nodes(new, structure, new_names)
@@ -1235,7 +1294,7 @@ def main():
     if solver and shutil.which(solver[0]) is None:
         progress(f"no solver {solver[0]} here: what evaluation cannot prove counts as changed")
         solver = []
-    plan = Plan(start, new, structure, matcher, start_nodes, new_nodes, solver, args.jobs)
+    plan = Plan(start, new, structure, matcher, start_nodes, new_nodes, solver, args.jobs, start_names, new_names)
     plan.compare()
     if args.measure:
         shutil.rmtree(plan.folder, ignore_errors=True)

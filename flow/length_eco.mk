@@ -44,10 +44,14 @@ $(SWEEP_BASE_SRC)/files.f: $(LENGTH_SRC)/design.json $(SWEEP_BASE_PATCHES)
 # Synthesis of the patched copy and the sweep in the simulator
 include tools/length_eco.mk
 
-# Layout stage on the queue-overflow ECO's routed layout
+# Layout stage on the queue-overflow ECO's routed layout. The start layout
+# holds the queue-overflow bit in the spare flop of its queue group, which
+# the plan pairs with the register of the patched RTL.
 LOGIC_ECO_BASE    = $(LENGTH_BASE)
 LOGIC_ECO_NETLIST = $(LENGTH_SYNTH_NET)
 LOGIC_ECO_DIR     = $(LENGTH_DIR)
+LENGTH_QUEUE_GROUP = $(shell sed -n 's/.*queue_group {\([0-9]*\)}.*/\1/p' $(LENGTH_BASE)/eco_plan.tcl 2>/dev/null)
+LOGIC_ECO_PAIRS   = spare_$(LENGTH_QUEUE_GROUP)_7=u_core.u_reg_file.queue_overflow
 -include tools/eco_logic.mk
 
 .PHONY: length-eco length-eco-gds length-eco-check length-eco-dft length-eco-signoff length-eco-ir
