@@ -131,6 +131,9 @@ def resolve_decode(sums, origin, length, ref_own, ref_other, half_amp):
         bit, conf = resolved_bit(first, second, ref_own, ref_other, half_amp)
         bits.append(bit)
         confidence.append(conf)
+    # Bit 0 is the length that the job was given, so a record's first bit agrees with its size
+    bits[0] = 1 if length == 112 else 0
+    confidence[0] = 3
     return bits, confidence
 
 
@@ -203,13 +206,30 @@ def reply_length(sums, origin):
     return 112 if sums[origin + 339] > sums[origin + 359] else 56
 
 
-def claimed_length(sums, origin, ref_own, ref_other, half_amp):
-    # Decide bit 0 of the earlier reply again when an overlap claims it, because a pulse of the
-    # later preamble can lie on either chip of that bit
-    first = (int(sums[origin + 339]) * 205) >> 12
-    second = (int(sums[origin + 359]) * 205) >> 12
-    bit, _ = resolved_bit(first, second, ref_own, ref_other, half_amp)
-    return 112 if bit else 56
+def covered_samples(offset, chip_start):
+    """Samples of the 20-sample chip at chip_start that the pulses of a preamble starting offset samples
+    after the earlier reply's origin cover."""
+    return sum(max(0, 20 - abs(offset + pulse - chip_start)) for pulse in PULSE_OFFSETS)
+
+
+def claimed_length(y, sums, origin, ref_own, other_origin, registers):
+    # Decide bit 0 of the earlier reply again when an overlap claims it. Its own pulse reads within
+    # its reference band, from HALF_AMP below to half of RETRIGGER above (rounded up, so that the
+    # band holds the reference itself whenever RETRIGGER is 1 or more), while the floor reads below
+    # and the later preamble's pulses above. Each chip's samples in the band are counted, and the
+    # samples that the later pulses cover, which no length puts in the band, are added back. With no
+    # later pulse on the first bit the live decision stands.
+    offset = other_origin - origin
+    if covered_samples(offset, 320) + covered_samples(offset, 340) == 0:
+        return reply_length(sums, origin)
+    step = covered_samples(offset, 320) - covered_samples(offset, 340)
+    span = np.arange(origin + 320, origin + 360)
+    low = np.maximum(0, ref_own - registers["half_amp"][span])
+    high = ref_own + ((registers["retrigger"][span] + 1) >> 1)
+    inside = (y[span] >= low) & (y[span] < high)
+    first = int(inside[:20].sum())
+    second = int(inside[20:].sum())
+    return 112 if 2 * (first - second) + step > 0 else 56
 
 
 def detect_replies(y, registers, late):
@@ -288,7 +308,7 @@ def detect_replies(y, registers, late):
             entry["end"] = origin + (LONG_LAST if entry["length"] == 112 else SHORT_LAST)
             latest["kind"] = "first"
             latest["partner"] = entry
-            latest["length"] = claimed_length(sums, latest["origin"], latest["ref"], ref, half)
+            latest["length"] = claimed_length(y, sums, latest["origin"], latest["ref"], origin, registers)
             latest["end"] = latest["origin"] + (LONG_LAST if latest["length"] == 112 else SHORT_LAST)
         replies.append(entry)
     return replies, sums

@@ -14,6 +14,7 @@ module cfar (
   output logic        chip_valid,
   output logic [15:0] chip_sn,
   output logic [12:0] chip_sum,
+  output logic [7:0]  chip_sample,
 
   output logic        test_valid,
   output logic [15:0] test_sn,
@@ -44,6 +45,8 @@ module cfar (
       window <= {window[18:0], sample_y};
     end
   end
+
+  assign chip_sample = window[0];
 
   // Running chip sum
   logic [4:0] phase;

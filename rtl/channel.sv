@@ -42,6 +42,7 @@ module channel #(
   output logic            chip_valid,
   output logic [15:0]     chip_sn,
   output logic [12:0]     chip_sum,
+  output logic [7:0]      chip_sample,
   output logic [15:0]     committed_sn,
 
   output logic            det_valid,
@@ -145,6 +146,7 @@ module channel #(
     .chip_valid    (chip_valid),
     .chip_sn       (chip_sn),
     .chip_sum      (chip_sum),
+    .chip_sample   (chip_sample),
     .test_valid    (test_valid),
     .test_sn       (test_sn),
     .test_y        (test_y),

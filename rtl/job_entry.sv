@@ -59,6 +59,10 @@ module job_entry #(
   logic [12:0] second_sum_unused;
   logic [12:0] first_second_sum_unused;
   logic [12:0] second_second_sum_unused;
+  logic [4:0]  first_first_count_unused;
+  logic [4:0]  first_second_count_unused;
+  logic [4:0]  second_first_count_unused;
+  logic [4:0]  second_second_count_unused;
   logic        first_committed;
   logic        second_committed;
   logic        first_copied;
@@ -94,6 +98,9 @@ module job_entry #(
     .chip_valid          (chip_valid && busy),
     .chip_sn             (chip_sn),
     .chip_sum            (chip_sum),
+    .chip_sample         (8'd0),
+    .band_low            (8'd0),
+    .band_high           (9'd0),
     .committed_sn        (committed_sn),
     .probe_origin        (probe_origin),
     .origin              (first_origin),
@@ -103,6 +110,8 @@ module job_entry #(
     .live                (first_live),
     .first_sum           (first_sum_unused),
     .second_sum          (first_second_sum_unused),
+    .first_count         (first_first_count_unused),
+    .second_count        (first_second_count_unused),
     .committed           (first_committed),
     .probe_covered       (first_covered)
   );
@@ -120,6 +129,9 @@ module job_entry #(
     .chip_valid          (chip_valid && busy),
     .chip_sn             (chip_sn),
     .chip_sum            (chip_sum),
+    .chip_sample         (8'd0),
+    .band_low            (8'd0),
+    .band_high           (9'd0),
     .committed_sn        (committed_sn),
     .probe_origin        (probe_origin),
     .origin              (second_origin),
@@ -129,6 +141,8 @@ module job_entry #(
     .live                (second_live),
     .first_sum           (second_sum_unused),
     .second_sum          (second_second_sum_unused),
+    .first_count         (second_first_count_unused),
+    .second_count        (second_second_count_unused),
     .committed           (second_committed),
     .probe_covered       (second_covered)
   );

@@ -117,6 +117,7 @@ module mlat_core #(
   logic [3:0]        chip_valid;
   logic [3:0][15:0]  chip_sn;
   logic [3:0][12:0]  chip_sum;
+  logic [3:0][7:0]   chip_sample;
   logic [3:0][15:0]  committed_sn;
   logic [3:0]        det_valid;
   logic [3:0][15:0]  det_origin;
@@ -174,6 +175,7 @@ module mlat_core #(
       .chip_valid      (chip_valid[c]),
       .chip_sn         (chip_sn[c]),
       .chip_sum        (chip_sum[c]),
+      .chip_sample     (chip_sample[c]),
       .committed_sn    (committed_sn[c]),
       .det_valid       (det_valid[c]),
       .det_origin      (det_origin[c]),
@@ -224,6 +226,7 @@ module mlat_core #(
     .chip_valid                  (chip_valid),
     .chip_sn                     (chip_sn),
     .chip_sum                    (chip_sum),
+    .chip_sample                 (chip_sample),
     .committed_sn                (committed_sn),
     .det_valid                   (det_valid),
     .det_origin                  (det_origin),

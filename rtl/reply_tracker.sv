@@ -13,6 +13,9 @@ module reply_tracker (
   input  logic        chip_valid,
   input  logic [15:0] chip_sn,
   input  logic [12:0] chip_sum,
+  input  logic [7:0]  chip_sample,
+  input  logic [7:0]  band_low,
+  input  logic [8:0]  band_high,
   input  logic [15:0] committed_sn,
   input  logic [15:0] probe_origin,
   output logic [15:0] origin,
@@ -22,6 +25,8 @@ module reply_tracker (
   output logic        live,
   output logic [12:0] first_sum,
   output logic [12:0] second_sum,
+  output logic [4:0]  first_count,
+  output logic [4:0]  second_count,
   output logic        committed,
   output logic        probe_covered
 );
@@ -40,6 +45,10 @@ module reply_tracker (
   assign committed = length_known && !committed_relative[15] && (committed_relative > last_offset);
   assign probe_covered = probe_relative <= (last_offset - 16'd199);
 
+  // Count bit 0's samples that read as the reply's own pulse
+  logic in_band;
+  assign in_band = (chip_sample >= band_low) && ({1'b0, chip_sample} < band_high);
+
   // Follow bit 0 and the last sample in the chip stream
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -50,6 +59,8 @@ module reply_tracker (
       live <= 1'b0;
       first_sum <= '0;
       second_sum <= '0;
+      first_count <= '0;
+      second_count <= '0;
     end else if (load) begin
       origin <= load_origin;
       reference_amplitude <= load_ref;
@@ -57,7 +68,15 @@ module reply_tracker (
       length_known <= load_length_known;
       live <= load_live;
       first_sum <= load_first_sum;
+      first_count <= '0;
+      second_count <= '0;
     end else if (chip_valid) begin
+      if (!length_known && in_band && relative >= 16'd320 && relative <= 16'd339) begin
+        first_count <= first_count + 5'd1;
+      end
+      if (!length_known && in_band && relative >= 16'd340 && relative <= 16'd359) begin
+        second_count <= second_count + 5'd1;
+      end
       if (!length_known && relative == 16'd339) begin
         first_sum <= chip_sum;
       end

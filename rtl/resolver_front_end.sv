@@ -283,7 +283,12 @@ module resolver_front_end (
         first_level <= class_level;
         first_distance <= class_distance;
       end
-      if (first_class == CLASS_OWN && chip_class != CLASS_OWN) begin
+      // Take bit 0 from the job's length, decided before the job, so that the record's first bit
+      // agrees with its size
+      if (bit_count == 7'd0) begin
+        bit_value <= job_long;
+        bit_confidence <= 2'd3;
+      end else if (first_class == CLASS_OWN && chip_class != CLASS_OWN) begin
         bit_value <= 1'b1;
         bit_confidence <= 2'd3;
       end else if (first_class != CLASS_OWN && chip_class == CLASS_OWN) begin

@@ -11,6 +11,7 @@ module slot_pool #(
   input  logic [3:0]        chip_valid,
   input  logic [3:0][15:0]  chip_sn,
   input  logic [3:0][12:0]  chip_sum,
+  input  logic [3:0][7:0]   chip_sample,
   input  logic [3:0][15:0]  committed_sn,
   input  logic [3:0]        det_valid,
   input  logic [3:0][15:0]  det_origin,
@@ -75,6 +76,8 @@ module slot_pool #(
   logic [3:0]                current_live;
   logic [3:0][12:0]          current_first_sum;
   logic [3:0][12:0]          current_second_sum;
+  logic [3:0][4:0]           current_first_count;
+  logic [3:0][4:0]           current_second_count;
   logic [3:0]                current_committed_unused;
   logic [3:0]                current_covered;
 
@@ -232,82 +235,81 @@ module slot_pool #(
   assign current_load = allocated;
 
   // Decide the first bit of a claimed reply again
-  // A pulse of the overlapping preamble can lie on either chip of the earlier reply's first bit,
-  // so the claim replaces the live length by the resolver's classification. The kept chip sums are
-  // scaled and measured ahead of the claim cycle, which only classifies.
-  logic [3:0][8:0] first_level;
-  logic [3:0][8:0] second_level;
-  logic [3:0][7:0] empty_limit;
-  logic [3:0]      first_below;
-  logic [3:0]      second_below;
-  logic [3:0][8:0] first_own_distance;
-  logic [3:0][8:0] first_other_distance;
-  logic [3:0][8:0] second_own_distance;
-  logic [3:0][8:0] second_other_distance;
-  logic [3:0]      first_not_weaker;
+  // The overlapping preamble's pulses can cover part or all of either chip of the earlier reply's
+  // first bit, and they read above its reference band, as the floor reads below it. So the tracker
+  // counts each chip's samples in the band, and the claim adds the covered samples of chip 1 less
+  // those of chip 2, from the overlap's origin offset, which the band counts miss. The band and the
+  // offset's terms are registered ahead of the claim cycle, the offset itself in the cycle before.
+  logic [3:0][7:0] band_low;
+  logic [3:0][8:0] band_high;
+  logic [3:0][9:0] overlap_offset;
+  logic [3:0][5:0] overlap_step;
+  logic [3:0]      overlap_covers;
+  logic [3:0][7:0] count_margin;
   logic [3:0]      claimed_long;
 
-  // Scale the kept chip sums
+  // Covered samples of chip 1 less those of chip 2, by the overlap's origin offset. Pulses 1 and 2
+  // reach the chips from offsets 261 to 359, pulses 3 and 4 from 121 to 219, and the difference
+  // runs in steps of 1 or 2 a sample between +20 and -20 in each window.
+  function automatic logic [5:0] coverage_step(input logic [9:0] offset);
+    logic [6:0] phase;
+    logic [7:0] value;
+    if (offset >= 10'd120 && offset < 10'd220) begin
+      phase = 7'(offset - 10'd120);
+    end else if (offset >= 10'd260 && offset < 10'd360) begin
+      phase = 7'(offset - 10'd260);
+    end else begin
+      return 6'd0;
+    end
+    if (phase < 7'd20) begin
+      value = {1'b0, phase};
+    end else if (phase < 7'd40) begin
+      value = 8'd60 - {phase, 1'b0};
+    end else if (phase < 7'd60) begin
+      value = {phase, 1'b0} - 8'd100;
+    end else if (phase < 7'd80) begin
+      value = 8'd140 - {phase, 1'b0};
+    end else begin
+      value = {1'b0, phase} - 8'd100;
+    end
+    return value[5:0];
+  endfunction
+
+  // Some pulse of the overlap lies on a chip of the first bit
+  function automatic logic covers_first_bit(input logic [9:0] offset);
+    return (offset > 10'd120 && offset < 10'd220) || (offset > 10'd260 && offset < 10'd360);
+  endfunction
+
+  // The offset's low 9 bits, and bit 9 set for any offset of 512 or more, which covers nothing
+  function automatic logic [9:0] short_offset(input logic [15:0] offset);
+    return {|offset[15:9], offset[8:0]};
+  endfunction
+
+  // Register the band of each reply in progress and the offset's terms
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_level <= '0;
-      second_level <= '0;
-      empty_limit <= '0;
+      band_low <= '0;
+      band_high <= '0;
+      overlap_offset <= '0;
+      overlap_step <= '0;
+      overlap_covers <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        first_level[c] <= 9'(({8'd0, current_first_sum[c]} * 21'd205) >> 12);
-        second_level[c] <= 9'(({8'd0, current_second_sum[c]} * 21'd205) >> 12);
-        empty_limit[c] <= (current_ref[c] > half_amp) ? (current_ref[c] - half_amp) : 8'd0;
+        band_low[c] <= (current_ref[c] > half_amp) ? (current_ref[c] - half_amp) : 8'd0;
+        band_high[c] <= {1'b0, current_ref[c]} + (({1'b0, retrigger} + 9'd1) >> 1);
+        overlap_offset[c] <= short_offset(det_origin[c] - current_origin[c]);
+        overlap_step[c] <= coverage_step(overlap_offset[c]);
+        overlap_covers[c] <= covers_first_bit(overlap_offset[c]);
       end
     end
   end
 
-  // Measure both chips against both reference amplitudes
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_below <= '0;
-      second_below <= '0;
-      first_own_distance <= '0;
-      first_other_distance <= '0;
-      second_own_distance <= '0;
-      second_other_distance <= '0;
-      first_not_weaker <= '0;
-    end else begin
-      for (int c = 0; c < 4; c++) begin
-        first_below[c] <= first_level[c] < {1'b0, empty_limit[c]};
-        second_below[c] <= second_level[c] < {1'b0, empty_limit[c]};
-        first_own_distance[c] <= (first_level[c] > {1'b0, current_ref[c]}) ? (first_level[c] - {1'b0, current_ref[c]}) : ({1'b0, current_ref[c]} - first_level[c]);
-        first_other_distance[c] <= (first_level[c] > {1'b0, detect_ref[c]}) ? (first_level[c] - {1'b0, detect_ref[c]}) : ({1'b0, detect_ref[c]} - first_level[c]);
-        second_own_distance[c] <= (second_level[c] > {1'b0, current_ref[c]}) ? (second_level[c] - {1'b0, current_ref[c]}) : ({1'b0, current_ref[c]} - second_level[c]);
-        second_other_distance[c] <= (second_level[c] > {1'b0, detect_ref[c]}) ? (second_level[c] - {1'b0, detect_ref[c]}) : ({1'b0, detect_ref[c]} - second_level[c]);
-        first_not_weaker[c] <= first_level[c] >= second_level[c];
-      end
-    end
-  end
-
-  // Classify the chips and look up the bit
-  logic [3:0] first_own;
-  logic [3:0] second_own;
-  logic [3:0] first_other;
-  logic [3:0] second_other;
-
+  // Compare at the claim: long when 2 x (count 1 - count 2) + the offset's term > 0, and the live
+  // length when no pulse of the overlap lies on the first bit
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      first_own[c] = !first_below[c] && (first_own_distance[c] <= first_other_distance[c]);
-      second_own[c] = !second_below[c] && (second_own_distance[c] <= second_other_distance[c]);
-      first_other[c] = !first_below[c] && !first_own[c];
-      second_other[c] = !second_below[c] && !second_own[c];
-      if (first_own[c] && second_own[c]) begin
-        claimed_long[c] = first_own_distance[c] <= second_own_distance[c];
-      end else if (first_own[c] || second_own[c]) begin
-        claimed_long[c] = first_own[c];
-      end else if (first_other[c] && second_below[c]) begin
-        claimed_long[c] = 1'b1;
-      end else if (first_below[c] && second_other[c]) begin
-        claimed_long[c] = 1'b0;
-      end else begin
-        claimed_long[c] = first_not_weaker[c];
-      end
+      count_margin[c] = {2'd0, current_first_count[c], 1'b0} - {2'd0, current_second_count[c], 1'b0} + {{2{overlap_step[c][5]}}, overlap_step[c]};
+      claimed_long[c] = overlap_covers[c] ? (!count_margin[c][7] && (count_margin[c] != 8'd0)) : current_long[c];
     end
   end
 
@@ -326,6 +328,9 @@ module slot_pool #(
       .chip_valid          (chip_valid[c] && current_valid[c]),
       .chip_sn             (chip_sn[c]),
       .chip_sum            (chip_sum[c]),
+      .chip_sample         (chip_sample[c]),
+      .band_low            (band_low[c]),
+      .band_high           (band_high[c]),
       .committed_sn        (committed_sn[c]),
       .probe_origin        (detect_origin[c]),
       .origin              (current_origin[c]),
@@ -335,6 +340,8 @@ module slot_pool #(
       .live                (current_live[c]),
       .first_sum           (current_first_sum[c]),
       .second_sum          (current_second_sum[c]),
+      .first_count         (current_first_count[c]),
+      .second_count        (current_second_count[c]),
       .committed           (current_committed_unused[c]),
       .probe_covered       (current_covered[c])
     );

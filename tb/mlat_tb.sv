@@ -546,8 +546,9 @@ module mlat_tb;
       end
     end
     if (found)
-      $display("[%0t ns] record %0d: ch %0d %s, matched", $time / 1000, received, words[255:254],
-               words[253] ? "long" : "short");
+      $display("[%0t ns] record %0d: ch %0d %s, matched: word0 %016x word1 %016x word2 %016x word3 %016x",
+               $time / 1000, received, words[255:254], words[253] ? "long" : "short",
+               words[255:192], words[191:128], words[127:64], words[63:0]);
     else
       report_error($sformatf("unexpected record: word0 %016x word1 %016x word2 %016x word3 %016x",
                              words[255:192], words[191:128], words[127:64], words[63:0]));
