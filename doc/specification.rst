@@ -117,10 +117,10 @@ Clocks and modes
 Every crossing between asynchronous clocks passes a two-flop synchronizer, a Gray-coded FIFO
 pointer or a handshake, and its delay is bounded by one core period (8.5 ns). ``rst_n`` and
 ``pps`` are asynchronous inputs and are synchronized inside. ``spi_sclk`` runs only during a
-frame, so no synchronizer is clocked by it. The SPI shift logic is reset by ``spi_cs_n`` high and
-leaves reset when ``spi_cs_n`` falls, which is timed as a recovery check within the 18 ns input
-budget. A received command waits in a holding register that ``spi_cs_n`` never clears, and passes
-to ``clk`` by a toggle handshake.
+frame, so no synchronizer is clocked by it. The SPI shift logic is held in reset while ``spi_cs_n``
+is high or ``rst_n`` is low. With ``rst_n`` high it leaves reset when ``spi_cs_n`` falls, which is
+timed as a recovery check within the 18 ns input budget. A received command waits in a holding
+register that ``spi_cs_n`` never clears, and passes to ``clk`` by a toggle handshake.
 
 Signal processing
 -----------------
@@ -132,11 +132,12 @@ Capture and companding
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A sample is taken into the capture FIFO at the rising edge of ``adcN_clk`` after its falling-edge
-half. ``pps`` is sampled by two flops in each ADC domain, and the sample written in the cycle in
-which the second flop reads 1 after having read 0 is the channel's PPS-flagged sample. The flag
-travels with the sample through the FIFO, so each channel's stamps are exact in its own samples.
-The edge detector ignores the two cycles after a capture reset ends, in which the flops still hold
-their reset value, so a PPS that is already high at the release flags nothing until it rises again.
+half. ``pps`` is sampled by two flops in each ADC domain. A rise of ``pps`` between rising edges
+j-1 and j of ``adcN_clk`` flags the sample whose bits 9 to 5 arrive at edge j+1, which is the
+channel's PPS-flagged sample. The flag travels with the sample through the FIFO, so each channel's
+stamps are exact in its own samples. The edge detector ignores the two cycles after a capture reset
+ends, in which the flops still hold their reset value, so a PPS that is already high at the
+release flags nothing until it rises again.
 
 At most one sample a core cycle leaves the FIFO. Each 10-bit sample x is companded to an 8-bit log
 amplitude y by a table of eight segments (registers ``COMPAND0`` to ``COMPAND7``)::
@@ -199,10 +200,11 @@ gap samples o+30, o+100 and o+170 are not. After a match, no other match with an
 is taken. While the channel has a reply in progress, the threshold is raised to
 min(255, max(T, reply reference + ``RETRIGGER`` - ``HALF_AMP``)) so that only a stronger preamble
 can match. The raised threshold applies from the report of the detection, at most 48 samples after
-the match, to at most 4 samples after the reply's last sample. An overlapping preamble is therefore
-certain to be matched when its origin lies from o+250 to the reply's last sample minus 199, and a new
-reply on the same channel when the sample before its origin comes at least 8 samples after the last
-sample of the reply before it.
+the match, up to and including the reply's last sample, and it ends at most 4 samples after that
+sample. This holds for the reply of a slot and for both replies of a job. An overlapping preamble is
+therefore certain to be matched when its origin lies from o+250 to the reply's last sample minus
+199, and a new reply on the same channel when the sample before its origin comes at least 8 samples
+after the last sample of the reply before it.
 
 After a match the detector reads the samples around each pulse from the buffer. For pulse p with
 nominal start s_p:
@@ -215,9 +217,9 @@ nominal start s_p:
 The reference amplitude is (A_1 + A_2 + A_3 + A_4) >> 2, and the mean edge is
 E = floor((e_1 + (e_2 - 640) + (e_3 - 2240) + (e_4 - 2880)) / 4). The stamp is the time of E:
 seconds, the samples since the PPS-flagged sample that starts that second, and E mod 16 as the
-fraction. An edge before the start of the current second is stamped in the previous second. That
-second's length is the sample count at the flag when it ended at a PPS-flagged sample, and
-``NOMINAL_SAMPLES`` when it ended by a free-run advance.
+fraction. An edge before the start of the current second is stamped in the previous second, with
+the number that second had. That second's length is the sample count at the flag when it ended at
+a PPS-flagged sample, and ``NOMINAL_SAMPLES`` when it ended by a free-run advance.
 
 Slots, overlaps and decisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -284,12 +286,11 @@ The decision reads no sample from the buffer. The match is registered in the cyc
 detector reports it, and in the next cycle, the claim cycle, the entry is written. The band of the
 reply in progress is registered every cycle, the offset d with the match, from the detector's report
 and the reply in progress, and the coverage difference and whether the overlap covers the first bit
-in the next cycle. The claim cycle adds and compares. So the decision takes no cycle that the
-earlier rule did not take, and the length is written into the entry at the claim as before. A
-capture reset of the channel or the core soft reset returns the detector to idle, which drops a
-match in flight, and in any of these cycles it cancels the claim, as it cancels the reply in
-progress, the entry and the channel's slots, and leaves no record; the registered terms are
-recomputed every cycle and need no reset of their own.
+in the next cycle. The claim cycle adds and compares, and the length is written into the entry in
+that cycle. A capture reset of the channel or the core soft reset returns the detector to idle,
+which drops a match in flight, and in any of these cycles it cancels the claim, as it cancels the
+reply in progress, the entry and the channel's slots, and leaves no record; the registered terms
+are recomputed every cycle and need no reset of their own.
 
 The length from this decision replaces the live one in the job entry, in the end of the reply in
 progress (and so in the raised threshold), in the job and in the record. From the claim the earlier
@@ -300,11 +301,6 @@ claim. While both replies of a claim are in progress, the later one sets the rai
 threshold and is the reply that a new match must exceed by ``RETRIGGER``; once it has ended, the
 earlier one does until its own end. A stronger match then finds the entry in use and is lost and
 counted in ``SLOT_DROPS``, and a weaker one is ignored.
-
-Releases 1.0 to 1.2 decided the bit again by classing the two chips as a job does. That rule gave
-the wrong length at some offsets that are not a multiple of 20 samples, where a pulse covers part
-of a chip. The sweep of every offset from o+201 to o+399 finds no wrong length with the rule above
-(run ``length-sweep``).
 
 Garble resolution
 ~~~~~~~~~~~~~~~~~
@@ -365,12 +361,13 @@ reply gives 0, a DF11 reply gives its interrogator code in the low 7 bits, and a
 format gives the aircraft address.
 
 Repair applies to DF11, DF17 and DF18 when the syndrome, masked to bits 23 to 7 for DF11, is not 0.
-The candidates are the five lowest-confidence bits, ties going to the earlier bit, leaving out the
-last 7 bits of a DF11 reply. Single flips are tried in candidate order, then pairs in candidate
-order, one pair a cycle, against a registered table of single-bit syndromes masked in the same way,
-and the first match is applied. The record says whether repair was attempted and how many bits it
-changed, and carries the syndrome of the final bits. Address-parity formats are never repaired,
-because their expected syndrome is the aircraft address, which the chip does not know.
+The candidates are the low-confidence bits (confidence below 3), at most five, lowest confidence
+first, ties going to the earlier bit, leaving out the last 7 bits of a DF11 reply. Single flips are
+tried in candidate order, then pairs in candidate order, one pair a cycle, against a registered
+table of single-bit syndromes masked in the same way, and the first match is applied. The record
+says whether repair was attempted and how many bits it changed, and carries the syndrome of the
+final bits. Address-parity formats are never repaired, because their expected syndrome is the
+aircraft address, which the chip does not know.
 
 Time base
 ---------
@@ -382,19 +379,21 @@ The core counts core cycles since the last synchronized PPS edge. When the count
 ``NOMINAL_CYCLES`` + ``TOL_CYCLES`` without a PPS, the seconds count advances, ``NOMINAL_CYCLES``
 is subtracted and the core's missing-PPS interrupt is raised. At a PPS edge the seconds count
 advances only if at least half a nominal second has passed since the last advance, and the cycle
-count restarts. One lost PPS therefore neither repeats nor skips a second.
+count restarts. One lost PPS therefore neither repeats nor skips a second. The release of
+``rst_n`` counts as an advance.
 
-Each channel counts samples since its last PPS-flagged sample. At a flagged sample the count
-restarts at 0, ``PPS_PERIOD`` takes the length of the second just ended, the channel's seconds are
-loaded from the core's count and the channel's time becomes valid. A channel whose ADC clock had
-stopped thus rejoins the others at the next PPS. When the count reaches ``NOMINAL_SAMPLES`` +
-``TOL_SAMPLES`` without a flag, the channel advances its seconds, subtracts ``NOMINAL_SAMPLES`` and
-sets its missing-PPS status.
+Each channel counts samples since its last PPS-flagged sample. Until its first PPS after a reset,
+a channel counts from its first sample after that reset, and the core counts from the release of
+``rst_n``. At a flagged sample the count restarts at 0, ``PPS_PERIOD`` takes the length of the
+second just ended, the channel's seconds are loaded from the core's count and the channel's time
+becomes valid. A channel whose ADC clock had stopped thus rejoins the others at the next PPS.
+When the count reaches ``NOMINAL_SAMPLES`` + ``TOL_SAMPLES`` without a flag, the channel advances
+its seconds, subtracts ``NOMINAL_SAMPLES`` and sets its missing-PPS status.
 
 A channel's time-valid bit is cleared by its capture reset (so also by the core soft reset and the
 BIST), by a dropped sample, and by a gap of 16 core cycles or more without a sample. It is set again
 at the next PPS-flagged sample. Every record carries its channel's time-valid bit as it was at the
-detection, so a stamp that may be off after a gap in the samples is marked.
+match, so a stamp that may be off after a gap in the samples is marked.
 
 Throughput
 ----------
