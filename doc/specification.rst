@@ -428,9 +428,9 @@ overlapping pairs back to back. A resolver front end cannot be busy all the time
 channel holds one job entry, every reply lasts at least 64 us and a long reply is re-read in
 about 300 cycles, so a front end can be busy at most about 11% of the time. In the bench's
 workload the front ends are busy 1.8 to 2.4% of the time and the back end 0.7%, as the monitor of
-the IR bound counts them on the routed netlist (``runs/ir-full-duty.rst``). The power that the
-workload gives is therefore below that of a resolver that never rests, and the static drop is also
-bounded with every front end, its sample buffer's reads and the back end busy all the time.
+the IR bound counts them on the routed netlist (*IR-drop bound at full resolver duty*). The power
+that the workload gives is therefore below that of a resolver that never rests, and the static drop
+is also bounded with every front end, its sample buffer's reads and the back end busy all the time.
 
 Memories
 --------
@@ -512,8 +512,7 @@ The channels beside and between SRAM strips get partial placement blockages and 
 routing capacity on the layers that cross them, because the placer otherwise packs them and the
 router overflows at their mouths. The west strips stand one halo in from the core edge so that the
 gap between them and the pad ring is no channel of its own. Scan chains run band by band, so that
-scan wiring stays short and horizontal. Halos are at least 20 um. Utilization is counted as standard-cell area (fill and decap
-aside) plus macro area, over the core area less the keep-out, and the target at RTL freeze is 53%.
+scan wiring stays short and horizontal. Halos are at least 20 um.
 
 The placer spreads the standard cells to a target density of 0.7 (``PLACE_DENSITY``), although
 they fill only about 40% of the free rows. The logic therefore forms one compact mass round the
@@ -523,11 +522,11 @@ channel mouths beside the SRAM strips. At a target of 0.6 the placer spread logi
 and round the strip ends, and the placement's overflow estimate rose from 109,533 to 148,750
 tracks, with wire length rising from 12.62 to 14.20 m (run ``place-53pct``). On the routed layout
 of run ``closure`` the mass covers 62.4% of the free rows at 63.2% cell density and holds 97% of
-the cell area, and no 50 um bin exceeds 88.7% (``runs/layout-review.rst``). The worst setup paths
-are SRAM enable and deep logic paths whose wires take little of the period, and the worst static
-drop lies in bins of 60 to 78%, so neither timing nor IR drop asks for a lower density. The global
-route ends 6 tracks over on 6 gcell edges, and the detailed route with no marker. Where it is tight, the remedy is a partial placement blockage there, not a lower
-density.
+the cell area, and no 50 um bin exceeds 88.7% (*Layout review of the closure pass*). The worst
+setup paths are SRAM enable and deep logic paths whose wires take little of the period, and the
+worst static drop lies in bins of 60 to 78%, so neither timing nor IR drop asks for a lower
+density. The global route ends 6 tracks over on 6 gcell edges, and the detailed route with no
+marker. Where it is tight, the remedy is a partial placement blockage there, not a lower density.
 
 Power, test and routing
 -----------------------
@@ -545,9 +544,10 @@ Power grid
 
 The grid is sized for the bound at full resolver duty. With every front end, its sample buffer's
 reads and the back end busy all the time, the core takes 133.5 mW at the typical corner
-(``runs/ir-full-duty.rst``), so 1.25 times that power draws 139 mA through each rail. Six pads
-carry each rail, two on each of the west, south and east sides. None stands on the north side, so
-the current of the north-east quarter crosses the whole core. A pad carries 23 mA on average.
+(*IR-drop bound at full resolver duty*), so 1.25 times that power draws 139 mA through each
+rail. Six pads carry each rail, two on each of the west, south and east sides. None stands on the
+north side, so the current of the north-east quarter crosses the whole core. A pad carries 23 mA
+on average.
 
 The budget is 2% of 1.2 V, which is 24 mV. A tenth of it is held for what the static solve leaves
 out, the pads' own current and the slow and fast corners, so the solved drop at 1.25 times the
@@ -616,31 +616,31 @@ asks for a fifth of its resistance:
      - the stacks carry microamperes, so they keep the narrow strap's track blockage
 
 The ring is narrower than one TopMetal1 strap, so it matters only where a feed meets it. A
-VDD pad reaches the outer ring by its own TopMetal2 port. A VSS pad has no TopMetal2 port, and its
-feed left on Metal5, which has seven times TopMetal2's resistance, and climbed to the inner ring by
-TopVia1 and TopVia2 arrays between the straps. That cost VSS 2 to 3 mV more than VDD. Each VSS
-pad now also feeds the ring on a top metal: on the south and north sides TopMetal1 leaves the pad's
-own TopMetal1 bus and passes under the VDD ring, and on the west and east sides TopMetal2 passes
-over the VDD ring and joins the bus and the ring by TopVia2 arrays.
+VDD pad reaches the outer ring by its own TopMetal2 port. A VSS pad has no TopMetal2 port. Its
+feed on Metal5, which has seven times TopMetal2's resistance, climbs to the inner ring by TopVia1
+and TopVia2 arrays between the straps, and alone it costs VSS 2 to 3 mV more than VDD. Each VSS
+pad therefore also feeds the ring on a top metal: on the south and north sides TopMetal1 leaves
+the pad's own TopMetal1 bus and passes under the VDD ring, and on the west and east sides TopMetal2
+passes over the VDD ring and joins the bus and the ring by TopVia2 arrays.
 
 A feed spans its pad's bus, 65 to 70 um, and the kit asks a slit in metal wider than 30 um
 (Slt.c). The south and north VDD feeds join the outer ring on their own layer as fingers of 4 um
 at a 6 um pitch. Every other feed is drawn as fingers along the current, no wider than 25 um, 3 um
 apart on Metal5 and TopMetal1 and 5 um on TopMetal2 (its spacing beside metal wider than 5 um),
 from the pad to the ring, and as one bar over the ring, 4.8 um deep, which carries the feed's vias
-down to the ring. The core straps that end in the ring merge with the bar: with fingers over the
-ring too, a VSS TopMetal2 strap stood in the gap between two fingers, 0.1 um from each. The
-gaps take 3 to 10 um of each feed's width; release 1.2's full-duty bound is 0.68% on VDD and
-0.59% on VSS (runs ``feeds`` and ``release-1-2``; release 1.1, 0.74% and 0.60%).
+down to the ring. The core straps that end in the ring merge with the bar, because with fingers
+over the ring a VSS TopMetal2 strap can stand in the gap between two fingers, 0.1 um from each.
+The gaps take 3 to 10 um of each feed's width, and the full-duty bound is 0.68% on VDD and 0.59%
+on VSS (run ``release-1-2``).
 
 The rail stacks stand only under the TopMetal1 straps, whose number is unchanged, and keep the five
 via columns of a 2.2 um strap, so the wider straps block no more Metal2 to Metal4 tracks than the
 first grid. On Metal5 the five TopVia1 columns need a 4.2 um landing, which takes 1.1% of that
 layer's tracks. TopMetal2 reaches the signal layers nowhere. Capping the stacks costs 0.6 to 0.7
-mV at the bound, against stacks across the whole strap. ``runs/power-grid.rst`` has the trials
-and release 1.1's solved drop, 0.74% on VDD and 0.60% on VSS at the bound, and the current
-densities, all below a seventh of the kit's limits; ``runs/feeds.rst`` has those of the fingered
-feeds, below a quarter (the Metal5 fingers at 0.46 of 2 mA/um).
+mV at the bound, against stacks across the whole strap. The current densities are below a
+seventh of the kit's limits in the straps (*Power grid for the full-duty bound*, with the trials)
+and below a quarter in the ring and the fingered feeds, where the Metal5 fingers carry 0.46 of
+2 mA/um (*Fingered pad feeds and fill spacing*).
 
 Every flop is a scan flop, on 8 chains of balanced length ordered by clock domain, and no chain ends
 on a synchronizer's first stage. The scan ports are declared in the RTL. Clock gates are
