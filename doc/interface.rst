@@ -153,10 +153,13 @@ least one ``rec_clk`` cycle between records, and ``rec_data`` is 0 while ``rec_v
      - long replies only: reply bits 65 to 112, with 0 in 15:0
 
 Records leave in the order in which the record queue accepted them. The queue accepts a record at
-most 700 core cycles after the last sample of its reply is written into the sample buffer, so the
-records of two replies that end more than 700 cycles apart leave in the order of those ends. Closer
-than that, the order between channels, and between a reply decoded live and one decoded again by
-the resolver, is free, and you must match records as a set.
+most 700 core cycles after the last sample of its reply is written into the sample buffer, while
+the channel's ADC clock runs at its rated 40 MHz. A live record waits for 64 further samples of its
+channel, so a channel whose ADC clock stops keeps its last live record, and the slot that holds it,
+until the clock runs again, and later records of other channels leave before it. While the clocks
+run, the records of two replies that end more than 700 cycles apart leave in the order of those
+ends. Closer than that, the order between channels, and between a reply decoded live and one
+decoded again by the resolver, is free, and you must match records as a set.
 
 The queue holds 512 words. A long record takes 4 words and a short one 3, and the word waiting at
 the port counts until the port takes it. A record is accepted only when it fits whole, which is
@@ -168,9 +171,11 @@ keeps records waiting.
 
 The output hold (``CONTROL[1]``) stops records from leaving. While it is 1 the port starts no new
 record, and a record that has already started is sent whole. The queue keeps accepting records by
-the rule above, and the records that wait leave in order once you clear the hold. A write to
-``CONTROL`` takes effect on the hold within 100 ns of the last rising edge of ``spi_sclk`` in the
-frame, and a record that starts before then is sent whole.
+the rule above, and the records that wait leave in order once you clear the hold. Once the hold is
+clear, a waiting record starts at the next rising edge of ``rec_clk``, and records that wait leave
+with one idle ``rec_clk`` cycle between them. A write to ``CONTROL`` takes effect on the hold
+within 100 ns of the last rising edge of ``spi_sclk`` in the frame, and a record that starts before
+then is sent whole.
 
 ``rst_n`` sets the hold, so no record leaves after power-up until you clear it. Clear the hold
 (write ``CONTROL`` with bit 1 at 0) when your record receiver is ready to take records. Every write
@@ -205,8 +210,8 @@ Leave at least 0.5 us between the ends of two frames.
 For a read, ``spi_miso`` is launched on rising edges of ``spi_sclk``. Data bit 31 is driven from the
 16th rising edge, so you sample it at the 17th, and each later rising edge gives the next bit. The
 output delay budget is 20 ns of the 40 ns period, counted from the rising edge that launches the
-bit. Outside the data bits ``spi_miso`` is 0. The value is the register's content at some cycle
-between the end of the address and the 16th rising edge.
+bit. Outside the data bits ``spi_miso`` is 0, and it is 0 throughout a write frame. The value is
+the register's content at some cycle between the end of the address and the 16th rising edge.
 
 Registers
 ---------
@@ -239,7 +244,7 @@ value. Write them while the channels are quiet.
      - ``STATUS``
      - RO
      - 0
-     - [3:0] time valid of channels 3 to 0, [7:4] missing PPS of channels 3 to 0 (sticky), [8] BIST busy, [9] BIST done, [10] BIST failed
+     - [3:0] time valid of channels 3 to 0, [7:4] missing PPS of channels 3 to 0, read from ``IRQ_STATUS[11:8]`` and cleared with it, [8] BIST busy, [9] BIST done, [10] BIST failed
    * - 0x03
      - ``IRQ_ENABLE``
      - RW
@@ -309,7 +314,7 @@ value. Write them while the channels are quiet.
      - ``PPS_PERIOD0`` to ``PPS_PERIOD3``
      - RO
      - 0
-     - [25:0] samples between the last two PPS-flagged samples of the channel
+     - [25:0] the channel's sample count at the PPS-flagged sample that ends a second, which after a free-run advance counts from that advance
    * - 0x24 to 0x27
      - ``DROPPED0`` to ``DROPPED3``
      - RO, cleared by a write
@@ -390,8 +395,10 @@ Resets
 ------
 
 ``rst_n`` is asserted asynchronously and released through a synchronizer in ``clk`` and in each
-``adcN_clk`` domain. It clears every register, counter, FIFO, slot and queue. Three resets act on
-one part of the chip alone.
+``adcN_clk`` domain. It clears every register, counter, FIFO, slot and queue, and it holds the SPI
+shift logic in reset as well. Bits sent while ``rst_n`` is low are not taken, and the part of a
+frame that follows the release is a short frame, which writes nothing. Three resets act on one
+part of the chip alone.
 
 .. list-table::
    :header-rows: 1
@@ -406,11 +413,11 @@ one part of the chip alone.
      - no record starts, a record being sent stops at once with ``rec_valid`` low; samples are discarded; registers and SPI work
    * - Capture reset of channel c
      - ``CONTROL[4+c]`` = 1, the core soft reset, or the BIST
-     - both sides of the channel's FIFO and both pointer synchronizers, packer, buffer write pointer, CFAR, detector, time counters, time-valid bit, and the channel's slot and resolver jobs (no record)
+     - both sides of the channel's FIFO and both pointer synchronizers, packer, buffer write pointer, CFAR, detector, time counters, time-valid bit, and the channel's slots and resolver jobs; a record of the channel that has left its slot or job when the reset arrives leaves whole or not at all, and records of other channels are not affected
      - the channel's samples are discarded; its ``PPS_PERIOD`` and ``DROPPED`` registers read 0 while it is held; the FIFO reads empty until both sides have left reset
    * - SPI reset
      - ``spi_cs_n`` high
-     - the SPI bit counter only
+     - the SPI shift logic only (bit counter and shift registers)
      - a frame cut short writes nothing; a completed write still takes effect
 
 No port accepts a transfer while the logic behind it is in reset. The first sample after a capture
@@ -473,7 +480,7 @@ write 1 to it. With it, ``STATUS`` reads as follows.
      - ``STATUS``
      - RO, bit 11 W1C
      - 0
-     - [3:0] time valid of channels 3 to 0, [7:4] missing PPS of channels 3 to 0 (sticky), [8] BIST busy, [9] BIST done, [10] BIST failed, [11] queue overflow (sticky, cleared by writing 1)
+     - [3:0] time valid of channels 3 to 0, [7:4] missing PPS of channels 3 to 0, read from ``IRQ_STATUS[11:8]`` and cleared with it, [8] BIST busy, [9] BIST done, [10] BIST failed, [11] queue overflow (sticky, cleared by writing 1)
 
 A write to ``STATUS`` changes no other bit, and a write of 0 to bit 11 leaves it as it is. The
 core soft reset, the capture resets and the BIST leave the bit as it is, and no record is dropped
