@@ -60,14 +60,17 @@ Resets and BIST
 ---------------
 
 You can reset one channel's capture side with its bit in ``CONTROL``, or the whole datapath with
-``CONTROL[0]``. Neither changes a register, and the output hold stays as it was. The memory BIST (``BIST_CONTROL``) runs March C- on all
-ten SRAMs at speed in about 45 us, holding the datapath in reset while it runs, so traffic stops
-and resumes cleanly afterwards. Read the result from ``BIST_RESULT``.
+``CONTROL[0]``. Neither changes a register, and the output hold stays as it was. The memory BIST
+(``BIST_CONTROL``) runs March C- on all ten SRAMs at speed in about 45 us, holding the datapath in
+reset while it runs, so traffic stops and resumes cleanly afterwards. Read the result from
+``BIST_RESULT``.
 
 Test
 ----
 
 With ``test_mode`` high every clock domain runs on ``clk``, and the reset synchronizers are
-bypassed so that the tester's ``rst_n`` reaches every flop directly. With ``scan_en`` high as well,
-the eight scan chains shift from ``scan_in[7:0]`` to ``scan_out[7:0]`` at up to 25 MHz. Capture
-cycles run with ``test_mode`` high and ``scan_en`` low, also on ``clk`` at 25 MHz.
+bypassed so that the tester's ``rst_n`` reaches the flops behind them directly. With ``scan_en``
+high as well, the eight scan chains shift from ``scan_in[7:0]`` to ``scan_out[7:0]`` at up to
+25 MHz. Capture cycles run with ``test_mode`` high and ``scan_en`` low, also on ``clk`` at 25 MHz.
+Hold ``spi_cs_n`` low while you shift and capture, because ``spi_cs_n`` high resets the SPI shift
+logic at the end of chain 7.
