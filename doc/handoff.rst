@@ -14,7 +14,8 @@ This is release 1.2. It differs from release 1.1 only in the pad feeds of the co
 which are drawn as fingers so that the kit's slit rule holds, and in the fill, whose shapes keep
 the kit's filler space; release 1.1 differed from release 1.0 only in the core power grid. The
 pads, their order and their signals are those of release 1.0, so a board made for it takes this
-release.
+release. Its RTL is also that of release 1.0, which differs from the specification and the
+interface in the points listed under `Known misses and weaknesses`_.
 
 **The chip is not signed off.** The whole sign-off of the base layout in the clean-clone run
 ``release-1-2`` passed 28 checks, the kit's whole DRC deck among them, and gives SIGNOFF OPEN on
@@ -254,11 +255,13 @@ memory BIST needs no test pin, and is started over SPI in normal operation.
      - as in normal operation, with the BIST enable high at every SRAM
      - ``mlat_chip_bist.sdc``
 
-With ``test_mode`` high the reset synchronizers are bypassed, so ``rst_n`` reaches every flop
-directly. Hold ``rst_n`` high and still while you shift and capture. The constraints of the two scan modes
-assume that the tester drives its inputs 5 to 10 ns after the rising edge of ``clk`` and strobes
-the outputs 10 ns before the next one. ``scan_en`` also drives the test enable of every clock
-gate, so the gated registers shift with the rest.
+With ``test_mode`` high the reset synchronizers are bypassed, so ``rst_n`` reaches the flops
+behind them directly. Hold ``rst_n`` high and still while you shift and capture. Hold ``spi_cs_n``
+low while you shift and capture, because ``spi_cs_n`` high resets the SPI shift logic at the end
+of chain 7. The constraints of the two scan modes assume that the tester drives its inputs 5 to
+10 ns after the rising edge of ``clk`` and strobes the outputs 10 ns before the next one.
+``scan_en`` also drives the test enable of every clock gate, so the gated registers shift with the
+rest.
 
 Scan chains
 ~~~~~~~~~~~
@@ -367,8 +370,18 @@ Known misses and weaknesses
 - The dense-garble workload keeps each front end of the resolver busy about 2% of the time, so
   sign-off's power and IR figures are those of a resolver that rests between jobs. The bound above
   covers a resolver that never rests.
-- An overlapping pulse that covers only part of a chip of the first bit can still mislead the
-  length decision (DR-20).
+- Release 1.2 decides an overlapped reply's length by a rule other than the specification's band
+  counts. At the claim, the live chip sums at o+339 and o+359 are classed as a job classes chips,
+  with the earlier reply as X, the overlap as Y and ``HALF_AMP`` at the claim, and a job takes its
+  bit 0 from the table with that row's confidence. A pulse of the overlapping preamble that covers
+  only part of a chip of the first bit can then give the wrong length (design review DR-20).
+- Release 1.2 does not meet four further rules of the specification and the interface: what a
+  capture reset does with a record of its channel that has already left its slot or job
+  (*Koszalite-MLAT interface*, Resets), the raised threshold up to and including a reply's last
+  sample for the reply of a slot and both replies of a job (*Koszalite-MLAT specification*,
+  Preamble detection and the stamp), repair candidates taken from the low-confidence bits alone
+  (*Koszalite-MLAT specification*, Syndrome and repair), and the reset of the SPI shift logic by
+  ``rst_n`` (*Koszalite-MLAT interface*, Resets).
 - The timing models leave out path exceptions given with ``-through`` or ``-to``, and come from
   an extraction that differs from sign-off's (see `Checks`_). Use them for the ports, and the
   netlist with the SPEF and SDC for full timing.
