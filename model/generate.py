@@ -94,8 +94,50 @@ def formats_run():
                 entry = run.reply(channel, sample, bits, amplitude, label=label)
                 entry["expect"] = {"kind": "single", "attempted": 0, "changed": 0, "correct": 1}
             when += (len(bits) * 1000 + 8000 + 20000 + int(rng.integers(0, 9000)))
+    confident_repair_cases(run, time_ns + 500000)
     run.final = {"time": run.duration_ns - 30000, "figures": None, "counts": True}
     return run
+
+
+def altered_df11(rng, position):
+    # Invert one format bit of a reply whose parity holds, so that a DF11 arrives with the syndrome
+    # of that bit
+    sent = 11 ^ (1 << (4 - position))
+    bits = modes.with_parity(modes.bits_of(sent, 5) + modes.bits_of(int(rng.integers(0, 1 << 27)), 27), 0)
+    bits[position] ^= 1
+    return bits
+
+
+def clear_sample(run, channel, time_ns):
+    sample = sample_of(run, channel, time_ns)
+    while not clear_of_flags(run, channel, sample):
+        sample += 150
+    return sample
+
+
+def confident_repair_cases(run, time_ns):
+    """DF11 replies whose altered format bit is decided with confidence 3, so repair must leave it."""
+    rng = run.rng
+    expect = {"attempted": 1, "changed": 0, "correct": 1}
+
+    # Slot with every bit confident
+    entry = run.reply(0, clear_sample(run, 0, time_ns), altered_df11(rng, 3), 300, label="confident DF11 ch0")
+    entry["expect"] = {"kind": "single", **expect}
+
+    # Slot with two faded bits, each decided right
+    bits = altered_df11(rng, 2)
+    weak = {position: (300 - 152, 0) for position in weak_positions(rng, 2, 8, 49)}
+    entry = run.reply(2, clear_sample(run, 2, time_ns + 3000), bits, 300, weak=weak, label="two faded DF11 ch2")
+    entry["expect"] = {"kind": "single", **expect, "low_min": 2}
+
+    # Job whose only weak bits lie under the later preamble, in the last seven bits
+    sample = clear_sample(run, 1, time_ns + 6000)
+    while not clear_of_flags(run, 1, sample + 2320):
+        sample += 150
+    entry = run.reply(1, sample, altered_df11(rng, 0), 200, label="confident job DF11 ch1")
+    entry["expect"] = {"kind": "first", "long": 0, **expect}
+    place(run, 1, sample + 2320, "DF5", 420, expect={"kind": "second", "long": 0}, low_phase=True,
+          label="confident job second ch1")
 
 
 SHORT_KINDS = ("DF11", "DF4", "DF5")

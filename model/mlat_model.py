@@ -151,6 +151,7 @@ def repair(bits, confidence):
         return list(bits), syndrome, 0, 0
     table = SINGLE_TABLES[length]
     order = sorted(range(length), key=lambda position: (confidence[position], position))
+    order = [position for position in order if confidence[position] < 3]
     if format_number == 11:
         order = [position for position in order if position < length - 7]
     candidates = order[:CANDIDATES]
