@@ -31,9 +31,9 @@ module reply_collector (
     end
   end
 
-  // Keep the last seven bits of a DF11 reply out of the candidates
+  // Keep confident bits and the last seven bits of a DF11 reply out of the candidates
   assign last_allowed = long_reply ? 7'd104 : 7'd48;
-  assign eligible = !(format_11 && (bit_count > last_allowed));
+  assign eligible = (bit_confidence != 2'd3) && !(format_11 && (bit_count > last_allowed));
 
   // Shift bits in, first bit towards the top
   always_ff @(posedge clk or negedge rst_n) begin
