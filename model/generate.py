@@ -366,7 +366,7 @@ def timebase_run():
 
 
 def capture_run():
-    run = Scenario("capture", 860, seed=19)
+    run = Scenario("capture", 1010, seed=19)
     first = start_run(run)
     pps_train(run, first, 4)
     starts = [first + 240000 + 70000 * channel for channel in range(4)]
@@ -385,8 +385,36 @@ def capture_run():
                    end + sc.WRITE_SETTLE_NS, 150)
         run.read(end + 3000, 0x02, 0, 1 << channel)
     run.read(first + 790000, 0x02, 0x000F, 0x000F)
+
+    # Capture resets in the cycle before a short record's offer, then during the offer of a short and
+    # a long record, each of these followed by a record of another channel
+    cut_in_offer(run, 1, None, first + 788000, False, -1)
+    cut_in_offer(run, 0, 1, first + 805000, True, 2)
+    cut_in_offer(run, 2, 3, first + 815000, False, 0)
     run.final = {"time": run.duration_ns - 40000, "figures": "redecode", "counts": False}
     return run
+
+
+def cut_in_offer(run, channel, witness, time_ns, long_reply, cycle):
+    """Reset a channel's capture side in the given cycle of its record's offer to the queue, for 3 us,
+    and end a short reply on the witness channel, if any, 8 us after the release.
+
+    The record is kept whole when the reset comes in the offer, from cycle 0, and lost before it.
+    """
+    rng = run.rng
+    expect = {"kind": "single", "attempted": 0} if cycle >= 0 else "none"
+    entry = place(run, channel, sample_of(run, channel, time_ns), random_kind(rng, long_reply),
+                  expect=expect, label=f"offered ch{channel}", phase=0.0)
+    start = run.offer_reset_time(channel, last_sample(entry), long_reply, cycle)
+    run.write(start, sc.CONTROL, 1 << (4 + channel))
+    end = run.write(start + 3000, sc.CONTROL, 0)
+    run.window("capture", (channel,), start + sc.FRAME_NS + sc.WRITE_SETTLE_NS, end + sc.WRITE_SETTLE_NS, 150,
+               offered=(entry["sample"], start))
+    if witness is None:
+        return
+    sample = sample_of(run, witness, end + 8000) - 2559
+    place(run, witness, sample, random_kind(rng, False), expect={"kind": "single"},
+          label=f"after the cut offer ch{witness}")
 
 
 def spi_run():

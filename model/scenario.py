@@ -47,6 +47,12 @@ TOL_CYCLES = 0x1B
 SECONDS = 0x1C
 BIST_CONTROL = 0x30
 
+# Core cycles from the first edge after a slot's hand-off sample is written to the edge at which the
+# queue takes the record's first word, short and long, for a record that needs no repair. The
+# specification leaves this latency to the back end, so a change to its pipeline must be carried
+# here, or the capture run's offer cases miss.
+FIRST_WORD_CYCLES = {False: 18, True: 25}
+
 RESET_SAMPLES = 40000000
 RESET_TOL_SAMPLES = 4000
 RESET_CYCLES = 117500000
@@ -175,9 +181,65 @@ class Scenario:
         time_ns = self.write(time_ns + 600, SECONDS, seconds)
         return time_ns
 
-    def window(self, kind, channels, start_ns, end_ns, uncertainty_ns):
+    def window(self, kind, channels, start_ns, end_ns, uncertainty_ns, offered=None):
         self.windows.append({"kind": kind, "channels": tuple(channels), "start": start_ns,
-                             "end": end_ns, "uncertainty": uncertainty_ns})
+                             "end": end_ns, "uncertainty": uncertainty_ns, "offered": offered})
+
+    # Record offer
+
+    def offer_start(self, channel, last_sample, long_reply):
+        """Core clock edge, in ps, that starts the offer of a slot record to the queue.
+
+        The slot hands its record to the back end 64 samples after the reply's last sample, and the
+        offer's first cycle ends at the edge at which the queue takes the first word.
+        """
+        write_ps = int(self.edge_times(channel)[last_sample + 64 + 1])
+        first_clock_ps = CLK_FIRST_RISE_PS + ((write_ps - CLK_FIRST_RISE_PS) // CLK_PS + 1) * CLK_PS
+        if min(first_clock_ps - write_ps, write_ps - first_clock_ps + CLK_PS) < 1000:
+            raise model.ModelError(f"{self.name}: channel {channel} hand-off too close to a core clock edge")
+        return first_clock_ps + (FIRST_WORD_CYCLES[long_reply] - 1) * CLK_PS
+
+    def control_edge(self, write_ns):
+        """Core clock edge, in ps, at which a CONTROL write takes effect."""
+        last_bit_ps = (write_ns + SPI_FIRST_RISE_NS + 47 * SPI_BIT_NS) * 1000
+        first_clock_ps = CLK_FIRST_RISE_PS + ((last_bit_ps - CLK_FIRST_RISE_PS) // CLK_PS + 1) * CLK_PS
+        if min(first_clock_ps - last_bit_ps, last_bit_ps - first_clock_ps + CLK_PS) < 1000:
+            raise model.ModelError(f"{self.name}: CONTROL write at {write_ns} ns too close to a core clock edge")
+        return first_clock_ps + 2 * CLK_PS
+
+    def offer_kept(self, channel, last_sample, long_reply, window):
+        """True when a capture reset reaches the back end during the record's offer, False when it
+        comes while the back end still moves or checks the record.
+
+        The queue takes an offered record whole, so it is expected as usual, and a record that the
+        reset finds before its offer gives none. A reset that reaches the back end at any other time
+        is refused, because it would test neither.
+        """
+        offer_ps = self.offer_start(channel, last_sample, long_reply)
+        cycle = (self.control_edge(window["offered"][1]) - offer_ps) // CLK_PS
+        words = 4 if long_reply else 3
+        busy = (14 if long_reply else 7) + 1
+        if not -busy <= cycle <= words - 2:
+            raise model.ModelError(f"{self.name}: capture reset of channel {channel} in cycle {cycle} "
+                                   f"of the offer, outside the back end's work on the record")
+
+        # Keep the back end free for the record, or its offer comes later
+        end_ps = self.edge_times(channel)[last_sample + 1]
+        for entry in self.replies:
+            other = entry["sample"] + (model.LONG_LAST if len(entry["bits"]) == 112 else model.SHORT_LAST)
+            if entry["channel"] == channel and abs(other - last_sample) <= 1:
+                continue
+            other_ps = self.edge_times(entry["channel"])[other + 1]
+            if abs(other_ps - end_ps) < 10000000:
+                raise model.ModelError(f"{self.name}: {entry['label']} ends too close to the offered record")
+        return cycle >= 0
+
+    def offer_reset_time(self, channel, last_sample, long_reply, cycle):
+        """CONTROL write time, in ns, whose capture reset reaches the back end in the given cycle of the
+        record's offer, counted from 0."""
+        offer_ps = self.offer_start(channel, last_sample, long_reply)
+        last_bit_ps = offer_ps + cycle * CLK_PS - 5 * CLK_PS // 2
+        return last_bit_ps // 1000 - SPI_FIRST_RISE_NS - 47 * SPI_BIT_NS
 
     # Replies
 
@@ -511,7 +573,12 @@ class Scenario:
                 epoch_info["replies"].append(("killed", reply))
                 continue
             end_ns = write_times[indices[reply["end"]]] // 1000
-            if end_ns + margin_ns > closing_ns:
+            offered = closing["offered"] if closing is not None else None
+            if offered is not None and abs(int(indices[reply["origin"]]) - offered[0]) <= 1:
+                if not self.offer_kept(channel, int(indices[reply["end"]]), reply["length"] == 112, closing):
+                    epoch_info["replies"].append(("killed", reply))
+                    continue
+            elif end_ns + margin_ns > closing_ns:
                 raise model.ModelError(
                     f"{self.name}: channel {channel} reply at sample {indices[reply['origin']]} ends at "
                     f"{end_ns} ns, too close to the reset at {closing_ns} ns")
