@@ -113,7 +113,9 @@ module resolver_back_end #(
     end
   end
 
-  assign channel_abort = datapath_reset || capture_reset[rec_channel];
+  // Finish an offer under a capture reset, because the queue has taken the record from its first
+  // cycle and a record cut short leaves its words ahead of the next one
+  assign channel_abort = datapath_reset || (capture_reset[rec_channel] && state != OFFER);
 
   // Map trials to candidate pairs, singles first
   always_comb begin
