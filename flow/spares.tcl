@@ -51,10 +51,11 @@ for {set x [expr {[$core xMin] + $spare_pitch / 2}]} {$x < [$core xMax]} {incr x
   for {set y [expr {[$core yMin] + $spare_pitch / 2}]} {$y < [$core yMax]} {incr y $spare_pitch} {
     lassign [nearest $x $y $flop_points] flop distance
     if {$distance < 0 || $distance > $spare_reach} continue
+    set site [list $x $y]
     if {[inside_any $x $y $blocked]} {
-      lassign $flop x y
+      set site $flop
     }
-    lappend sites [list $x $y]
+    lappend sites $site
   }
 }
 
