@@ -567,13 +567,85 @@ def clear_release(run, time_ns):
     raise sc.model.ModelError("no clear release time")
 
 
+# Chains of replies in which a preamble's gap sample, or the sample before its pulse 1 (-1), lands
+# on the last sample of the reply before it. Each step names that reply: a slot's reply, or the
+# first or second reply of an overlapped pair. Slot steps 170 and 100 take a second slot before the
+# reply before them has left its own, so channel 3 starts only after channel 0 has taken both, and
+# the pool of four is never found full.
+LAST_SAMPLE_CHAINS = (
+    (0, 0, (("slot", 170), ("slot", 100), ("first", 30), ("slot", -1))),
+    (1, 3000, (("first", 170), ("first", 100), ("slot", 30))),
+    (2, 6000, (("first", -1), ("second", 170), ("second", 100))),
+    (3, 135000, (("second", -1), ("second", 30))),
+)
+
+
+def last_sample_plan(steps):
+    """Offset, length, level and kind of each reply of a chain, and the last samples it tests.
+
+    A reply that starts inside another is 24 log units above it, and an overlap 30 above the reply
+    it overlaps, so that its pulses clear the raised threshold and its edges the pulses below.
+    """
+    replies = [{"offset": 0, "long": steps[0][0] == "first", "level": 100, "kind": "single"}]
+    ends = []
+    for index, (role, gap) in enumerate(steps):
+        earlier = replies[-1]
+        target = earlier
+        if role != "slot":
+            earlier["kind"] = "first"
+            later = {"offset": earlier["offset"] + 400, "long": False, "level": earlier["level"] + 30,
+                     "kind": "second"}
+            replies.append(later)
+            if role == "second":
+                target = later
+        end = target["offset"] + (4799 if target["long"] else 2559)
+        following = index + 1 < len(steps) and steps[index + 1][0] == "first"
+        replies.append({"offset": end - gap, "long": following, "level": target["level"] + 24, "kind": "single"})
+        ends.append(end)
+    return replies, ends
+
+
+def last_sample_chain(run, channel, start_ns, steps):
+    """Place a chain clear of PPS flags, and return its first sample and the last samples it tests."""
+    replies, ends = last_sample_plan(steps)
+    sample = sample_of(run, channel, start_ns)
+    while not all(clear_of_flags(run, channel, sample + reply["offset"]) for reply in replies):
+        sample += 150
+    for reply in replies:
+        kinds = LONG_KINDS if reply["long"] else SHORT_KINDS
+
+        # Draw a reply whose last bit is 0, which puts a pulse on its last sample
+        bits = [1]
+        while bits[-1] != 0:
+            bits = modes.random_reply(run.rng, kinds[int(run.rng.integers(0, len(kinds)))])
+        origin = sample + reply["offset"]
+        entry = run.reply(channel, origin, bits, 4 * reply["level"], phase=0.0,
+                          label=f"last sample {reply['kind']} ch{channel} at {origin}")
+        entry["expect"] = {"kind": reply["kind"], "long": int(reply["long"])}
+    return sample, [sample + end for end in ends]
+
+
+def check_last_samples(run, channel, samples):
+    """Refuse a chain whose tested last samples would not be above the plain threshold anyway."""
+    _, values = run.adc_values(channel, max(samples) + 1)
+    margins = []
+    for sample in samples:
+        level = int(sc.model.compand(values[sample:sample + 1], sc.model.DEFAULT_REGISTERS["compand"])[0])
+        threshold = run.threshold_at(channel, sample)
+        if level <= threshold:
+            raise sc.model.ModelError(f"{run.name}: last sample {sample} of channel {channel} at {level} is "
+                                      f"not above the threshold {threshold}")
+        margins.append(level - threshold)
+    return margins
+
+
 def threshold_run():
-    run = Scenario("threshold", 420, seed=41)
+    run = Scenario("threshold", 800, seed=41)
     run.floor = [0, 0, 0, 0]
     run.noise_span = 1
     run.allow_missing_edges = True
     first = start_run(run)
-    pps_train(run, first, 1)
+    pps_train(run, first, 3)
 
     # Overlap faint replies at a zero CFAR offset
     # The earlier reply's ref plus RETRIGGER stays below HALF_AMP, so the raised threshold clamps
@@ -601,6 +673,18 @@ def threshold_run():
         entry["detected_late"] = 2
         entry["expect"] = {"kind": "single", "correct": 1, "attempted": 0, "low_min": 20}
     run.read(next_pps + 6000, 0x02, 0x000F, 0x000F)
+
+    # Put gap samples on the last samples of replies, timing the chains from channel 0's
+    lead_ns = None
+    margins = []
+    for channel, delay_ns, steps in LAST_SAMPLE_CHAINS:
+        start_ns = first + 345000 if lead_ns is None else lead_ns + delay_ns
+        sample, ends = last_sample_chain(run, channel, start_ns, steps)
+        if lead_ns is None:
+            lead_ns = int(run.edge_times(channel)[sample]) // 1000
+        margins += check_last_samples(run, channel, ends)
+    run.notes.append(f"{len(margins)} gap samples on last samples, {min(margins)} to {max(margins)} "
+                     f"above the plain threshold")
     run.final = {"time": run.duration_ns - 40000, "figures": "redecode", "counts": True}
     return run
 
