@@ -85,7 +85,10 @@ module reply_tracker (
         long_reply <= first_sum > chip_sum;
         length_known <= 1'b1;
       end
-      if (live && relative >= last_offset) begin
+      // Drop live with the sample after the last one, so that the last sample is still tested
+      // against the raised threshold. The fall reaches the detector in the cycle in which the CFAR
+      // delay presents the sample that dropped it.
+      if (live && relative > last_offset) begin
         live <= 1'b0;
       end
     end
