@@ -389,6 +389,33 @@ def capture_run():
     return run
 
 
+def reset_in_frame(run, time_ns):
+    # Assert rst_n between the 2nd and 3rd rising edges of a frame and release it between the 6th and 7th
+    assert_ns = time_ns + sc.SPI_FIRST_RISE_NS + 3 * sc.SPI_BIT_NS // 2
+    release_ns = time_ns + sc.SPI_FIRST_RISE_NS + 11 * sc.SPI_BIT_NS // 2
+    run.event(assert_ns, sc.OP_RESET_ASSERT)
+    run.event(release_ns, sc.OP_RESET_RELEASE)
+    run.window("rst", range(4), assert_ns, release_ns + 100, 150)
+
+
+def frames_cut_by_reset(run, time_ns, seconds):
+    """Cut a write of HALF_AMP and a read of ID by rst_n while the host finishes each frame, then set
+    the time registers and clear the output hold again."""
+    # Write through rst_n, which leaves HALF_AMP at its reset value
+    reset_in_frame(run, time_ns)
+    time_ns = run.write(time_ns, 0x11, 0x5A)
+    time_ns = run.read(time_ns + 600, 0x11, 16)
+
+    # Read through rst_n, which returns 0
+    reset_in_frame(run, time_ns + 600)
+    time_ns = run.read(time_ns + 600, 0x00, 0)
+    time_ns = run.read(time_ns + 600, 0x00, 0x4D4C0001)
+
+    # Set the chip up as before
+    time_ns = run.setup_time(time_ns, NOMINAL, TOLERANCE, seconds)
+    return run.write(time_ns + 600, sc.CONTROL, 0)
+
+
 def spi_run():
     run = Scenario("spi", 900, seed=29)
     rng = run.rng
@@ -427,8 +454,11 @@ def spi_run():
     run.read(end + 5000, 0x00, 0x4D4C0001)
     run.read(end + 8000, 0x1C, 0x2A5A1, 0x3FFFF)
 
+    # Frames that rst_n cuts while every channel is quiet
+    time_ns = frames_cut_by_reset(run, traffic_end + 35000, 0x2A5A1)
+
     # Change the processing registers while every channel is quiet
-    time_ns = traffic_end + 35000
+    time_ns += 600
     settings = [(0x10, 30), (0x11, 20), (0x13, 10), (0x14, 6), (0x12, 24), (0x0F, (40 << 8) | 180)]
     for address, value in settings:
         time_ns = run.write(time_ns, address, value) + 600

@@ -155,6 +155,24 @@ class Scenario:
         self.event(time_ns, OP_WRITE, address, data)
         return time_ns + FRAME_NS
 
+    def cut_by_reset(self, time_ns):
+        """Whether rst_n is low at a rising edge of spi_sclk in a whole frame that starts at time_ns.
+
+        Such a frame writes nothing, because rst_n clears the frame logic and what follows the release
+        is short of 48 bits.
+        """
+        first = time_ns + SPI_FIRST_RISE_NS
+        last = first + 47 * SPI_BIT_NS
+        low_since = None
+        for time, op, arg, data, mask in sorted(self.events, key=lambda item: item[0]):
+            if op == OP_RESET_ASSERT and low_since is None:
+                low_since = time
+            elif op == OP_RESET_RELEASE and low_since is not None:
+                if low_since <= last and time > first:
+                    return True
+                low_since = None
+        return low_since is not None and low_since <= last
+
     def read(self, time_ns, address, expect, mask=0xFFFFFFFF):
         self.event(time_ns, OP_READ, address, expect, mask)
         return time_ns + FRAME_NS
@@ -268,7 +286,7 @@ class Scenario:
         for time, op, arg, data, mask in self.events:
             if op == OP_RESET_RELEASE:
                 actions.append((time, 0, None))
-            elif op == OP_WRITE and arg in (SECONDS, NOMINAL_CYCLES, TOL_CYCLES):
+            elif op == OP_WRITE and arg in (SECONDS, NOMINAL_CYCLES, TOL_CYCLES) and not self.cut_by_reset(time):
                 actions.append((time + FRAME_NS + WRITE_SETTLE_NS, 1, (arg, data)))
         for time in self.pps_rises:
             actions.append((time + 20, 2, None))
@@ -312,7 +330,7 @@ class Scenario:
         for time, op, arg, data, mask in self.events:
             if op == OP_RESET_ASSERT:
                 changes.append((time, "reset", None))
-            elif op == OP_WRITE and arg in REGISTER_NAMES:
+            elif op == OP_WRITE and arg in REGISTER_NAMES and not self.cut_by_reset(time):
                 changes.append((time + FRAME_NS + WRITE_SETTLE_NS, arg, data))
         changes.sort(key=lambda item: item[0])
         return changes
