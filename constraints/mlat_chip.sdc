@@ -127,7 +127,10 @@ if {$test_clocking} {
 
 # Reset and 1-PPS
 # rst_n and pps are asynchronous and pass synchronizers inside, so they are
-# bounded to one core period instead of given a budget.
+# bounded to one core period instead of given a budget. rst_n also resets the
+# SPI frame logic directly, where the same bound stands in for a recovery
+# check against spi_sclk, because the release may fall anywhere in a frame
+# and the edge nearest it either counts as the first bit or is ignored.
 set_max_delay $crossing_max -ignore_clock_latency -from $async_ports
 # No hold check on an asynchronous input.
 set_false_path -hold -from $async_ports

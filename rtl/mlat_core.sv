@@ -415,6 +415,7 @@ module mlat_core #(
   spi_slave u_spi_slave (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .rst_n_async (rst_n),
     .spi_sclk    (sclk),
     .spi_cs_n    (spi_cs_n),
     .spi_mosi    (spi_mosi),

@@ -3,6 +3,7 @@
 module spi_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_async,
   input  logic        spi_sclk,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
@@ -23,10 +24,16 @@ module spi_slave (
   logic        write_toggle;
   logic        read_toggle;
   logic [31:0] read_hold;
+  logic        frame_rst_n;
 
-  // Count and shift bits while spi_cs_n is low
-  always_ff @(posedge spi_sclk or posedge spi_cs_n) begin
-    if (spi_cs_n) begin
+  // Reset the frame logic while spi_cs_n is high or rst_n is low. rst_n is
+  // taken from the pad, since no synchronizer can run on spi_sclk, and its
+  // release can change only bit_count[0] and receive[0].
+  assign frame_rst_n = rst_n_async & !spi_cs_n;
+
+  // Count and shift bits while the frame is open
+  always_ff @(posedge spi_sclk or negedge frame_rst_n) begin
+    if (!frame_rst_n) begin
       bit_count <= 6'd0;
       receive <= 31'd0;
     end else begin
@@ -38,8 +45,8 @@ module spi_slave (
   end
 
   // Drive read data from the 16th rising edge
-  always_ff @(posedge spi_sclk or posedge spi_cs_n) begin
-    if (spi_cs_n) begin
+  always_ff @(posedge spi_sclk or negedge frame_rst_n) begin
+    if (!frame_rst_n) begin
       transmit <= 32'd0;
     end else if (bit_count == 6'd15 && command[7]) begin
       transmit <= read_hold;

@@ -81,6 +81,15 @@ from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "test_mode takes the pad reset past every reset synchronizer, so that scan shift and capture see no reset launched from a flop; the tester holds rst_n still while it shifts and captures"
 
+# The SPI frame logic takes rst_n from the pad, as it takes spi_cs_n, ahead
+# of the synchronized resets below
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.bit_count", "u_core.u_spi_slave.receive", "u_core.u_spi_slave.transmit"]
+modes = ["func", "bist"]
+reason = "spi_sclk runs only during a frame, so no synchronizer can be clocked by it; at the release only bit_count[0] and receive[0] can leave their reset values, so the edge nearest the release either counts as a frame's first bit or is ignored, and no other state is at risk"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -93,7 +102,7 @@ reason = "outside pin, asserted at once and released through a reset synchronize
 scheme = "other"
 from = ["u_core.u_reset_sync.stage2"]
 to = ["u_core.u_spi_slave.command", "u_core.u_spi_slave.read_toggle", "u_core.u_spi_slave.write_hold", "u_core.u_spi_slave.write_toggle"]
-reason = "spi_sclk is stopped while the core reset is asserted and released, because the host starts no frame before the reset has ended"
+reason = "rst_n holds the SPI frame logic in reset too, so the holding registers load no sooner than the 8th rising edge of spi_sclk after rst_n rises, at least 280 ns later at 25 MHz, while stage2 rises within three clk cycles of it; until that edge their inputs equal their reset values"
 
 # A channel's capture reset
 [[crossing]]
