@@ -396,9 +396,10 @@ Resets
 
 ``rst_n`` is asserted asynchronously and released through a synchronizer in ``clk`` and in each
 ``adcN_clk`` domain. It clears every register, counter, FIFO, slot and queue, and it holds the SPI
-shift logic in reset as well. Bits sent while ``rst_n`` is low are not taken, and the part of a
-frame that follows the release is a short frame, which writes nothing. Three resets act on one
-part of the chip alone.
+shift logic in reset as well. Bits sent while ``rst_n`` is low are not taken, and the bits of a
+frame that follow the release are taken as a frame of their own, so a frame that ``rst_n`` cuts
+writes nothing unless 48 or more bits follow the release. Three resets act on one part of the chip
+alone.
 
 .. list-table::
    :header-rows: 1
