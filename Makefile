@@ -34,9 +34,6 @@ include flow/ir.mk
 # Queue-overflow ECO on the routed layout
 -include flow/eco.mk
 
-# Overlap-length ECO on the queue-overflow ECO's layout
--include flow/length_eco.mk
-
 # Scan shift and reset simulations
 include tools/dft.mk
 
@@ -91,11 +88,11 @@ ci-check-bad: checklist-bad handoff-bad layout-review-bad bench-bad
 	  --lef $(TECH_LEF) $(CELL_LEFS) > $(BUILD)/check_layout_spare_untied.txt
 	grep "FAIL spare groups:.*not whole, first spare_0 (spare_0_6/S)" $(BUILD)/check_layout_spare_untied.txt
 
-# Rebuild the base to the GDS and run the project's own checks and the whole
-# sign-off on it, then lay the ECO on the routed base and run its checks,
-# its sign-off with the release bars and its drc with the kit's extra rules,
-# make the hand-off views of the ECO's layout, and hold the checklist to the
-# runs. The IR bound's workload simulation runs beside the ECO's steps: the
+# Rebuild the base to the GDS and run the project's own checks, the
+# first-bit overlap sweep and the whole sign-off on it, then lay the ECO on
+# the routed base and run its checks, its sign-off with the release bars and
+# its drc with the kit's extra rules, make the hand-off views of the ECO's
+# layout, and hold the checklist to the runs. The IR bound's workload simulation runs beside the ECO's steps: the
 # base's sign-off, with the extra rules, used up to 41.7 GB of the machine's
 # 47 by itself. Each step runs even when one before it fails, and any
 # failure fails the target.
@@ -105,6 +102,7 @@ signoff: synth
 	$(MAKE) record-run RUN=signoff KIND=route LAYOUT=base FILE=$(RESULTS_DIR)/6_final.def; \
 	$(MAKE) -o $(SYNTH_NET) layout-check-routed || status=1; \
 	$(MAKE) -o $(SYNTH_NET) dft SCAN_NET=$(RESULTS_DIR)/6_final.v DFT_DIR=$(BUILD)/dft-final || status=1; \
+	$(MAKE) sweep || status=1; \
 	signoff run $(SIGNOFF) -j 8 || status=1; \
 	$(MAKE) record-run RUN=signoff KIND=signoff LAYOUT=base FILE=$(RESULTS_DIR)/6_final.def; \
 	( $(MAKE) -o $(SYNTH_NET) ir-bound > $(BUILD)/ir-bound.log 2>&1 ) & ir_bound=$$!; \

@@ -169,8 +169,8 @@ Second review
    * - DR-20
      - When an overlapping preamble's pulse falls on the earlier reply's first data bit (its origin from o+261 to o+359 of the earlier reply), the live decision of that bit, which sets the length, can be wrong, and a long reply is then handled as a short one.
      - medium
-     - Fixed in part in release 1.0: at the claim the earlier reply's first bit is decided again by the resolver's classification table from its two chip sums and both reference amplitudes, and that length holds for the job entry, the reply's end, the job and the record. A pulse that covers only part of a chip can still give the wrong length, so random overlaps in the bench keep their preamble pulses off the first bit; on release 1.2's RTL the sweep of every offset from o+201 to o+399 finds 195 wrong lengths in 1,990 pairs. The overlap-length ECO of release 1.3 counts each chip's samples in the earlier reply's reference band instead (LR-1 to LR-20), and the sweep on its RTL finds none (run ``length-sweep``); the finding closes with release 1.3's run.
-     - ``overlaps`` (second preamble at o+201, and at o+280, o+300, o+320 and o+340 of a long and of a short earlier reply, so that pulse 1, 2 or 3 lies on chip 1 or chip 2 of the first bit; every pair's length is checked, and the o+201 record is checked bit for bit); for release 1.3, ``length-sweep`` and the overlaps run's 40-pair sample of it.
+     - Fixed in part in release 1.0: at the claim the earlier reply's first bit is decided again by the resolver's classification table from its two chip sums and both reference amplitudes, and that length holds for the job entry, the reply's end, the job and the record. A pulse that covers only part of a chip can still give the wrong length, so random overlaps in the bench keep their preamble pulses off the first bit; on release 1.2's RTL the sweep of every offset from o+201 to o+399 finds 195 wrong lengths in 1,990 pairs. The RTL now counts each chip's samples in the earlier reply's reference band instead (LR-1 to LR-20), and the sweep on it finds none (runs ``length-sweep`` and ``fault-mends``); the finding closes with the layout and sign-off of release 1.3.
+     - ``overlaps`` (second preamble at o+201, and at o+280, o+300, o+320 and o+340 of a long and of a short earlier reply, so that pulse 1, 2 or 3 lies on chip 1 or chip 2 of the first bit; every pair's length is checked, and the o+201 record is checked bit for bit); ``make sweep`` and the overlaps run's 40-pair sample of it.
 
 Revision at RTL freeze
 ----------------------
