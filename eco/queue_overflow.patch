@@ -1,6 +1,6 @@
 --- a/rtl/mlat_core.sv
 +++ b/rtl/mlat_core.sv
-@@ -277,6 +277,7 @@
+@@ -280,6 +280,7 @@
    logic [7:0]   record_low_conf;
    logic [111:0] record_bits;
    logic         record_stored;
@@ -8,7 +8,7 @@
    logic         redecode_valid;
    logic [15:0]  redecode_cycles;
  
-@@ -356,6 +357,7 @@
+@@ -359,6 +360,7 @@
      .rec_low_conf         (record_low_conf),
      .rec_bits             (record_bits),
      .record_stored        (record_stored),
@@ -16,7 +16,7 @@
      .word_valid           (word_valid),
      .word_data            (word_data),
      .word_last            (word_last),
-@@ -465,6 +467,7 @@
+@@ -469,6 +471,7 @@
      .redecode_valid      (redecode_valid),
      .redecode_cycles     (redecode_cycles),
      .record_stored       (record_stored),

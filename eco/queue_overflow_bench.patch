@@ -1,6 +1,6 @@
 --- a/model/generate.py
 +++ b/model/generate.py
-@@ -695,6 +695,7 @@
+@@ -882,6 +882,7 @@
      first = start_run(run, clear_hold=False)
      pps_train(run, first, 29)
      run.read(first + 1000, sc.CONTROL, 0x2)
@@ -8,7 +8,7 @@
      hold = 0x2
  
      # Fill the held queue past full, with a capture reset of channel 1 on the way
-@@ -712,8 +713,12 @@
+@@ -899,8 +900,12 @@
      # Bring the queue to 506 words, then offer a short record that fills it to 509, a long one that
      # no longer fits, a short one that fills it to 512, and two that find it full
      sizes = fill_kinds(rng, 0, 506) + [3, 4, 3, 3, 4]
@@ -22,7 +22,7 @@
      run.fill_sizes = sizes
      fill_end = planner.last_end_ns + 20000
  
-@@ -737,6 +742,7 @@
+@@ -924,6 +929,7 @@
          place(run, channel, sample_of(run, channel, core_at - 52000 + 1000 * channel), random_kind(rng, False),
                expect="none", label=f"cut by the core soft reset ch{channel}")
      planner.until(core_at - 66000)
@@ -30,7 +30,7 @@
      time_ns = run.write(core_at, sc.CONTROL, hold | 1)
      run.event(time_ns + 500, sc.OP_QUIET_ON)
      time_ns = run.read(time_ns + 600, 0x00, 0x4D4C0001)
-@@ -746,7 +752,7 @@
+@@ -933,7 +939,7 @@
      run.event(end, sc.OP_QUIET_OFF)
      run.read(end + 20, sc.CONTROL, hold)
      run.window("core", range(4), core_at + sc.FRAME_NS + sc.WRITE_SETTLE_NS, end + sc.WRITE_SETTLE_NS, 150)
@@ -39,7 +39,7 @@
      run.lost = [(hold_at, core_at)]
  
      # Records after the core soft reset wait for the hold to clear
-@@ -770,6 +776,7 @@
+@@ -957,6 +963,7 @@
      planner.restart(hold_at + 40000)
      planner.until(reset_at - 76000)
      release = reset_at + 3000
@@ -47,7 +47,7 @@
      run.event(reset_at, sc.OP_RESET_ASSERT)
      run.read(reset_at + 300, 0x00, 0, 0xFFFFFFFF)
      run.event(release, sc.OP_RESET_RELEASE)
-@@ -777,7 +784,7 @@
+@@ -964,7 +971,7 @@
      run.read(release + 4, 0x00, 0x4D4C0001)
      time_ns = run.setup_time(release + 2000, NOMINAL, TOLERANCE, 0x1234)
      run.read(time_ns + 600, sc.CONTROL, hold)
@@ -56,7 +56,7 @@
      run.lost.append((hold_at, reset_at))
  
      # Records after rst_n wait until the host clears the hold
-@@ -807,6 +814,8 @@
+@@ -994,6 +1001,8 @@
      if waiting != sc.model.QUEUE_WORDS or accepted[-5:] != [True, False, True, False, False]:
          raise sc.model.ModelError(f"{run.name}: the fill ends at {waiting} words")
      kept = [record for record, taken in zip(filling, accepted) if taken]
@@ -65,7 +65,7 @@
      for record in records[len(filling):]:
          if not any(start <= record["end_ns"] < stop for start, stop in run.lost):
              kept.append(record)
-@@ -823,6 +832,28 @@
+@@ -1010,6 +1019,28 @@
      return kept
  
  
@@ -94,33 +94,31 @@
  def pps_run():
      run = Scenario("pps", 760, seed=47)
      first = start_run(run)
-@@ -919,6 +950,7 @@
+@@ -1204,6 +1235,7 @@
      counts = final["counts"]
      finish_checks(run, time_ns, slot_drops=info["slot_drops"], overlaps=info["overlaps"] if counts else None,
                    records=len(records) if counts else None, figures=False)
 +    run.expect_overflow()
      run.write_files(directory, COMMAND, records)
-     long_count = sum(1 for record in records if len(record["words"]) == 4)
-     lines = [f"{name}: {len(records)} records ({long_count} long), {info['overlaps']} overlaps, "
+     if name in SWEEP_RUNS:
+         with open(f"{directory}/{name}.truth.txt", "w") as handle:
 --- a/model/scenario.py
 +++ b/model/scenario.py
-@@ -52,6 +52,15 @@
+@@ -58,6 +58,13 @@
  RESET_CYCLES = 117500000
  RESET_TOL_CYCLES = 11750
  
 +STATUS = 0x02
 +QUEUE_OVERFLOW = 0x800
 +
-+# A slot offers its record once 64 samples have passed its last chip. The back end then needs 18 cycles
-+# for a short record and 25 for a long one, counted from the first core edge after that sample is
-+# written into the FIFO, when it is idle and attempts no repair.
++# A slot offers its record once 64 samples have passed its last chip, and the queue takes its first
++# word FIRST_WORD_CYCLES later
 +TAIL_SAMPLES = 64
-+OFFER_CYCLES = {False: 18, True: 25}
 +
  
  def xorshift_noise(seed, count, span):
      state = seed & 0xFFFFFFFF
-@@ -80,6 +89,7 @@
+@@ -86,6 +93,7 @@
          self.drop_bursts = []
          self.levels_set = []
          self.pps_rises = []
@@ -128,7 +126,7 @@
          self.nominal_samples = RESET_SAMPLES
          self.tol_samples = RESET_TOL_SAMPLES
          self.notes = []
-@@ -555,9 +565,82 @@
+@@ -640,9 +648,82 @@
              reply["decoded"] = decoded
              reply["end_ns"] = int(end_ns)
              records.append({"words": words, "stamp_ignored": stamp_ignored, "channel": channel,
@@ -174,7 +172,7 @@
 +        long_reply = len(record["words"]) == 4
 +        written_ps = int(self.edge_times(record["channel"])[record["last_sample"] + TAIL_SAMPLES + 1])
 +        first = self.clock_edge_after(written_ps, f"end of the record at {record['end_ns']} ns")
-+        return first + OFFER_CYCLES[long_reply] * CLK_PS
++        return first + FIRST_WORD_CYCLES[long_reply] * CLK_PS
 +
 +    def overflow_changes(self):
 +        # Sort a drop after a clear at the same edge, since the drop wins
