@@ -95,6 +95,7 @@ def formats_run():
                 entry["expect"] = {"kind": "single", "attempted": 0, "changed": 0, "correct": 1}
             when += (len(bits) * 1000 + 8000 + 20000 + int(rng.integers(0, 9000)))
     confident_repair_cases(run, time_ns + 500000)
+    ordered_repair_case(run, time_ns + 545000)
     run.final = {"time": run.duration_ns - 30000, "figures": None, "counts": True}
     return run
 
@@ -138,6 +139,25 @@ def confident_repair_cases(run, time_ns):
     entry["expect"] = {"kind": "first", "long": 0, **expect}
     place(run, 1, sample + 2320, "DF5", 420, expect={"kind": "second", "long": 0}, low_phase=True,
           label="confident job second ch1")
+
+
+def ordered_repair_case(run, time_ns):
+    """Job on channel 3 whose two wrong bits are its least confident ones and lie ahead of more
+    than five other low-confidence bits, so repair finds them only through the confidence order."""
+    amplitude = 200
+    later_amplitude = 400
+
+    # Decide six early bits right with confidence 1, then two wrong with confidence 0
+    weak = {position: (amplitude, amplitude - 24) for position in range(8, 20, 2)}
+    weak.update({position: (0, later_amplitude) for position in (24, 37)})
+    sample = clear_sample(run, 3, time_ns)
+    entry = run.reply(3, sample, modes.random_reply(run.rng, "DF17"), amplitude, weak=weak,
+                      label="ordered repair first ch3")
+    entry["expect"] = {"kind": "first", "long": 1, "attempted": 1, "changed": 2, "correct": 1}
+
+    # Align the later reply's chips with the earlier one's, so the overlap adds only right bits
+    place(run, 3, sample + 2320, "DF11", later_amplitude, expect={"kind": "second", "long": 0},
+          low_phase=True, label="ordered repair second ch3")
 
 
 SHORT_KINDS = ("DF11", "DF4", "DF5")
