@@ -142,14 +142,15 @@ def confident_repair_cases(run, time_ns):
 
 
 def ordered_repair_case(run, time_ns):
-    """Job on channel 3 whose two wrong bits are its least confident ones and lie ahead of more
-    than five other low-confidence bits, so repair finds them only through the confidence order."""
+    """Job on channel 3 whose two wrong bits are the last two of its five least confident ones, ahead
+    of many more low-confidence bits, so repair finds them only through the confidence order."""
     amplitude = 200
     later_amplitude = 400
 
-    # Decide six early bits right with confidence 1, then two wrong with confidence 0
+    # Decide six early bits right with confidence 1, then three right and two wrong with confidence 0
     weak = {position: (amplitude, amplitude - 24) for position in range(8, 20, 2)}
-    weak.update({position: (0, later_amplitude) for position in (24, 37)})
+    weak.update({position: (later_amplitude, 0) for position in (21, 26, 31)})
+    weak.update({position: (0, later_amplitude) for position in (36, 41)})
     sample = clear_sample(run, 3, time_ns)
     entry = run.reply(3, sample, modes.random_reply(run.rng, "DF17"), amplitude, weak=weak,
                       label="ordered repair first ch3")
