@@ -655,7 +655,7 @@ def pool_run(repair_offset=3935):
     return run
 
 
-# Core cycles from the first edge after channel 1's match sample is written to the cycle in which
+# Core cycles from the first edge after channel 0's match sample is written to the cycle in which
 # the pool allocates its slot, in the cancelled match case. The detector's report waits for its
 # edge reads from the buffer, so this was measured in simulation for that case alone, and a change
 # to the detector or the pool's pipeline must be carried here.
@@ -663,35 +663,35 @@ CANCELLED_MATCH_CYCLES = 118
 
 
 def cancelled_match_case(run, time_ns):
-    """Capture reset of channel 1 in the cycle in which its match would take the last free slot,
+    """Capture reset of channel 0 in the cycle in which its match would take the last free slot,
     with channel 2's match one cycle later, which must still find that slot free."""
-    # Hold three slots: channel 3's finished reply, the one that follows it at once, and channel 0's
+    # Hold three slots: channel 3's finished reply, the one that follows it at once, and channel 1's
     sample = sample_of(run, 3, time_ns)
     held = place(run, 3, sample, "DF11", 200, expect={"kind": "single", "long": 0}, label="held slot ch3")
     following = place(run, 3, last_sample(held) - 198, "DF11", 296, expect={"kind": "single", "long": 0},
                       phase=0.0, label="following slot ch3")
-    place(run, 0, sample_of(run, 0, time_ns + 4000), "DF11", expect={"kind": "single", "long": 0},
-          label="busy slot ch0")
+    place(run, 1, sample_of(run, 1, time_ns + 4000), "DF11", expect={"kind": "single", "long": 0},
+          label="busy slot ch1")
 
-    # Match channels 1 and 2 before channel 3's finished reply leaves its slot
+    # Match channels 0 and 2 before channel 3's finished reply leaves its slot
     match_ns = int(run.edge_times(3)[following["sample"]]) // 1000 + 500
-    cancelled = place(run, 1, sample_of(run, 1, match_ns), "DF11", 300, label="cancelled match ch1")
+    cancelled = place(run, 0, sample_of(run, 0, match_ns), "DF11", 300, label="cancelled match ch0")
     place(run, 2, sample_of(run, 2, match_ns) + 2, "DF11", 300, expect={"kind": "single", "long": 0},
           label="last slot ch2")
 
     # Time the CONTROL write so that the reset reaches the pool in the allocation cycle
-    written_ps = int(run.edge_times(1)[cancelled["sample"] + 200])
+    written_ps = int(run.edge_times(0)[cancelled["sample"] + 200])
     first_edge_ps = sc.CLK_FIRST_RISE_PS + ((written_ps - sc.CLK_FIRST_RISE_PS) // sc.CLK_PS + 1) * sc.CLK_PS
     allocation_ps = first_edge_ps + CANCELLED_MATCH_CYCLES * sc.CLK_PS
     last_bit_ps = allocation_ps - 7 * sc.CLK_PS // 2
     write_ns = last_bit_ps // 1000 - sc.SPI_FIRST_RISE_NS - 47 * sc.SPI_BIT_NS
     if run.control_edge(write_ns) != allocation_ps - sc.CLK_PS:
         raise sc.model.ModelError(f"{run.name}: CONTROL write at {write_ns} ns misses the allocation cycle")
-    start = run.write(write_ns, sc.CONTROL, 0x20)
+    start = run.write(write_ns, sc.CONTROL, 0x10)
     release = clear_release(run, start + 62000)
     run.write(release, sc.CONTROL, 0)
-    _, end_ns = run.capture_release(1, release)
-    run.window("capture", (1,), start, end_ns, 10)
+    _, end_ns = run.capture_release(0, release)
+    run.window("capture", (0,), start, end_ns, 10)
 
 
 def empty_in_reply(entry, sample):
