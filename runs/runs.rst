@@ -272,3 +272,33 @@ partial run of the checks that measure them (run ``grid-eco``).
      - 12 of 12 runs pass
      - 99.3%, 98.3%
      - 83%, 80% (25 of 30, 16 of 20)
+   * - ``fault-offer``
+     - 1f65bd1, 114b68e
+     - 11 of 12 runs pass before the mend (``capture`` fails), 12 of 12 after
+     - 99.4%, 98.4% after
+     - not run
+   * - ``fault-last``
+     - 3696f4a, 55519ad
+     - 11 of 12 before (``threshold`` fails), 12 of 12 after
+     - 99.3%, 98.3% after
+     - not run
+   * - ``fault-repair``
+     - 8785ba6, 0df3361
+     - 11 of 12 before (``formats`` fails), 12 of 12 after
+     - 99.3%, 98.3% after
+     - not run
+   * - ``fault-spi``
+     - 3cc1987, d79fcaa
+     - 11 of 12 before (``spi`` fails), 12 of 12 after
+     - 99.3%, 98.3% after
+     - not run
+   * - ``fault-mends``
+     - 3e0815d
+     - 12 of 12 runs pass; sweep: 0 wrong lengths in 1,990 pairs
+     - 99.4%, 98.4%
+     - 80%, 80% (24 of 30, 16 of 20)
+   * - ``fault-mends`` (two tests for survivors)
+     - f474782
+     - 12 of 12 runs pass
+     - 99.4%, 98.4%
+     - 87%, 80% (26 of 30, 16 of 20)
