@@ -228,6 +228,24 @@ partial run of the checks that measure them (run ``grid-eco``).
      - none
      - 0 router markers; whole deck clean on both GDS
      - the layouts of ``feeds`` and ``feeds-eco``
+   * - ``base-1-3``
+     - 3e0815d (RTL), bb3863e (spare grid)
+     - new base of the mended RTL, GDS, layout and scan checks, IR bound, whole sign-off with the extra rules: FAIL (record, before the new figures were recorded), mutants open on the old bench
+     - +1.249
+     - 0
+     - +0.098
+     - none
+     - 0 router markers; whole deck clean
+     - 1.603 mm2, 52.5% (core 2,454 um)
+   * - ``base-1-3`` (ECO)
+     - 3e0815d (RTL)
+     - queue-overflow ECO on the new base, GDS, layout and scan checks, frozen; equivalence undecided beside the base's sign-off
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0 router markers
+     - 1.603 mm2, 52.5%, 0 cells added or moved
 
 .. list-table:: Verification runs
    :header-rows: 1
