@@ -116,6 +116,14 @@ The mutant check ran on the bench before the two tests of run ``fault-mends`` we
 its runs after 18:36 UTC read the new cases, so its 24 of 30 stands for neither state; the checks
 of run ``fault-mends`` give 26 of 30 on the joined bench.
 
-Not yet run on this layout: the ECO's sign-off with the release bars and its drc with the extra
-rules, the layout review, the hand-off views and the checklist, which ``make signoff`` on a clean
-clone gives.
+The figures of the checks that the record check compares were then written to
+``runs/signoff.csv`` by ``signoff run --only size,placement,routing,power,slack,exceptions
+--record`` on the same layout (35 minutes), so that later runs of this design are held to them.
+
+``make layout-review`` on the base finds a density peak of 86.1% in one 50 um bin at (1437, 690)
+um and a median of 49.3% (release 1.2: 91.6% in one bin at (1237, 640) um). Its worst setup path
+is the one above, 26 cells in 6.60 ns, and its worst hold paths are CFAR window flops into
+neighbouring scan inputs and into channel 0's front end, +0.098 to +0.100 ns at the fast corner.
+
+Not yet run on this layout: the ECO's drc with the extra rules, the hand-off views and the
+checklist of the new release, which ``make signoff`` on a clean clone gives.

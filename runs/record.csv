@@ -64,3 +64,6 @@ feeds,signoff,base,2026-12-21,2026-12-21T10:29:29Z,1af9624-dirty,build/slits/6_f
 extra-deck-1-1,signoff-partial,base,2026-12-21,2026-12-21T12:11:58Z,50b75ad-dirty,build/layout/6_final.def,6639b5d3eb1b196c04b81903310276d3575e0220bbf1f07bb8a54fdb4cfe3663,"drc alone with the kit's extra rules on release 1.1's base GDS, 10:29 to 12:11 UTC, 6128 s with -j 4: SIGNOFF FAIL, the same 301 markers as on its ECO GDS, place by place; 1096 Pad.fR markers not counted"
 release-1-2,signoff,base,2026-12-21,2026-12-21T18:43:00Z,d29dee2-dirty,/var/cache/mlat/release12/build/layout/6_final.def,b65612820d8152a64cb356ab5823dc6a94ac75248bd3070b6383e8049bfaaf23,"make signoff on a clean clone of d29dee2: base SIGNOFF OPEN (mutants listed), 28 passed, drc with the kit's whole deck 3 of 3 in 6037 s; ended 15:56 UTC"
 release-1-2,signoff,eco,2026-12-21,2026-12-21T18:43:01Z,d29dee2-dirty,/var/cache/mlat/release12/build/eco/6_final.def,c3fb0089a530308d240c8849bc6c7006be5e201584e9d9f704ba7c8b65c4baff,"make signoff on a clean clone of d29dee2: ECO with release bars SIGNOFF FAIL (mutants), 29 passed, ended 17:01 UTC; make eco-drc with the kit's whole deck drc 3 of 3 in 5815 s, ended 18:38 UTC"
+base-1-3,route,base,2026-12-22,2026-12-22T19:57:52Z,c47046a,build/layout/6_final.def,a35a4173521c1287c2353db9c9975db5a46af6bdd636eba8c9b2648805655798,"make gds with 6 threads, RTL of 3e0815d, 16:58 to 17:11 UTC: 0 router markers, global route without overflow, setup +1.485 ns at global route"
+base-1-3,check,base,2026-12-22,2026-12-22T19:57:52Z,c47046a-dirty,build/layout/6_final.def,a35a4173521c1287c2353db9c9975db5a46af6bdd636eba8c9b2648805655798,"make layout-check-routed, make dft and make ir-bound: 0 checks failed, 8 chains shift, every control output known after reset, full-duty bound VDD 0.661% and VSS 0.575% at 1.25 times"
+base-1-3,signoff,base,2026-12-22,2026-12-22T19:57:52Z,c47046a-dirty,build/layout/6_final.def,a35a4173521c1287c2353db9c9975db5a46af6bdd636eba8c9b2648805655798,"whole sign-off with the kit's extra rules, 17:43 to 19:13 UTC, RTL of 3e0815d: SIGNOFF FAIL on record (release 1.2's figures), mutants open on the old bench, 28 passed, drc 3 of 3 in 5418 s; figures recorded afterwards by --only ... --record"
