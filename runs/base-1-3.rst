@@ -86,10 +86,40 @@ Queue-overflow ECO
 ``make eco-gds`` laid the ECO on the new base with the same stage as before: the two reserve
 groups' spare cells reconnected, 23 nets routed again, 0 router markers. ``make eco-check`` passes
 (84 whole groups left, farthest flop 183 um, 13,935 scan flops), and ``make eco-dft`` shifts
-through all 8 chains. Sign-off's frozen check passes 11 of 11 against the new base. Its
-equivalence check, run with 3 jobs beside the base's whole sign-off, left 96 of 13,935 registers
-undecided (the chip sums of channel 0's front end) after 1,239 s, which sign-off counts as a
-failure; the base's own equivalence passed in 267 s. The ECO's sign-off is not yet run again.
+through all 8 chains. Sign-off's frozen check passes 11 of 11 against the new base.
+
+The ECO's sign-off with the release bars (``runs/base-1-3/signoff-eco.txt``, 20:00 to 21:03 UTC,
+``-j 8``, after its figures were recorded by a run with ``--record`` of its own) passed 29 checks,
+frozen, LVS, the kit's main DRC rules and density, slack (setup +1.249 ns, hold +0.098 ns) and
+record among them, and failed two:
+
+.. code-block:: text
+
+   ERROR equiv        5 of 6 items passed, 1650 s
+           error registers: 96 of 13935 registers' next states are undecided: u_core.u_garble_resolver.g_front_end[0].u_front_end.chip_sum[10], ...
+   FAIL  mutants      1 of 2 items passed, 3054 s
+           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+   SIGNOFF FAIL mlat_chip_eco (not signed off): 29 passed; failed: mutants, equiv; not applicable: rebuilt, levels, faults
+
+The mutant check read the ECO copy's cases as generated before the two tests of run
+``fault-mends`` were joined; its draw and its six survivors are those of the base. With the copy
+generated again, ``--only lock,design,bench,coverage,mutants`` (21:04 to 21:12 UTC) catches 26 of
+30 (86.7%) and 16 of 20 in control logic (80%), with coverage at 99.41% of lines and 98.43% of
+branches, and the ECO's mutant row was removed from ``signoff/pending``. The equivalence
+check compares the ECO's routed netlist, which keeps the base's synthesis, with the synthesis of the
+patched RTL, and the two syntheses took different builds: the base's kept the build of goal
+``balanced`` (77,012 cells, the clock missed by 0.01 ns by the synthesis estimate), the patched
+copy's the build of goal ``speed`` at a period of its own (79,523 cells, 8.30 ns). The chip sums of
+channel 0's front end are mapped differently in the two, and the proof of their next states stays
+undecided at sign-off's effort; the same happened in an earlier run beside the base's sign-off
+with 3 jobs (1,239 s), and a solver run on the remaining miter with twenty
+times the conflict budget had not ended after 25 minutes. A second synthesis of the patched copy
+alone gave the same netlist. Sign-off's rtl check passes the ECO's routed netlist against the
+patched RTL (7 of 7; 188 of 44,722 compare points, the ADC capture registers, rest on random
+cycles, as for the base), and the base's equivalence passes (6 of 6, 267 s), so the miss is the proof
+between two netlists, not a difference found. It stands in ``signoff/pending``; a synthesis whose
+choice of build does not flip with the patch would mend it, and that changes the base's netlist,
+so it needs a new base layout.
 
 Whole sign-off of the base
 --------------------------

@@ -67,3 +67,6 @@ release-1-2,signoff,eco,2026-12-21,2026-12-21T18:43:01Z,d29dee2-dirty,/var/cache
 base-1-3,route,base,2026-12-22,2026-12-22T19:57:52Z,c47046a,build/layout/6_final.def,a35a4173521c1287c2353db9c9975db5a46af6bdd636eba8c9b2648805655798,"make gds with 6 threads, RTL of 3e0815d, 16:58 to 17:11 UTC: 0 router markers, global route without overflow, setup +1.485 ns at global route"
 base-1-3,check,base,2026-12-22,2026-12-22T19:57:52Z,c47046a-dirty,build/layout/6_final.def,a35a4173521c1287c2353db9c9975db5a46af6bdd636eba8c9b2648805655798,"make layout-check-routed, make dft and make ir-bound: 0 checks failed, 8 chains shift, every control output known after reset, full-duty bound VDD 0.661% and VSS 0.575% at 1.25 times"
 base-1-3,signoff,base,2026-12-22,2026-12-22T19:57:52Z,c47046a-dirty,build/layout/6_final.def,a35a4173521c1287c2353db9c9975db5a46af6bdd636eba8c9b2648805655798,"whole sign-off with the kit's extra rules, 17:43 to 19:13 UTC, RTL of 3e0815d: SIGNOFF FAIL on record (release 1.2's figures), mutants open on the old bench, 28 passed, drc 3 of 3 in 5418 s; figures recorded afterwards by --only ... --record"
+base-1-3,eco-route,eco,2026-12-22,2026-12-22T21:15:07Z,5ae6ad2-dirty,build/eco/6_final.def,b8bc774904ea581dd52260c9d3223441dbd2eef5839cbad63af0d6f89c13bae5,"make eco-gds on the base-1-3 layout, 17:22 to 17:27 UTC: the reserve groups' spares reconnected, 23 nets routed again, 0 router markers"
+base-1-3,check,eco,2026-12-22,2026-12-22T21:15:07Z,5ae6ad2-dirty,build/eco/6_final.def,b8bc774904ea581dd52260c9d3223441dbd2eef5839cbad63af0d6f89c13bae5,"make eco-check and make eco-dft: 0 checks failed, 84 whole groups, farthest flop 183 um, 8 chains shift"
+base-1-3,signoff,eco,2026-12-22,2026-12-22T21:15:08Z,5ae6ad2-dirty,build/eco/6_final.def,b8bc774904ea581dd52260c9d3223441dbd2eef5839cbad63af0d6f89c13bae5,"sign-off with the release bars, 20:00 to 21:03 UTC: SIGNOFF FAIL, 29 passed, equiv undecided on 96 registers, mutants 24 of 30 on cases older than f474782 (26 of 30 on the new cases, 21:04 to 21:12 UTC); drc main rules and density 3 of 3 in 3803 s"

@@ -239,12 +239,12 @@ partial run of the checks that measure them (run ``grid-eco``).
      - 1.603 mm2, 52.5% (core 2,454 um)
    * - ``base-1-3`` (ECO)
      - 3e0815d (RTL)
-     - queue-overflow ECO on the new base, GDS, layout and scan checks, frozen; equivalence undecided beside the base's sign-off
-     - not timed
-     - not timed
-     - not timed
+     - queue-overflow ECO on the new base, GDS, layout and scan checks, sign-off with the release bars: FAIL (equivalence undecided, mutants on cases before the new tests; 26 of 30 on the new cases)
+     - +1.249
+     - 0
+     - +0.098
      - none
-     - 0 router markers
+     - 0 router markers; main rules and density clean
      - 1.603 mm2, 52.5%, 0 cells added or moved
 
 .. list-table:: Verification runs
