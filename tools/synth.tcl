@@ -1,6 +1,6 @@
 # Synthesis of mlat_chip
 
-lassign $argv out_dir file_list top effort
+lassign $argv out_dir file_list top effort like
 if {$top eq ""} {
   set top mlat_chip
 }
@@ -74,8 +74,21 @@ read_sdc -read_dir /opt/signoff constraints/mlat_chip.sdc
 
 # Build for speed. The balanced goal saved 2% of the cells but left 28-bit
 # ripple chains in the time base and the preamble stamps 1.5 ns short.
-synthesize -effort $effort -goal speed -stages $out_dir/stages
+#
+# A patched copy names the base's choices as its fifth argument and is built
+# like the base (synthesize -like): the same kind of build and the same
+# operators wherever the text is the same, so that the patched netlist can be
+# proved against the base's layout with its metal change. Built on its own,
+# the patch of the queue-overflow ECO drew another kind of build (goal speed
+# at a period of its own, where the base's goal balanced stood), and 96
+# registers of the front end stayed undecided against the ECO's layout.
+set like_options {}
+if {$like ne ""} {
+  set like_options [list -like $like]
+}
+synthesize -effort $effort -goal speed -stages $out_dir/stages {*}$like_options
 write_netlist $out_dir/$top.v
+report_choices > $out_dir/choices.txt
 puts "synth: wrote $out_dir/$top.v"
 
 # Report
