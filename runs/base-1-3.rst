@@ -117,9 +117,17 @@ times the conflict budget had not ended after 25 minutes. A second synthesis of 
 alone gave the same netlist. Sign-off's rtl check passes the ECO's routed netlist against the
 patched RTL (7 of 7; 188 of 44,722 compare points, the ADC capture registers, rest on random
 cycles, as for the base), and the base's equivalence passes (6 of 6, 267 s), so the miss is the proof
-between two netlists, not a difference found. It stands in ``signoff/pending``; a synthesis whose
-choice of build does not flip with the patch would mend it, and that changes the base's netlist,
-so it needs a new base layout.
+between two netlists, not a difference found.
+
+Mended by run ``eco-like`` (commit 60aca53, 21:53 to 21:58 UTC on 22 December, in the work tree
+before that commit): the base's synthesis now writes its choices of operators and polarities
+beside its netlist, and the patched copy is synthesized like the base from a copy of them. The
+base's netlist came out byte for byte as before (77,012 cells), so the layout of this run stands.
+The patched copy builds 380 of its 392 operators as the base did (79,272 cells, 8.46 ns by the
+synthesis estimate). ``--only lock,design,equiv`` on this run's ECO layout against that netlist
+(``-D eco`` on a folder with copies of the ECO's DEF and GDS, 43 s; ``runs/base-1-3/equiv-like.txt``) proved every register: equiv
+passed 6 of its 7 items, and the seventh failed only because the pending row had nothing left to
+cover. The row was removed (commit 298a0eb).
 
 Whole sign-off of the base
 --------------------------

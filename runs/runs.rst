@@ -246,6 +246,15 @@ partial run of the checks that measure them (run ``grid-eco``).
      - none
      - 0 router markers; main rules and density clean
      - 1.603 mm2, 52.5%, 0 cells added or moved
+   * - ``eco-like``
+     - 60aca53
+     - the patched copy synthesized like the base; equivalence of the ``base-1-3`` ECO layout with it: every register proved (``runs/base-1-3.rst``)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 79,272 cells synthesized
 
 .. list-table:: Verification runs
    :header-rows: 1
