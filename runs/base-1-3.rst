@@ -87,6 +87,10 @@ Queue-overflow ECO
 groups' spare cells reconnected, 23 nets routed again, 0 router markers. ``make eco-check`` passes
 (84 whole groups left, farthest flop 183 um, 13,935 scan flops), and ``make eco-dft`` shifts
 through all 8 chains. Sign-off's frozen check passes 11 of 11 against the new base.
+``make eco-timing`` (22:02 UTC, ``runs/base-1-3/eco-timing.txt``) times every path through a new
+net on the ECO's own extraction: +3.172 ns of setup at the slow corner in ``func`` and +0.097 ns of
+hold at the fast corner in ``shift`` at their worst (release 1.2: +3.372 ns and +0.130 ns). The
+ECO flop sits in chain 6 between ``rec_syndrome[10]`` and ``rec_syndrome[14]`` of the back end.
 
 The ECO's sign-off with the release bars (``runs/base-1-3/signoff-eco.txt``, 20:00 to 21:03 UTC,
 ``-j 8``, after its figures were recorded by a run with ``--record`` of its own) passed 29 checks,
