@@ -70,3 +70,10 @@ base-1-3,signoff,base,2026-12-22,2026-12-22T19:57:52Z,c47046a-dirty,build/layout
 base-1-3,eco-route,eco,2026-12-22,2026-12-22T21:15:07Z,5ae6ad2-dirty,build/eco/6_final.def,b8bc774904ea581dd52260c9d3223441dbd2eef5839cbad63af0d6f89c13bae5,"make eco-gds on the base-1-3 layout, 17:22 to 17:27 UTC: the reserve groups' spares reconnected, 23 nets routed again, 0 router markers"
 base-1-3,check,eco,2026-12-22,2026-12-22T21:15:07Z,5ae6ad2-dirty,build/eco/6_final.def,b8bc774904ea581dd52260c9d3223441dbd2eef5839cbad63af0d6f89c13bae5,"make eco-check and make eco-dft: 0 checks failed, 84 whole groups, farthest flop 183 um, 8 chains shift"
 base-1-3,signoff,eco,2026-12-22,2026-12-22T21:15:08Z,5ae6ad2-dirty,build/eco/6_final.def,b8bc774904ea581dd52260c9d3223441dbd2eef5839cbad63af0d6f89c13bae5,"sign-off with the release bars, 20:00 to 21:03 UTC: SIGNOFF FAIL, 29 passed, equiv undecided on 96 registers, mutants 24 of 30 on cases older than f474782 (26 of 30 on the new cases, 21:04 to 21:12 UTC); drc main rules and density 3 of 3 in 3803 s"
+eco-like,signoff-partial,eco,2026-12-22,2026-12-22T21:57:35Z,39c6f5a-dirty,build/try-like/ecoset/6_final.def,b8bc774904ea581dd52260c9d3223441dbd2eef5839cbad63af0d6f89c13bae5,"entered afterwards from the run's log: signoff --only lock,design,equiv on a copy of the base-1-3 ECO layout against the patched copy synthesized like the base, 21:57 UTC: every register proved, equiv 6 of 7 with the seventh only the pending row left with nothing to cover"
+base-1-3,check,eco,2026-12-22,2026-12-22T22:02:13Z,70fcb8a,build/eco/6_final.def,b8bc774904ea581dd52260c9d3223441dbd2eef5839cbad63af0d6f89c13bae5,"entered afterwards from the run's report: make eco-timing, new paths +3.172 ns setup and +0.097 ns hold at worst"
+release-1-3,route,base,2026-12-22,2026-12-22T22:13:06Z,298a0eb,/var/cache/mlat/release-1-3/build/layout/6_final.def,a35a4173521c1287c2353db9c9975db5a46af6bdd636eba8c9b2648805655798,"make signoff on a clean clone of 298a0eb, 22:00 to 22:13 UTC: synthesis to GDS, 0 router markers, the DEF of base-1-3"
+release-1-3,signoff,base,2026-12-22,2026-12-22T23:52:15Z,298a0eb-dirty,/var/cache/mlat/release-1-3/build/layout/6_final.def,a35a4173521c1287c2353db9c9975db5a46af6bdd636eba8c9b2648805655798,"make signoff on a clean clone of 298a0eb: base whole sign-off with the kit's whole deck SIGNOFF PASS, 29 passed, drc 3 of 3 in 5716 s; 22:17 to 23:52 UTC"
+release-1-3,eco-route,eco,2026-12-23,2026-12-23T00:01:36Z,298a0eb-dirty,/var/cache/mlat/release-1-3/build/eco/6_final.def,b8bc774904ea581dd52260c9d3223441dbd2eef5839cbad63af0d6f89c13bae5,"make signoff on a clean clone of 298a0eb: the ECO laid on the rebuilt base, 23 nets routed again, 0 router markers, the DEF of base-1-3's ECO"
+release-1-3,signoff,eco,2026-12-23,2026-12-23T01:00:15Z,298a0eb-dirty,/var/cache/mlat/release-1-3/build/eco/6_final.def,b8bc774904ea581dd52260c9d3223441dbd2eef5839cbad63af0d6f89c13bae5,"make signoff on a clean clone of 298a0eb: ECO whole sign-off with the release bars SIGNOFF PASS, 30 passed, frozen 11 of 11, equiv 6 of 6, drc main rules and density 3 of 3 in 2790 s; 00:03 to 01:00 UTC (the time of this row is the end of that sign-off; make eco-drc followed)"
+release-1-3,signoff-partial,eco,2026-12-23,2026-12-23T02:22:48Z,298a0eb-dirty,/var/cache/mlat/release-1-3/build/eco/6_final.def,b8bc774904ea581dd52260c9d3223441dbd2eef5839cbad63af0d6f89c13bae5,"make signoff on a clean clone of 298a0eb: make eco-drc with the kit's whole deck, drc 3 of 3 in 4937 s, no counted marker (SIGNOFF PARTIAL, drc alone); 01:00 to 02:22 UTC; hand-off views and checklist followed, make signoff exited 0 at 02:23 UTC"

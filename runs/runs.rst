@@ -255,6 +255,15 @@ partial run of the checks that measure them (run ``grid-eco``).
      - not routed
      - not run
      - 79,272 cells synthesized
+   * - ``release-1-3``
+     - 298a0eb
+     - ``make signoff`` on a clean clone: base PASS, ECO with the release bars PASS, ECO drc with the whole deck PASS
+     - +1.249, +1.249
+     - 0
+     - +0.098
+     - none
+     - 0 router markers; whole deck clean on both GDS
+     - the layouts of ``base-1-3``
 
 .. list-table:: Verification runs
    :header-rows: 1
@@ -327,5 +336,10 @@ partial run of the checks that measure them (run ``grid-eco``).
    * - ``fault-mends`` (two tests for survivors)
      - f474782
      - 12 of 12 runs pass
+     - 99.4%, 98.4%
+     - 87%, 80% (26 of 30, 16 of 20)
+   * - ``release-1-3``
+     - 298a0eb (RTL of 3e0815d)
+     - 12 of 12 runs pass; sweep: 0 wrong lengths in 1,990 pairs
      - 99.4%, 98.4%
      - 87%, 80% (26 of 30, 16 of 20)
