@@ -169,7 +169,7 @@ Second review
    * - DR-20
      - When an overlapping preamble's pulse falls on the earlier reply's first data bit (its origin from o+261 to o+359 of the earlier reply), the live decision of that bit, which sets the length, can be wrong, and a long reply is then handled as a short one.
      - medium
-     - Fixed in part in release 1.0: at the claim the earlier reply's first bit is decided again by the resolver's classification table from its two chip sums and both reference amplitudes, and that length holds for the job entry, the reply's end, the job and the record. A pulse that covers only part of a chip can still give the wrong length, so random overlaps in the bench keep their preamble pulses off the first bit; on release 1.2's RTL the sweep of every offset from o+201 to o+399 finds 195 wrong lengths in 1,990 pairs. The RTL now counts each chip's samples in the earlier reply's reference band instead (LR-1 to LR-20), and the sweep on it finds none (runs ``length-sweep`` and ``fault-mends``); the finding closes with the layout and sign-off of release 1.3.
+     - Fixed in part in release 1.0: at the claim the earlier reply's first bit is decided again by the resolver's classification table from its two chip sums and both reference amplitudes, and that length holds for the job entry, the reply's end, the job and the record. A pulse that covers only part of a chip can still give the wrong length, so random overlaps in the bench keep their preamble pulses off the first bit; on release 1.2's RTL the sweep of every offset from o+201 to o+399 finds 195 wrong lengths in 1,990 pairs. The RTL now counts each chip's samples in the earlier reply's reference band instead (LR-1 to LR-20), and the sweep on it finds none (runs ``length-sweep`` and ``fault-mends``); closed in release 1.3, whose layout and sign-off carry that rule (run ``release-1-3``).
      - ``overlaps`` (second preamble at o+201, and at o+280, o+300, o+320 and o+340 of a long and of a short earlier reply, so that pulse 1, 2 or 3 lies on chip 1 or chip 2 of the first bit; every pair's length is checked, and the o+201 record is checked bit for bit); ``make sweep`` and the overlaps run's 40-pair sample of it.
 
 Revision at RTL freeze
@@ -239,7 +239,7 @@ pads' pins and to VDD, the capped rail stacks or the SRAM sub-grids. It found th
    * - PG-2
      - The 1.8% criterion holds a tenth of the budget for the pads' current and the other corners, but at 125 C the kit's parasitic resistance model (TC1 of 3.53e-3 per K) raises the grid's resistance by 35%, and the current at 1.08 V is about 0.9 times the typical. A grid exactly at 1.8% would drop about 2.2% there.
      - medium
-     - None needed for this grid: release 1.1's 0.74% on VDD scales to about 0.91% (10.9 mV) at 125 C, and release 1.2's 0.68% (run ``release-1-2``), scaled the same way, to about 0.84% (10.1 mV), within 2%. The criterion is the one this release was asked to meet. A later grid should be judged at the hot corner.
+     - None needed for this grid: release 1.1's 0.74% on VDD scales to about 0.91% (10.9 mV) at 125 C, release 1.2's 0.68% (run ``release-1-2``), scaled the same way, to about 0.84% (10.1 mV), and release 1.3's 0.66% (run ``release-1-3``) to about 0.81% (9.8 mV), within 2%. The criterion is the one this release was asked to meet. A later grid should be judged at the hot corner.
      - ``runs/power-grid.rst`` (the estimate scales the static solve, which is exact for resistance and approximate for current).
    * - PG-3
      - The TopMetal2 straps at 37.8 um leave 14.1 um gaps, in which the 10 um fill shape does not fit with its clearance, so 110 of 484 windows of 200 um over the core hold 24.0% TopMetal2 against the 25% minimum of the technology LEF's window. The kit's density rule (TM2.c) is global, 34.2%, and passes.

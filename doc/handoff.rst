@@ -10,21 +10,20 @@ them. The pins and registers are specified in *Koszalite-MLAT interface* (the bi
 "Queue-overflow status (revision with the ECO)"), the processing in *Koszalite-MLAT
 specification*, and the board in *Koszalite-MLAT integration notes*.
 
-This is release 1.2. It differs from release 1.1 only in the pad feeds of the core supply,
-which are drawn as fingers so that the kit's slit rule holds, and in the fill, whose shapes keep
-the kit's filler space; release 1.1 differed from release 1.0 only in the core power grid. The
-pads, their order and their signals are those of release 1.0, so a board made for it takes this
-release. Its RTL is also that of release 1.0, which differs from the specification and the
-interface in the points listed under `Known misses and weaknesses`_.
+This is release 1.3, a new layout of new RTL on the outline, pads, power grid and layout scripts
+of release 1.2. The RTL decides an overlapped reply's length by the specification's rule, and it
+mends four faults of release 1.2: a capture reset during a record's hand-off to the record queue
+now lets that record leave whole and no longer corrupts the next one, the raised threshold now
+covers a reply's last sample, repair now takes only bits of confidence below 3, and ``rst_n`` now
+also clears the SPI frame in progress (*Koszalite-MLAT interface*, Resets). The pads, their order
+and their signals are those of release 1.0, so a board made for an earlier release takes this
+one.
 
-**The chip is not signed off.** The whole sign-off of the base layout in the clean-clone run
-``release-1-2`` passed 28 checks, the kit's whole DRC deck among them, and gives SIGNOFF OPEN on
-the mutant bar of the testbench, which is missed by one mutant and stands in
-``signoff/pending``. The whole sign-off of the released layout with the release bars, in the
-same run, passed 29 checks, the ``[frozen]`` comparison with the base among them, and gives
-SIGNOFF FAIL on the same mutant bar, since the release bars allow nothing open; its drc run with
-the kit's whole deck (``make eco-drc``) passed. See `Known misses and weaknesses`_. Figures below
-come from run ``release-1-2``.
+**Release 1.3 is signed off.** The whole sign-off of the base layout in the clean-clone run
+``release-1-3`` passed 29 checks, the kit's whole DRC deck among them, and gives SIGNOFF PASS.
+The whole sign-off of the released layout with the release bars, in the same run, passed 30
+checks, the ``[frozen]`` comparison with the base among them, and gives SIGNOFF PASS; its drc run
+with the kit's whole deck (``make eco-drc``) passed. Figures below come from run ``release-1-3``.
 
 Views
 -----
@@ -85,7 +84,7 @@ Making the views
 ``make handoff`` writes the views into ``build/handoff`` from the routed database in
 ``HANDOFF_FROM``, which is the ECO's layout folder unless you name another one. It empties the
 folder first, so that no view of an earlier layout is left over. On the ECO's layout in run
-``release-1-2`` it took about a minute with three threads::
+``release-1-3`` it took half a minute with three threads::
 
    make handoff
 
@@ -126,11 +125,11 @@ input and 5 pF on every output, and the 5% derates.
 Checks
 ------
 
-The GDS in the hand-off is the ECO's GDS, ``build/eco/6_final.gds`` of run ``release-1-2``, with
-the SHA-256 sum ``d9fc5bf751f51940ad4bf457a6cc3b75da2e05da75d40d9a80f0acffe7a142c2``, which the
+The GDS in the hand-off is the ECO's GDS, ``build/eco/6_final.gds`` of run ``release-1-3``, with
+the SHA-256 sum ``848e40f93813de4082616f429c7e08d1e040ffd183c7da3155553ed1f6398331``, which the
 ECO's whole sign-off and its drc run with the kit's whole deck in that run read and judged. The
 whole sign-off of the base in the same run judged the GDS, DEF and netlist of the base layout, which the ECO changes by
-reconnecting 10 spare cells of the groups ``spare_68`` and ``spare_69`` with new metal, with 0
+reconnecting 10 spare cells of the groups ``spare_82`` and ``spare_83`` with new metal, with 0
 cells added, removed or moved. The ECO's own checks judged the changed layout. The other views
 are written from the ECO's routed database, from which its DEF was written, and were not judged by
 sign-off themselves.
@@ -140,28 +139,28 @@ sign-off themselves.
 
    * - View
      - Checks run on it or on its source
-     - Result on the base, run ``release-1-2``
-     - Result on the released layout, run ``release-1-2``
+     - Result on the base, run ``release-1-3``
+     - Result on the released layout, run ``release-1-3``
    * - GDS
      - sign-off ``drc`` (the kit's whole deck, extra rules included, and density; in the ECO's
        release run its main rules and density, and in ``make eco-drc`` the whole deck), ``lvs``,
        and the comparison of the GDS with the database
-     - clean, LVS compared 317,734 instances, 96,124 nets and 68 ports
-     - clean with the whole deck, LVS compared 317,734 instances, 96,124 nets and 68 ports
+     - clean, LVS compared 314,859 instances, 91,477 nets and 68 ports
+     - clean with the whole deck, LVS compared 314,859 instances, 91,477 nets and 68 ports
    * - DEF of the same layout
      - sign-off ``placement``, ``macros``, ``grid``, ``routing``, ``antenna``, ``ir``, ``slack``,
        ``clocks``, ``electrical`` and ``parasitics``, on sign-off's own extraction; for the ECO
        also its stage's router and antenna reports, its layout check (``make eco-check``) and
        the timing of every path through a new net on its own extraction (``make eco-timing``)
      - every one passed
-     - every one passed (setup +1.874 ns, hold +0.104 ns at worst); 0 router markers and no
+     - every one passed (setup +1.249 ns, hold +0.098 ns at worst); 0 router markers and no
        antenna violation after the stage, layout check passed (0 checks failed), new paths
-       +3.372 ns setup and +0.130 ns hold at worst (run ``feeds-eco``, on the same DEF)
+       +3.172 ns setup and +0.097 ns hold at worst (run ``base-1-3``, on the same DEF)
    * - Netlist of the same layout
      - sign-off ``equiv`` (against the synthesized netlist), ``rtl`` (against the RTL) and
        ``gatesim`` (the testbench on the final netlist), each with ``scan_en`` at 0, and the
        project's scan shift through all eight chains
-     - passed, with ``rtl`` proving all but 206 of 45,127 compare points and taking those over
+     - passed, with ``rtl`` proving all but 191 of 44,719 compare points and taking those over
        random cycles
      - scan shift passed through all eight chains; ``equiv``, ``rtl`` and ``gatesim`` against the
        patched RTL and bench passed, and ``frozen`` found 0 cells added, removed, resized or
@@ -187,7 +186,7 @@ sign-off themselves.
 The model sessions on the ECO's layout report the ``func`` slack below. They differ from sign-off
 in the extraction (the hand-off's own nominal extraction against sign-off's) and in the inputs,
 which have no driving cell in these sessions. Sign-off's own figures for the released layout are
-+1.874 ns setup at the slow corner and +0.104 ns hold at the fast corner.
++1.249 ns setup at the slow corner and +0.098 ns hold at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -195,19 +194,19 @@ which have no driving cell in these sessions. Sign-off's own figures for the rel
    * - Corner
      - Setup WNS, hand-off session (ns)
      - Hold WNS, hand-off session (ns)
-     - Sign-off, run ``release-1-2`` (ns)
+     - Sign-off, run ``release-1-3`` (ns)
    * - slow
-     - +1.481
-     - +0.245
-     - setup +1.874
+     - +0.885
+     - +0.273
+     - setup +1.249
    * - typ
-     - +3.467
-     - +0.147
+     - +3.734
+     - +0.163
      -
    * - fast
-     - +3.627
-     - +0.088
-     - hold +0.104
+     - +3.815
+     - +0.080
+     - hold +0.098
 
 Pads
 ----
@@ -266,13 +265,13 @@ rest.
 Scan chains
 ~~~~~~~~~~~
 
-Every flop is on a scan chain, 14,071 in all, on eight chains. 14,070 are scan flops. The
+Every flop is on a scan chain, 13,935 in all, on eight chains. 13,934 are scan flops. The
 queue-overflow register that the ECO made from a spare flop is a plain flop behind a scan
-multiplexer that ``scan_en`` selects, and sits in chain 6 between ``rec_bits[111]`` and
-``rec_syndrome[6]`` of the garble resolver's back end, which made chain 6 grow from 1,758 to
-1,759 flops. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Shift 1,759 cycles to load
+multiplexer that ``scan_en`` selects, and sits in chain 6 between ``rec_syndrome[10]`` and
+``rec_syndrome[14]`` of the garble resolver's back end, which made chain 6 grow from 1,741 to
+1,742 flops. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Shift 1,742 cycles to load
 or unload every chain. A lockup latch sits wherever a chain passes from one clock domain to
-another on the same edge. The lengths below were traced on the routed netlist of run ``release-1-2``,
+another on the same edge. The lengths below were traced on the routed netlist of run ``release-1-3``,
 through which the project's scan shift check passed a walking and a pseudo-random stream on every
 chain.
 
@@ -284,21 +283,21 @@ chain.
      - Shift cycles
      - Domains along the chain
    * - 0
-     - 1,759
-     - 1,758
-     - the four ADC clocks (20 flops on their falling edge, 468 on the rising edge), then 1,271 on ``clk``
+     - 1,742
+     - 1,741
+     - the four ADC clocks (20 flops on their falling edge, 468 on the rising edge), then 1,254 on ``clk``
    * - 1 to 5
-     - 1,759 each
-     - 1,759
+     - 1,742 each
+     - 1,742
      - ``clk``
    * - 6
-     - 1,759
-     - 1,759
+     - 1,742
+     - 1,742
      - ``clk``, the queue-overflow register among them
    * - 7
-     - 1,758
-     - 1,758
-     - 1,655 on ``clk``, then 103 on ``spi_sclk``
+     - 1,741
+     - 1,741
+     - 1,638 on ``clk``, then 103 on ``spi_sclk``
 
 Chain 0 holds one flop more than its shift cycles. Its first 20 flops shift on the falling edge,
 so a bit reaches the first of them half a cycle after ``scan_in[0]`` is driven, and passes from
@@ -344,44 +343,32 @@ memories passed if done is 1 and bits 9 to 0 are all 0.
 Known misses and weaknesses
 ---------------------------
 
-- The chip is not signed off. The mutant bar of sign-off's testbench checks is missed by one
-  mutant, for the base and for the ECO: 25 of 30 mutants are caught (83%, the bar is 85%). The
-  five survivors change nothing that the ports can show, and neither the design nor the draw may
-  be changed to remove one. The miss stands in ``signoff/pending`` for both configurations, so the
-  ECO's run with the release bars, which allow nothing open, cannot give SIGNOFF PASS.
 - The static drop with the resolver and its buffer reads busy all the time, at 1.25 times that
-  case's 133.4 mW, is 0.68% on VDD and 0.59% on VSS against the 1.8% that the solve may take of
-  the 2% budget (run ``release-1-2``). The solve is static, at the typical corner, and leaves out
+  case's 131.9 mW, is 0.66% on VDD and 0.58% on VSS against the 1.8% that the solve may take of
+  the 2% budget (run ``release-1-3``). The solve is static, at the typical corner, and leaves out
   the pads' own current. The tenth of the budget held for those is an allowance that no solve
-  confirms, and does not by itself cover 125 C, where this grid's bound is estimated at about
-  0.84% (design review PG-2).
+  confirms, and does not by itself cover 125 C, where this grid's bound, scaled as release 1.1's
+  was, comes to about 0.81% (design review PG-2).
 - TopMetal2 holds 24.0% in 110 of 484 windows of 200 um over the core, below the technology
   LEF's 25% (run ``grid``, design review PG-3); the kit's global density rule passes.
-- Release 1.1's GDS does not pass the kit's whole DRC deck: run afterwards on its ECO and base GDS
-  (run ``extra-deck-1-1``), the extra rules find twelve pad feeds 31 to 47 um wide without slits
-  (Slt.c) and 289 markers where fill shapes stand closer than the kit's 0.42 um filler space on
-  Metal2 to Metal5. Release 1.2 replaces it.
 - The kit's deck finds 1,096 markers (Pad.fR) where the kit's bond pad meets its I/O cell. They
   lie inside the kit's own cells, which sign-off reads as black boxes and does not count.
-- Sign-off's ``rtl`` check takes 206 of 45,127 compare points (the ADC capture registers) over
-  random cycles rather than proving them (run ``release-1-2``).
+- Sign-off's ``rtl`` check takes 191 of 44,719 compare points (the ADC capture registers) over
+  random cycles rather than proving them (run ``release-1-3``).
 - ``equiv``, ``rtl`` and ``gatesim`` hold ``scan_en`` at 0. The scan path is checked only by the
   project's scan shift simulation, which runs without timing.
 - The dense-garble workload keeps each front end of the resolver busy about 2% of the time, so
   sign-off's power and IR figures are those of a resolver that rests between jobs. The bound above
   covers a resolver that never rests.
-- Release 1.2 decides an overlapped reply's length by a rule other than the specification's band
-  counts. At the claim, the live chip sums at o+339 and o+359 are classed as a job classes chips,
-  with the earlier reply as X, the overlap as Y and ``HALF_AMP`` at the claim, and a job takes its
-  bit 0 from the table with that row's confidence. A pulse of the overlapping preamble that covers
-  only part of a chip of the first bit can then give the wrong length (design review DR-20).
-- Release 1.2 does not meet four further rules of the specification and the interface: what a
-  capture reset does with a record of its channel that has already left its slot or job
-  (*Koszalite-MLAT interface*, Resets), the raised threshold up to and including a reply's last
-  sample for the reply of a slot and both replies of a job (*Koszalite-MLAT specification*,
-  Preamble detection and the stamp), repair candidates taken from the low-confidence bits alone
-  (*Koszalite-MLAT specification*, Syndrome and repair), and the reset of the SPI shift logic by
-  ``rst_n`` (*Koszalite-MLAT interface*, Resets).
+- Where an overlapping reply covers the chips of the earlier reply's later bits only in part,
+  those bits are often wrong after repair. The sweep of every first-bit offset from o+201 to
+  o+399 finds the length of every reply right (0 wrong in 1,990 pairs), but 1,518 of the 1,990
+  earlier replies with a wrong bit (run ``release-1-3``).
+- The repair candidates' list keeps entries from an earlier reply past its count. Only the first
+  count entries are used, so the entries past it change nothing at the ports; a record with no
+  candidate still takes the back end's 15 trials.
+- The testbench aims its cases of a capture reset during a record's offer by the back end's own
+  latency, which the specification leaves free, and cuts no job's record in its offer.
 - The timing models leave out path exceptions given with ``-through`` or ``-to``, and come from
   an extraction that differs from sign-off's (see `Checks`_). Use them for the ports, and the
   netlist with the SPEF and SDC for full timing.

@@ -630,8 +630,8 @@ apart on Metal5 and TopMetal1 and 5 um on TopMetal2 (its spacing beside metal wi
 from the pad to the ring, and as one bar over the ring, 4.8 um deep, which carries the feed's vias
 down to the ring. The core straps that end in the ring merge with the bar, because with fingers
 over the ring a VSS TopMetal2 strap can stand in the gap between two fingers, 0.1 um from each.
-The gaps take 3 to 10 um of each feed's width, and the full-duty bound is 0.68% on VDD and 0.59%
-on VSS (run ``release-1-2``).
+The gaps take 3 to 10 um of each feed's width, and the full-duty bound is 0.66% on VDD and 0.58%
+on VSS (run ``release-1-3``).
 
 The rail stacks stand only under the TopMetal1 straps, whose number is unchanged, and keep the five
 via columns of a 2.2 um strap, so the wider straps block no more Metal2 to Metal4 tracks than the
